@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 22000
+cells = 17000
 
 [limits]
 ir_drop_pct = 2.0
@@ -56,3 +56,8 @@ min = 1060
 [[goal]]
 figure = "bench_latency_cycles"
 max = 29
+
+[[goal]]
+figure = "die_area_um2"
+min = 98940
+max = 98941

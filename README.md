@@ -56,12 +56,13 @@ four-state check.
 | power, workload | | search 21.9 mW, encoder 35.3 mW, whole block 135.1 mW | whole sign-off runs |
 | coverage | 90% of lines and branches | top 99.6% and 98.6%, search 99.5% and 98.8%, encoder 100% | whole sign-off runs |
 | mutants | 85% of 30, 70% of 20 in control | top 29 and 18, search 28 and 16, encoder 27 and 20 | whole sign-off runs |
-| cells, first synthesis | 18,000 / 20,000 / 11,000 planned | encoder 10,872, search 3,529, top 8,523 | d9962ed, runs/synthesis-first.rst |
+| cells, synthesis | at most 22,000 / 7,000 / 17,000 (encoder, search, top), the planned sizes as corrected at first synthesis | encoder 10,872, search 3,529, top 8,523 | d9962ed, runs/synthesis-first.rst |
 | sign-off | SIGNOFF PASS at every level | both partitions; not the top | runs/signoff-whole.rst |
 
 Figures rest on the fakeram timing views, which are typical only, so every
-path through a macro is an estimate. The cell counts are a third of the
-plan's estimates; the reasons are in the first synthesis record.
+path through a macro is an estimate. The first synthesis counted about a
+third of the cells that the plan first estimated; the reasons are in its
+record, and the cell limits follow the corrected sizes.
 
 ## Running
 
