@@ -174,3 +174,21 @@ proc insert_taps {} {
     -halo_width_x $::macro_keepout \
     -halo_width_y $::macro_keepout
 }
+
+# HOLD REPAIR
+# Functional paths get the margin that the top's flat timing takes from
+# them. The links between neighbouring flops of a scan chain stay inside one
+# level and see no flat timing, so they get a small margin of their own.
+# The false path keeps the second pass off them and is taken off again; the
+# SDC has no such exception.
+proc repair_hold {args} {
+  set scan_inputs [get_pins -quiet */SI]
+  repair_timing -hold -hold_margin $::shift_hold_margin {*}$args
+  if {[llength $scan_inputs]} {
+    set_false_path -hold -to $scan_inputs
+  }
+  repair_timing -hold -hold_margin $::hold_margin {*}$args
+  if {[llength $scan_inputs]} {
+    unset_path_exceptions -hold -to $scan_inputs
+  }
+}

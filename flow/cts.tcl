@@ -1,9 +1,6 @@
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 
 # MACRO CLOCK PINS
-# The tree builder puts the SRAMs on a tree of their own, clocked well
-# before the flops. Their clock pins are taken off before the tree is built
-# and hung on the register tree afterwards.
 proc macro_clock_pins {} {
   set pins {}
   foreach inst [find_macros .] {
@@ -13,60 +10,6 @@ proc macro_clock_pins {} {
     }
   }
   return $pins
-}
-
-proc is_register_clock {iterm} {
-  set master [[$iterm getInst] getMaster]
-  return [expr {[$master isSequential] && [[$iterm getMTerm] getSigType] eq "CLOCK"}]
-}
-
-# Nets of a built tree that clock registers, found by walking the tree's
-# buffers down from the net that the tree replaced
-proc register_leaf_nets {root} {
-  set leaves {}
-  set pending [list $root]
-  set seen {}
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    set clocks_registers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_register_clock $iterm]} {
-        set clocks_registers 1
-      } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
-      }
-    }
-    if {$clocks_registers} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-# Distance from a pin to the nearest register that a net clocks
-proc nearest_register {net pin} {
-  set nearest Inf
-  foreach iterm [$net getITerms] {
-    if {[is_register_clock $iterm]} {
-      set location [inst_location [$iterm getInst]]
-      set span [expr {abs([lindex $location 0] - [lindex $pin 0]) + abs([lindex $location 1] - [lindex $pin 1])}]
-      set nearest [expr {min($nearest, $span)}]
-    }
-  }
-  return $nearest
 }
 
 proc inst_location {inst} {
@@ -88,9 +31,6 @@ proc clock_report {} {
 }
 
 set macro_pins [macro_clock_pins]
-foreach pair $macro_pins {
-  [lindex $pair 0] disconnect
-}
 
 # CLOCK TREE
 # Clock wires are priced on M5, where the trunk is routed, and skew is
@@ -101,9 +41,14 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   {*}[clock_tree_bounds $clock_max_skew $clock_max_slew]
 set_propagated_clock [all_clocks]
 
-# Each SRAM clock pin gets a buffer of its own beside the pin, in parallel
-# with the leaf buffer of the register cluster nearest to it, so the SRAM is
-# clocked at the registers' latency and loads no leaf.
+# SRAM CLOCKS
+# Every SRAM input needs 50 ps of hold, and the SRAMs' read paths are the
+# longest, so the SRAMs are clocked ahead of the registers. The tree builder
+# balances them with the registers, each SRAM on a leaf buffer of its own.
+# That buffer then goes up the tree, one net at a time, while the SRAM is
+# later than the registers' mean at FF less the lead and its slew stays
+# within the limit, and buffers beside the pin take back what it went past
+# the target.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -113,40 +58,114 @@ proc net_driver {net} {
   return NULL
 }
 
-set macro_clock_master [[ord::get_db] findMaster $macro_clock_buffer]
-foreach pair $macro_pins {
-  lassign $pair iterm root
-  set macro [[$iterm getInst] getName]
-  set pin [pin_location $iterm]
-  set best {}
-  set best_distance Inf
-  foreach leaf [register_leaf_nets $root] {
-    set span [nearest_register $leaf $pin]
-    if {$span < $best_distance} {
-      set best $leaf
-      set best_distance $span
+# Clock buffers left with no load go, and so do their nets.
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    flow_fail "clock: no arrival at [get_full_name $pin]"
+    return 0
+  }
+  return $late
+}
+
+proc register_mean_arrival {corner} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {![string match fakeram* [get_property [$pin instance] ref_name]]} {
+      lappend arrivals [clock_arrival $pin $corner]
     }
   }
-  set driver [expr {$best eq {} ? "NULL" : [net_driver $best]}]
-  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
-    flow_fail "clock: no register leaf buffer for $macro"
-    $iterm connect $root
-    continue
-  }
-  set parent [[[$driver getInst] findITerm A] getNet]
-  set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]} $macro _]"
-  set buffer [odb::dbInst_create [block] $macro_clock_master $name]
-  set net [odb::dbNet_create [block] "${name}_clk"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  set dbu [[block] getDbUnitsPerMicron]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# A level whose SRAM inputs need few hold buffers leaves its SRAMs where
+# the builder balanced them (no lead set).
+estimate_parasitics -placement
+set register_mean [register_mean_arrival ff]
+if {$macro_clock_lead eq {}} {
+  set macro_pins {}
+  puts [format "clock: registers' mean arrival %.1f ps at FF, SRAMs left with them" $register_mean]
+} else {
+  set macro_clock_target [expr {$register_mean - $macro_clock_lead}]
+  puts [format "clock: registers' mean arrival %.1f ps at FF, SRAM target %.1f ps" $register_mean $macro_clock_target]
+}
+
+foreach pair $macro_pins {
+  set iterm [lindex $pair 0]
+  set macro [[$iterm getInst] getName]
+  set pin [get_pins $macro/clk]
+  lassign [pin_location $iterm] pin_x pin_y
   lassign [inst_location [$iterm getInst]] macro_x
-  set x [expr {[lindex $pin 0] < $macro_x ? [lindex $pin 0] - $macro_clock_offset : [lindex $pin 0] + $macro_clock_offset}]
-  $buffer setLocation [expr {int($x * $dbu)}] [expr {int([lindex $pin 1] * $dbu)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "clock: %s/clk beside %s, on %s" $macro [[$driver getInst] getName] [$parent getName]]
+  set x [expr {$pin_x < $macro_x ? $pin_x - $macro_clock_offset : $pin_x + $macro_clock_offset}]
+  set start [clock_arrival $pin ff]
+  # The SRAM's own leaf buffer climbs, so that it still drives the pin.
+  set raised 0
+  set net [$iterm getNet]
+  set driver [net_driver $net]
+  if {$driver ne "NULL" && [llength [$net getITerms]] == 2 && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    while {[clock_arrival $pin ff] > $macro_clock_target} {
+      set feed [$input getNet]
+      set feeder [net_driver $feed]
+      if {$feeder eq "NULL" || ![string match BUF* [[[$feeder getInst] getMaster] getName]]} {
+        break
+      }
+      set upper [[[$feeder getInst] findITerm A] getNet]
+      if {$upper eq "NULL" || [llength [$upper getBTerms]]} {
+        break
+      }
+      set before [clock_arrival $pin ff]
+      $input disconnect
+      $input connect $upper
+      estimate_parasitics -placement
+      if {[clock_arrival $pin ff] >= $before || [get_property $pin slew_max] > $macro_clock_slew} {
+        $input disconnect
+        $input connect $feed
+        estimate_parasitics -placement
+        break
+      }
+      remove_unloaded $feed
+      incr raised
+    }
+  }
+  set added 0
+  while {$added < $macro_clock_limit} {
+    set name "clkdly_[regsub -all {[^A-Za-z0-9]} $macro _]_$added"
+    set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pin \
+      -location [list $x $pin_y] -buffer_name $name -net_name $name]
+    estimate_parasitics -placement
+    if {[clock_arrival $pin ff] > $macro_clock_target} {
+      set inserted [[block] findInst [get_full_name $buffer]]
+      set output [[$inserted findITerm Y] getNet]
+      set input [[$inserted findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $input
+      odb::dbInst_destroy $inserted
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      break
+    }
+    incr added
+  }
+  set arrival [clock_arrival $pin ff]
+  puts [format "clock: %s/clk %.1f ps at FF on the tree, %d nets up, %d delay buffers, %.1f ps, %.1f ps ahead of the registers' mean" \
+    $macro $start $raised $added $arrival [expr {$register_mean - $arrival}]]
+}
+if {[llength $macro_pins]} {
+  puts [format "clock: registers' mean arrival %.1f ps at FF with the SRAMs moved" [register_mean_arrival ff]]
 }
 global_connect
 
@@ -164,7 +183,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 100
+repair_hold -max_buffer_percent 100
 detailed_placement
 if {[catch {check_placement -verbose -report_file_name $run_dir/reports/clock.placement.rpt} message]} {
   flow_fail "placement: $message"

@@ -21,7 +21,7 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 100
+repair_hold -max_buffer_percent 100
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -98,7 +98,11 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
 set_propagated_clock [all_clocks]
 
-# Each SRAM clock pin joins the register leaf whose driver is nearest
+# Each SRAM clock pin gets a buffer of its own beside the pin, in parallel
+# with the leaf buffer nearest to it, so that the SRAM's pin and its wire
+# load no register leaf, whose far registers would see a slow edge.
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set dbu [[block] getDbUnitsPerMicron]
 foreach pair $sram_pins {
   lassign $pair iterm root
   lassign [box_centre [$iterm getBBox]] pin_x pin_y
@@ -115,14 +119,28 @@ foreach pair $sram_pins {
       set best_distance $span
     }
   }
-  if {$best eq {}} {
+  set driver [expr {$best eq {} ? "" : [net_driver_iterm $best]}]
+  if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
     flow_fail "clock: no register leaf for [[$iterm getInst] getName]"
     $iterm connect $root
     continue
   }
-  $iterm connect $best
-  puts [format "clock: %s/clk on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] $best_distance]
+  set parent [[[$driver getInst] findITerm A] getNet]
+  set macro [[$iterm getInst] getName]
+  set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]} $macro _]"
+  set buffer [odb::dbInst_create [block] $sram_buffer_master $name]
+  set net [odb::dbNet_create [block] "${name}_clk"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lassign [box_centre [[$iterm getInst] getBBox]] macro_x
+  set x [expr {$pin_x < $macro_x ? $pin_x - $sram_clock_offset : $pin_x + $sram_clock_offset}]
+  $buffer setLocation [expr {int($x * $dbu)}] [expr {int($pin_y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock: %s/clk beside %s, on %s" $macro [[$driver getInst] getName] [$parent getName]]
 }
+global_connect
 
 # PARTITION CLOCK PINS
 # The builder balances each partition by its view's latest clock tree path,
@@ -188,6 +206,8 @@ foreach {instance block} $partition_instances {
   set iterm [[[block] findInst $instance] findITerm clk]
   lassign [box_centre [$iterm getBBox]] pin_x pin_y
 
+  # A step up that brings the pin no earlier (a long wire back from the
+  # trunk) is taken back, and the climb ends there.
   set raised 0
   while {[mid_arrival $pin ss] > [dict get $targets ss] || [mid_arrival $pin ff] > [dict get $targets ff]} {
     set net [$iterm getNet]
@@ -195,10 +215,21 @@ foreach {instance block} $partition_instances {
     if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       break
     }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {[llength [$upper getBTerms]]} {
+      break
+    }
+    set before [mid_arrival $pin ss]
     $iterm disconnect
-    $iterm connect [[[$driver getInst] findITerm A] getNet]
-    remove_unloaded $net
+    $iterm connect $upper
     estimate_parasitics -placement
+    if {[mid_arrival $pin ss] >= $before} {
+      $iterm disconnect
+      $iterm connect $net
+      estimate_parasitics -placement
+      break
+    }
+    remove_unloaded $net
     incr raised
   }
 
@@ -229,7 +260,8 @@ foreach {instance block} $partition_instances {
 # Port budgets count from the mean arrival at the top's registers, and the
 # registers on port paths must stay close to it. One that the tree left
 # further off moves to the nearby register leaf whose registers come
-# closest to the mean.
+# closest to the mean, unless the longer wire to it would take the clock
+# pin's slew past the limit.
 proc port_registers {} {
   set found {}
   set inputs {}
@@ -281,6 +313,18 @@ proc leaves_near {x y reach corner} {
   return $leaves
 }
 
+# Worst clock slew over the registers of one leaf net
+proc leaf_slew {leaf} {
+  set worst 0.0
+  foreach iterm [$leaf getITerms] {
+    if {![$iterm isOutputSignal] && [is_register_clock $iterm]} {
+      set pin [get_pins [get_full_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
 set mean [top_register_mean ss]
 set leaf_moves {}
 foreach pin [port_registers] {
@@ -290,24 +334,32 @@ foreach pin [port_registers] {
   }
   set inst [[block] findInst [get_full_name [$pin instance]]]
   set iterm [$inst findITerm CLK]
+  set home [$iterm getNet]
   lassign [box_centre [$inst getBBox]] x y
-  set best [$iterm getNet]
-  set best_offset $offset
+  set candidates {}
   foreach entry [leaves_near $x $y $port_register_reach ss] {
     lassign $entry leaf arrival
-    if {abs($arrival - $mean) < abs($best_offset)} {
-      set best $leaf
-      set best_offset [expr {$arrival - $mean}]
+    if {abs($arrival - $mean) < abs($offset)} {
+      lappend candidates [list $leaf [expr {abs($arrival - $mean)}]]
     }
   }
-  if {$best ne [$iterm getNet]} {
+  set moved_to $home
+  foreach entry [lsort -real -index 1 $candidates] {
+    set leaf [lindex $entry 0]
     $iterm disconnect
-    $iterm connect $best
-    dict incr leaf_moves [$best getName]
+    $iterm connect $leaf
+    estimate_parasitics -placement
+    if {[leaf_slew $leaf] <= $port_register_slew} {
+      set moved_to $leaf
+      dict incr leaf_moves [$leaf getName]
+      break
+    }
+    $iterm disconnect
+    $iterm connect $home
     estimate_parasitics -placement
   }
-  puts [format "clock: port register %s %+.1f ps from the mean at SS, now %+.1f ps on %s" \
-    [$inst getName] $offset [expr {[mid_arrival $pin ss] - $mean}] [$best getName]]
+  puts [format "clock: port register %s %+.1f ps from the mean at SS, now %+.1f ps on %s, %.1f ps slew" \
+    [$inst getName] $offset [expr {[mid_arrival $pin ss] - $mean}] [$moved_to getName] [get_property $pin slew_max]]
 }
 
 # PORT BUDGETS
@@ -325,7 +377,7 @@ clock_figures clock_tree
 # across the levels.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 if {[catch {check_placement -verbose -report_file_name $run_dir/reports/clock.placement.rpt} message]} {
   flow_fail "placement: $message"

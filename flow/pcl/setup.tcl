@@ -13,6 +13,7 @@ set top_routing_layer M7
 # clock tree, by flow/top_stage.tcl.
 set stage_order {floorplan pdn global_place detail_place scan clock route finish}
 set hold_margin 15
+set shift_hold_margin 5
 set route_adjustment 0.25
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 

@@ -6,6 +6,7 @@ set top_routing_layer M6
 # Chains are stitched on the detailed placement, ahead of the clock tree.
 set stage_order {floorplan pdn global_place detail_place scan clock route finish}
 set hold_margin 15
+set shift_hold_margin 5
 set route_adjustment 0.25
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
