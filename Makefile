@@ -198,6 +198,7 @@ own-checks:
 # with wires estimated from the placement and ideal clocks.
 FLAT_WORK ?= $(CHECK_DIR)/flat
 FLAT_SDC_DIR ?= constraints
+FLAT_PARTITION_SDC_DIR ?= constraints
 FLAT_PAGE ?= doc/budgets.rst
 FLAT_ROUTED = $(if $(strip $(foreach level,$(LEVELS),$(if $(wildcard $(FLOW_DIR)/$(level)/final.v),,$(level)))),0,1)
 FLAT_STAGE = $(if $(filter 1,$(FLAT_ROUTED)),final,detail_place)
@@ -220,7 +221,7 @@ flat-timing:
 	    || { echo "FAULT flat timing: no wire estimate for $$level"; tail -n 5 $(FLAT_WORK)/spef/$$level.log; exit 1; }; \
 	done; fi
 	@for mode in func shift; do \
-	  $(PYTHON) scripts/flat_timing.py groups --mode $$mode --out $(FLAT_WORK)/groups_$$mode.txt || exit 1; \
+	  $(PYTHON) scripts/flat_timing.py groups --mode $$mode --constraints $(FLAT_PARTITION_SDC_DIR) --out $(FLAT_WORK)/groups_$$mode.txt || exit 1; \
 	  for corner in slow fast; do \
 	    case $$corner in slow) parasitics="$(call flat_parasitics,slow)";; fast) parasitics="$(call flat_parasitics,fast)";; esac; \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_WORK)/$${mode}_$$corner FLAT_ROUTED=$(FLAT_ROUTED) \
@@ -230,7 +231,7 @@ flat-timing:
 	      || { echo "FAULT flat timing: the $$mode session at the $$corner corner stopped"; grep -m 5 -E "Error|error" $(FLAT_WORK)/$${mode}_$$corner.log; tail -n 3 $(FLAT_WORK)/$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
-	@$(PYTHON) scripts/flat_timing.py report --work $(FLAT_WORK) --sdc-dir $(FLAT_SDC_DIR) \
+	@$(PYTHON) scripts/flat_timing.py report --work $(FLAT_WORK) --sdc-dir $(FLAT_SDC_DIR) --constraints $(FLAT_PARTITION_SDC_DIR) \
 	  --source "$(strip $(FLAT_SOURCE))" $(if $(FLAT_PAGE),--page $(FLAT_PAGE))
 
 # EQUIVALENCE OF THE CI FLOW

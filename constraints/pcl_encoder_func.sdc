@@ -33,11 +33,16 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Keys: 380 ps before the strip's north edge, and 60 ps more for the top's
-# input buffers and the drop to this north edge (key_valid comes from over the
-# top column next door). 475 ps remain for the input register.
-set_input_delay {*}$outside -max 440 [get_ports key_*]
-set_input_delay {*}$outside -min 0 [get_ports key_*]
+# Keys: 380 ps before the strip's north edge, then the top's input buffers
+# and up to 370 um of wire to this north edge (key_valid comes from over the
+# top column next door), about 130 ps. The top also clocks the encoder about
+# 50 ps ahead of its own registers, to keep hold on these paths, and that
+# counts against the encoder. Flat timing puts the sum at 560 ps; with 40 ps
+# kept for the top's next layout, 600 ps are outside and 315 ps remain for
+# the input register. At FF the earliest key has arrived 13 ps ahead of the
+# mean clock, so the hold side counts from 15 ps ahead.
+set_input_delay {*}$outside -max 600 [get_ports key_*]
+set_input_delay {*}$outside -min -15 [get_ports key_*]
 
 # Labels: this output register to the search and top-tree input registers over
 # up to 350 um of band. 250 ps at each end and 415 ps of repeated band leave

@@ -37,8 +37,8 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
 # Functional ports keep their functional budgets, since the same band logic
 # and the same key source drive them.
-set_input_delay {*}$outside -max 440 [get_ports key_*]
-set_input_delay {*}$outside -min 0 [get_ports key_*]
+set_input_delay {*}$outside -max 600 [get_ports key_*]
+set_input_delay {*}$outside -min -15 [get_ports key_*]
 set_output_delay {*}$outside -max 665 [get_ports label_*]
 set_output_delay {*}$outside -min 0 [get_ports label_*]
 set_input_delay {*}$outside -max 460 [get_ports wr_*]

@@ -49,8 +49,10 @@ set_output_delay {*}$outside -max 665 [get_ports match_*]
 set_output_delay {*}$outside -min 0 [get_ports match_*]
 
 # Reset: a reset pipeline stage in the band drives the partition's own reset
-# register, with the write bus's budget.
-set_input_delay {*}$outside -max 460 [get_ports rst_n]
+# register. The stage stands west of the encoder (x = 172 um) and drives all
+# five partitions, so the east placement's pin is over 400 um of buffered wire
+# away. Its flat figure is 532 ps, and 560 ps are outside.
+set_input_delay {*}$outside -max 560 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan: chains hop between levels along the band like the labels.

@@ -69,6 +69,18 @@ else
     $make_command -s flat-timing FLAT_SDC_DIR="$work/flat/sdc" FLAT_WORK="$work/flat/run" FLAT_PAGE=
 fi
 
+# A partition's port budget that the page cannot read
+mkdir -p "$work/flat/partition_sdc"
+cp constraints/pcl_search_*.sdc constraints/pcl_encoder_*.sdc "$work/flat/partition_sdc/"
+sed -i -E 's/^(set_input_delay .* -min) -15 (\[get_ports key_\*\])/\1 -1.5e1 \2/' "$work/flat/partition_sdc/pcl_encoder_func.sdc"
+if cmp -s constraints/pcl_encoder_func.sdc "$work/flat/partition_sdc/pcl_encoder_func.sdc"; then
+  echo "FAULT flat_timing_budget: no key budget to change in constraints/pcl_encoder_func.sdc"
+  failures=$((failures + 1))
+else
+  expect_fault flat_timing_budget "cannot read the port delay" \
+    $make_command -s flat-timing FLAT_PARTITION_SDC_DIR="$work/flat/partition_sdc" FLAT_WORK="$work/flat/budget" FLAT_PAGE=
+fi
+
 # OWN LAYOUT CHECKS
 # At the top: u_search1 moved 10 um east, every cell made SLVT, and a
 # sign-off report with 2.6% of drop

@@ -19,7 +19,7 @@ INTERFACES = {
     "resets": "core reset into the partitions",
     "scan": "scan chains between levels",
 }
-DELAY = re.compile(r"^\s*set_(input|output)_delay\s+.*?-(max|min)\s+(\d+(?:\.\d+)?)\s+.*?\[get_ports\s+(\{[^}]*\}|\S+)\]\s*$")
+DELAY = re.compile(r"^\s*set_(input|output)_delay\s+.*?-(max|min)\s+(-?\d+(?:\.\d+)?)\s+.*?\[get_ports\s+(\{[^}]*\}|\S+)\]\s*$")
 
 
 def fault(message):
@@ -39,10 +39,12 @@ def read_text(path):
 # group of ports with its -max and -min budget in ps.
 def sdc_groups(level, mode):
     groups = {}
-    path = f"constraints/{level}_{mode}.sdc"
+    path = f"{CONSTRAINTS}/{level}_{mode}.sdc"
     for line in read_text(path).splitlines():
         found = DELAY.match(line)
         if not found:
+            if re.match(r"^\s*set_(input|output)_delay\b", line):
+                fault(f"cannot read the port delay in {path}: {line.strip()}")
             continue
         direction, side, value, ports = found.groups()
         patterns = tuple(ports.strip("{}").split())
@@ -304,13 +306,16 @@ parser = argparse.ArgumentParser(description="Port groups for flat timing, and i
 commands = parser.add_subparsers(dest="command", required=True)
 groups = commands.add_parser("groups", help="the partitions' port groups of one mode")
 groups.add_argument("--mode", required=True, choices=MODES)
+groups.add_argument("--constraints", default="constraints", help="where the partitions' SDCs are")
 groups.add_argument("--out", required=True)
 summarize = commands.add_parser("report", help="slacks of every session, and the budget page")
 summarize.add_argument("--work", required=True)
 summarize.add_argument("--sdc-dir", default="constraints", help="where the top's SDCs were read")
+summarize.add_argument("--constraints", default="constraints", help="where the partitions' SDCs are")
 summarize.add_argument("--source", required=True, help="what was timed, for the summary and the page")
 summarize.add_argument("--page", help="the budget page to write")
 arguments = parser.parse_args()
+CONSTRAINTS = arguments.constraints
 if arguments.command == "groups":
     write_groups(arguments)
 else:

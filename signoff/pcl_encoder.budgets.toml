@@ -1,6 +1,6 @@
 [[timing.port]]
 name = "key_*"
-input_ns = [0.0, 0.44]
+input_ns = [-0.015, 0.6]
 
 [[timing.port]]
 name = "wr_*"

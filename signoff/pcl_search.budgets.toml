@@ -8,7 +8,7 @@ input_ns = [0.0, 0.46]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.46]
+input_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = "match_*"
