@@ -415,22 +415,133 @@ clock-report: $(TOP_DIR)/final.odb $(TOP_FLAT_INPUTS) flow/clock_report.tcl
 	done
 
 # HAND-OFF
-# GDS, abstracts, the partitions' timing views, the flat netlist, parasitics
-# and constraints for integration, with a list of checksums
-doc/pinmap.rst: $(TOP_DIR)/final.def flow/pinmap.py
-	$(PYTHON) flow/pinmap.py $< $@
+# GDS, abstracts, timing views, netlists, parasitics of every corner that
+# sign-off reads and constraints by mode, for integration, with the pin map,
+# the budgets, the checks of the views and constraints, a file list and
+# checksums
+TOP_VIEW_CORNERS := slow fast typical
+TOP_TIMING_VIEWS = $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_DIR)/pcl_$(corner).lib)
+TOP_CORNER_SPEFS = $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_DIR)/final_$(corner).spef)
+HANDOFF_MODES := func shift
+HANDOFF_SDC_DIR = $(TOP_DIR)/sdc
+HANDOFF_SDCS = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(level)_$(mode).sdc))
+READ_BACK_CORNERS := slow fast
+READ_BACK_LOGS = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(READ_BACK_CORNERS),\
+  $(HANDOFF_SDC_DIR)/read_back_$(level)_$(mode)_$(corner).txt)))
+PORT_WORK = $(TOP_DIR)/ports
+PORT_TOLERANCE_PS := 10
+STA ?= sta
+.PHONY: top-views handoff-sdc check-pins-pcl port-compare handoff-self-test
 
-handoff: $(TOP_DIR)/final.gds $(TOP_DIR)/final.spef $(TOP_DIR)/pcl.lef doc/pinmap.rst $(TOP_VIEWS) $(TOP_FLAT_INPUTS)
+# The top's timing views and parasitics, one session a corner, with the
+# partitions linked by their own timing views of the same corner
+$(TOP_TIMING_VIEWS) $(TOP_CORNER_SPEFS) &: $(TOP_DIR)/final.odb $(TOP_VIEWS) flow/top_views.tcl constraints/pcl_func.sdc
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner BLOCK_DIR=$(FLOW_DIR) VIEW_DIR=$(TOP_DIR) \
+	  $(PNR_RUN) flow/top_views.tcl > $(TOP_DIR)/top_views_$$corner.log 2>&1 \
+	    || { grep -E "Error|ERROR" $(TOP_DIR)/top_views_$$corner.log | head -n 20; tail -n 5 $(TOP_DIR)/top_views_$$corner.log; exit 1; }; \
+	  grep "^top views" $(TOP_DIR)/top_views_$$corner.log; \
+	done
+
+top-views: $(TOP_TIMING_VIEWS) $(TOP_CORNER_SPEFS)
+
+# Each level's SDC of each mode as the timer writes it from the routed
+# database, every pattern, variable and reference register resolved
+# level, mode, parasitics and views that the session reads
+define handoff_sdc_rule
+$(HANDOFF_SDC_DIR)/$(1)_$(2).sdc: $(FLOW_DIR)/$(1)/final.odb $(3) constraints/$(1)_$(2).sdc flow/write_sdc.tcl
+	@mkdir -p $$(@D)
+	LEVEL=$(1) MODE=$(2) BLOCK_DIR=$(FLOW_DIR) SDC_OUT=$$@ \
+	$(PNR_RUN) flow/write_sdc.tcl > $(HANDOFF_SDC_DIR)/$(1)_$(2).log 2>&1 \
+	  || { grep -E "Error|ERROR" $(HANDOFF_SDC_DIR)/$(1)_$(2).log | head -n 20; rm -f $$@; exit 1; }
+	@grep "^write_sdc $(1)" $(HANDOFF_SDC_DIR)/$(1)_$(2).log
+endef
+$(foreach block,$(PARTITIONS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(block),$(mode),\
+  $(FLOW_DIR)/$(block)/final_slow.spef $(FLOW_DIR)/$(block)/final_fast.spef))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,pcl,$(mode),$(TOP_CORNER_SPEFS) $(TOP_VIEWS))))
+
+# Each written SDC read back in a plain timer with the kit's Liberty, the
+# level's netlist and parasitics, and at the top the partitions' views; a
+# message from read_sdc fails it
+# level, mode, corner
+define read_back_rule
+$(HANDOFF_SDC_DIR)/read_back_$(1)_$(2)_$(3).txt: $(HANDOFF_SDC_DIR)/$(1)_$(2).sdc flow/read_sdc_check.tcl
+	@LEVEL=$(1) CHECK_CORNER=$(3) CHECK_NETLIST=$(FLOW_DIR)/$(1)/final.v CHECK_SDC=$$< \
+	CHECK_SPEF=$(FLOW_DIR)/$(1)/final_$(3).spef \
+	CHECK_VIEWS="$(if $(filter pcl,$(1)),$(foreach block,$(PARTITIONS),$(FLOW_DIR)/$(block)/$(block)_$(3).lib))" \
+	$(STA) -no_init -no_splash -exit flow/read_sdc_check.tcl > $$(basename $$@).log 2>&1; \
+	  status=$$$$?; grep -E "^(FAULT|note|read_sdc_check)" $$(basename $$@).log > $$@.new; cat $$@.new; \
+	  [ $$$$status -eq 0 ] && grep -q "^read_sdc_check $(1) .* 0 faults" $$@.new && mv $$@.new $$@
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(READ_BACK_CORNERS),\
+  $(eval $(call read_back_rule,$(level),$(mode),$(corner))))))
+
+$(HANDOFF_SDC_DIR)/read_back.txt: $(READ_BACK_LOGS)
+	cat $^ > $@
+
+handoff-sdc: $(HANDOFF_SDC_DIR)/read_back.txt
+
+# The top's views against flat timing at every port, at each corner: the
+# view in a plain timer, the flat design in the router's timer, both with
+# the top's written SDC counted from the clock pins. Any difference over
+# the tolerance fails.
+$(PORT_WORK)/report.rst: $(TOP_TIMING_VIEWS) $(TOP_CORNER_SPEFS) $(HANDOFF_SDC_DIR)/pcl_func.sdc $(TOP_FLAT_INPUTS) \
+  flow/port_compare.py flow/port_timing.tcl
+	@rm -rf $(PORT_WORK) && mkdir -p $(PORT_WORK)
+	$(PYTHON) flow/port_compare.py prepare --netlist $(TOP_DIR)/final.v --sdc $(HANDOFF_SDC_DIR)/pcl_func.sdc \
+	  --wrapper $(PORT_WORK)/pcl_view.v --port-sdc $(PORT_WORK)/ports.sdc
+	@for corner in $(TOP_VIEW_CORNERS); do \
+	  PORT_DESIGN=view PORT_CORNER=$$corner PORT_OUT=$(PORT_WORK)/view_$$corner.txt PORT_VIEW=$(TOP_DIR)/pcl_$$corner.lib \
+	  PORT_WRAPPER=$(PORT_WORK)/pcl_view.v PORT_SDC=$(PORT_WORK)/ports.sdc \
+	  $(STA) -no_init -no_splash -exit flow/port_timing.tcl > $(PORT_WORK)/view_$$corner.log 2>&1; \
+	  grep -q "^port timing: view" $(PORT_WORK)/view_$$corner.log || { tail -n 5 $(PORT_WORK)/view_$$corner.log; exit 1; }; \
+	  PORT_DESIGN=flat PORT_CORNER=$$corner PORT_OUT=$(PORT_WORK)/flat_$$corner.txt PORT_SDC=$(PORT_WORK)/ports.sdc \
+	  PORT_NETLISTS="$(foreach level,$(LEVELS),$(FLOW_DIR)/$(level)/final.v)" \
+	  PORT_PARASITICS=". $(TOP_DIR)/final_$$corner.spef $(foreach index,0 1 2 3,u_search$(index) $(FLOW_DIR)/pcl_search/final_$$corner.spef) \
+	    u_encoder $(FLOW_DIR)/pcl_encoder/final_$$corner.spef" \
+	  $(PNR_RUN) flow/port_timing.tcl > $(PORT_WORK)/flat_$$corner.log 2>&1; \
+	  grep -q "^port timing: flat" $(PORT_WORK)/flat_$$corner.log || { tail -n 5 $(PORT_WORK)/flat_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) flow/port_compare.py compare --work $(PORT_WORK) --corners $(TOP_VIEW_CORNERS) \
+	  --tolerance $(PORT_TOLERANCE_PS) --report $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+
+port-compare: $(PORT_WORK)/report.rst
+
+# The pin map with each pin's clock and budgets, from the routed DEF and
+# the written SDCs
+doc/pinmap.rst $(TOP_DIR)/pinmap.csv &: $(TOP_DIR)/final.def flow/pinmap.py $(HANDOFF_SDC_DIR)/pcl_func.sdc $(HANDOFF_SDC_DIR)/pcl_shift.sdc
+	$(PYTHON) flow/pinmap.py $(TOP_DIR)/final.def doc/pinmap.rst --csv $(TOP_DIR)/pinmap.csv \
+	  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_SDC_DIR)/pcl_$(mode).sdc)
+
+# The routed top against the frozen edge assignment: the floorplan check
+# with each edge's pin count and layers as well
+check-pins-pcl: $(TOP_DIR)/final.odb
+	@CHECK_ROUTED=1 $(call check_floorplan,pcl,$(TOP_DIR)/final.def)
+
+# The hand-off's own checks on bad inputs: each must fail
+handoff-self-test: $(TOP_DIR)/final.odb $(HANDOFF_SDC_DIR)/pcl_search_func.sdc $(PORT_WORK)/report.rst
+	FLOW_DIR=$(FLOW_DIR) SDC_DIR=$(HANDOFF_SDC_DIR) PORT_WORK=$(PORT_WORK) OPENROAD=$(OPENROAD) STA=$(STA) \
+	  PYTHON=$(PYTHON) flow/test_checks.sh handoff
+
+handoff: $(TOP_DIR)/final.gds $(TOP_DIR)/pcl.lef $(TOP_TIMING_VIEWS) $(TOP_CORNER_SPEFS) $(TOP_VIEWS) $(TOP_FLAT_INPUTS) \
+  $(HANDOFF_SDC_DIR)/read_back.txt $(PORT_WORK)/report.rst doc/pinmap.rst check-pins-pcl
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/netlist $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc
+	mkdir -p $(foreach folder,gds lef lib netlist spef sdc reports,$(HANDOFF_DIR)/$(folder))
 	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/gds/pcl.gds
 	cp $(TOP_DIR)/pcl.lef $(foreach block,$(PARTITIONS),$(FLOW_DIR)/$(block)/$(block).lef) $(HANDOFF_DIR)/lef/
-	cp $(filter %.lib,$(TOP_VIEWS)) $(HANDOFF_DIR)/lib/
-	cat $(foreach block,$(PARTITIONS),$(FLOW_DIR)/$(block)/final.v) $(TOP_DIR)/final.v > $(HANDOFF_DIR)/netlist/pcl.v
-	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/spef/pcl.spef
-	$(foreach block,$(PARTITIONS),$(foreach corner,slow fast,cp $(FLOW_DIR)/$(block)/final_$(corner).spef $(HANDOFF_DIR)/spef/$(block)_$(corner).spef;))
-	cp constraints/pcl_func.sdc constraints/pcl_shift.sdc $(foreach block,$(PARTITIONS),constraints/$(block)_func.sdc constraints/$(block)_shift.sdc) $(HANDOFF_DIR)/sdc/
-	cp doc/pinmap.rst $(HANDOFF_DIR)/
+	cp $(TOP_TIMING_VIEWS) $(filter %.lib,$(TOP_VIEWS)) $(HANDOFF_DIR)/lib/
+	$(foreach level,$(LEVELS),cp $(FLOW_DIR)/$(level)/final.v $(HANDOFF_DIR)/netlist/$(level).v;)
+	cat $(foreach block,$(PARTITIONS),$(FLOW_DIR)/$(block)/final.v) $(TOP_DIR)/final.v > $(HANDOFF_DIR)/netlist/pcl_all_levels.v
+	$(foreach corner,$(TOP_VIEW_CORNERS),cp $(TOP_DIR)/final_$(corner).spef $(HANDOFF_DIR)/spef/pcl_$(corner).spef;)
+	$(foreach block,$(PARTITIONS),$(foreach corner,$(TOP_VIEW_CORNERS),\
+	  cp $(FLOW_DIR)/$(block)/final_$(corner).spef $(HANDOFF_DIR)/spef/$(block)_$(corner).spef;))
+	cp $(HANDOFF_SDCS) $(HANDOFF_DIR)/sdc/
+	cp $(HANDOFF_SDC_DIR)/read_back.txt $(HANDOFF_DIR)/reports/sdc_read_back.txt
+	cp $(PORT_WORK)/report.rst $(HANDOFF_DIR)/reports/view_ports.rst
+	grep -E "^(ok|FAULT|check_floorplan)" $(TOP_DIR)/final.check.log > $(HANDOFF_DIR)/reports/pin_check.txt
+	cp doc/pinmap.rst $(TOP_DIR)/pinmap.csv doc/budgets.rst $(HANDOFF_DIR)/
+	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS ! -name FILES -printf '%P %s\n' | sort > FILES
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"
 

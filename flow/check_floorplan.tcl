@@ -307,6 +307,49 @@ if {$misplaced} {
   passed "pins: $checked signal pins on their edges"
 }
 
+# ROUTED TOP PINS
+# The edge assignment is frozen, and with it each edge's pin count and
+# layers: north and south on M5, west on M4 and M6.
+if {$level eq "pcl" && [info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
+  set frozen {top {121 M5} bottom {32 M5} left {109 {M4 M6}} right {0 {}}}
+  set counts {top 0 bottom 0 left 0 right 0 inside 0}
+  set off_layer 0
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set edge [pin_edge $bterm]
+    dict incr counts $edge
+    if {$edge eq "inside"} {
+      continue
+    }
+    set layers [lindex [dict get $frozen $edge] 1]
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni $layers} {
+          incr off_layer
+          fault "routed pins: [$bterm getName] is on $layer, not [join $layers { or }]"
+        }
+      }
+    }
+  }
+  set wrong_count 0
+  dict for {edge rule} $frozen {
+    if {[dict get $counts $edge] != [lindex $rule 0]} {
+      incr wrong_count
+      fault "routed pins: [dict get $counts $edge] signal pins on the $edge edge, the frozen map has [lindex $rule 0]"
+    }
+  }
+  if {[dict get $counts inside]} {
+    incr wrong_count
+    fault "routed pins: [dict get $counts inside] signal pins off every edge"
+  }
+  if {!$off_layer && !$wrong_count} {
+    passed "routed pins: [join [lmap {edge rule} $frozen {expr {[lindex $rule 0] ? "[lindex $rule 0] $edge" : [continue]}}] {, }], every pin on its frozen layer"
+  }
+}
+
 # ROUTING LAYERS
 # Partitions route up to M6 and the top up to M7; the partitions' supply
 # pins are on M6, where the top's M7 meets them.

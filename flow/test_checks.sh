@@ -2,6 +2,64 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# HAND-OFF CHECKS
+# The routed-top pin check, the SDC read-back and the view comparison, each
+# on a bad copy of its input. They run alone, on the hand-off's own files.
+if [ "${1:-}" = handoff ]; then
+  flow=${FLOW_DIR:-build/flow}
+  sdc_dir=${SDC_DIR:-$flow/pcl/sdc}
+  port_work=${PORT_WORK:-$flow/pcl/ports}
+  python=${PYTHON:-python3}
+  work=$flow/pcl/handoff_tests
+  rm -rf "$work"
+  mkdir -p "$work"
+  failures=0
+
+  expect_fault() {
+    local name=$1 pattern=$2 log=$3 status=$4
+    if [ "$status" -ne 0 ] && grep -Eq -- "$pattern" "$log"; then
+      echo "ok    $name: fails with '$(grep -Em1 -- "$pattern" "$log")'"
+    else
+      echo "FAULT $name: the check did not fail with '$pattern' (exit $status)"
+      failures=$((failures + 1))
+    fi
+  }
+
+  # result_valid moved from the south edge to the north edge
+  "$python" - "$flow/pcl/final.def" "$work/moved_pin.def" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+height = int(re.search(r"^DIEAREA \( \S+ \S+ \) \( \S+ (\S+) \) ;", text, re.M).group(1))
+entry = re.compile(r"(- result_valid \+ NET result_valid .*?\+ PLACED \( (\d+) )(\d+)( \) N ;)", re.S)
+moved, count = entry.subn(lambda match: f"{match.group(1)}{height - int(match.group(3))}{match.group(4)}", text, count=1)
+if count != 1:
+    sys.exit("no south pin result_valid in the DEF")
+open(sys.argv[2], "w").write(moved)
+EOF
+  CHECK_ROUTED=1 LEVEL=pcl CHECK_DEF=$work/moved_pin.def \
+    CHECK_LEFS="$flow/pcl_search/pcl_search.lef $flow/pcl_encoder/pcl_encoder.lef" \
+    ${OPENROAD:-openroad} -no_splash -exit flow/check_floorplan.tcl > "$work/moved_pin.log" 2>&1
+  expect_fault "routed pin on the wrong edge" "FAULT pins: result_valid is on the top edge" "$work/moved_pin.log" $?
+
+  # A written SDC with a constraint on a port that the netlist lacks
+  { cat "$sdc_dir/pcl_search_func.sdc"; echo "set_input_delay 100 -clock clk [get_ports no_such_port]"; } > "$work/bad.sdc"
+  LEVEL=pcl_search CHECK_CORNER=slow CHECK_NETLIST=$flow/pcl_search/final.v CHECK_SDC=$work/bad.sdc CHECK_VIEWS= CHECK_SPEF= \
+    ${STA:-sta} -no_init -no_splash -exit flow/read_sdc_check.tcl > "$work/bad_sdc.log" 2>&1
+  expect_fault "SDC read back with an unknown port" "FAULT read_sdc: .*no_such_port" "$work/bad_sdc.log" $?
+
+  # The flat design's hold slack at one key pin 20 ps worse than the view's
+  mkdir -p "$work/ports"
+  cp "$port_work"/view_*.txt "$port_work"/flat_*.txt "$work/ports/"
+  awk '$1 == "key_dst_addr[0]" { $4 = $4 - 20 } { print }' "$port_work/flat_slow.txt" > "$work/ports/flat_slow.txt"
+  "$python" flow/port_compare.py compare --work "$work/ports" --corners slow fast typical --tolerance 10 \
+    --report "$work/ports/report.rst" > "$work/ports.log" 2>&1
+  expect_fault "view against flat timing" "key_dst_addr\[0\] hold slack" "$work/ports/report.rst" $?
+
+  echo "$failures of 3 bad hand-off inputs passed the checks"
+  [ "$failures" -eq 0 ]
+  exit
+fi
+
 work=build/flow/pcl_search/check_tests
 netlist=build/synth/pcl_search/synth.v
 sdc=constraints/pcl_search_func.sdc

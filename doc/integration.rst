@@ -1,0 +1,405 @@
+Integration notes
+=================
+
+Murrelet-PCL is a hard block of 703.350 x 140.670 um that the switch places
+32 times, once per 400 Gb/s port. It sits in a strip between the parser to
+the north and the match-action stage to the south. Keys enter on the north
+edge, results leave on the south edge, and the control port, clocks, resets
+and scan pins are on the west end. These notes are for the engineer who
+places the copies and times and powers them at the chip. The block's
+function and registers are in the specification and in *Murrelet-PCL
+interface*.
+
+Unless a figure names another run, it is from ``make handoff`` on the
+routed layouts of ``make route-pcl``, ``route-pcl_search`` and
+``route-pcl_encoder``, recorded in *Hand-off views and their checks*
+(``runs/handoff-views.rst``). The timing figures are at the slow corner
+(SS, 0.63 V, 100 C) for setup and at the slow and fast corners for hold,
+with the derates and uncertainties of the block's own SDC.
+
+Hand-off
+--------
+
+``make handoff`` writes ``build/handoff`` with a list of its files
+(``FILES``) and their checksums (``SHA256SUMS``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - ``gds``
+     - ``pcl.gds``, the assembled layout with both partitions' layouts in
+       place
+   * - ``lef``
+     - ``pcl.lef``, the block as the switch places it, and the partitions'
+       abstracts
+   * - ``lib``
+     - timing views of ``pcl`` and of both partitions at ``slow``, ``fast``
+       and ``typical``
+   * - ``netlist``
+     - each level's routed netlist (``pcl.v``, ``pcl_search.v``,
+       ``pcl_encoder.v``) and all three in one file (``pcl_all_levels.v``)
+   * - ``spef``
+     - parasitics of every level at ``slow``, ``fast`` and ``typical``, the
+       corners that sign-off reads
+   * - ``sdc``
+     - each level's SDC in the modes ``func`` and ``shift``, written by the
+       timer with every value resolved
+   * - ``reports``
+     - the checks below, as they ran for this hand-off
+   * - top folder
+     - the pin map (``pinmap.rst``, ``pinmap.csv``) and the partitions'
+       budgets with their flat figures (``budgets.rst``)
+
+Each corner's timing view is written in a session of its own, from the
+functional SDC without its ``set_driving_cell`` lines, so that the chip's
+driver is not counted twice. The top's views are written from its routed
+database with the partitions linked by their own timing views of the same
+corner, which is what the timer takes in a database that holds the
+partitions as blocks. The routed netlists hold fill and tap cells, which
+have no timing view, so a timer links them as empty boxes with a warning.
+
+The written SDCs read in a plain timer with the kit's Liberty, the hand-off
+netlist and parasitics, and need neither this project's scripts nor the
+sign-off installation. Each was read back in ``sta`` at the slow and fast
+corners with no message (``reports/sdc_read_back.txt``). In ``shift`` a
+plain timer passes no clock through a clock gate whose test enable is held
+high, so the registers behind the gates show as unconstrained there (7,233
+endpoints at the top). Sign-off times them.
+
+Outline and placement
+---------------------
+
+- The outline is 703.350 x 140.670 um, exactly five times as long as it is
+  high, and it has not changed since RTL freeze (*Murrelet-PCL
+  specification*, section Outline and areas).
+- The block is placed in R0. Its LEF declares no symmetry, and no other
+  orientation has been checked.
+- The LEF blocks M1 to M9 over the whole outline, with openings only at the
+  pins. The chip routes nothing over the block.
+- The north edge abuts the parser and the south edge abuts the match-action
+  stage. Their signals cross those edges on M5, at the positions of the pin
+  map.
+
+The edge and layer of every pin are frozen, as *Murrelet-PCL pin map*
+states. ``make check-pins-pcl`` holds the routed top to them and fails on a
+pin moved to another edge (``make handoff-self-test``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - span along the edge (um)
+   * - north
+     - ``key_dst_addr``, ``key_src_addr``, ``key_dst_port``,
+       ``key_src_port``, ``key_protocol``, over the encoder
+     - M5
+     - x 280.620 to 384.876
+   * - north
+     - ``key_tag``, ``key_valid``, over the top column
+     - M5
+     - x 398.364 to 401.436
+   * - south
+     - ``result_tag``, ``result_valid``, ``result_hit``,
+       ``result_rule_id``
+     - M5
+     - x 419.100 to 438.108
+   * - west
+     - AHB-Lite, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_*``
+     - M4 and M6
+     - y 0.732 to 73.884
+
+Pin positions along an edge are those of this layout. The pin map gives
+each pin's position, clock and budgets.
+
+Power
+-----
+
+The block's supply pins ``VDD`` and ``VSS`` are its M9 straps. The
+top's grid carries M8 straps of 1.6 um every 21.6 um and M9 straps of
+1.6 um every 43.2 um over the whole strip, with the VDD and VSS straps of a
+pair 3.6 um apart. M7 stacks take the supply down to the partitions' M6
+pins every 10.8 um. The chip connects to the M9 straps only.
+
+The IR-drop analysis feeds the block at a modeled bump array on M9
+(``flow/top_bumps.py``). There are six rows of bumps across the height, the
+rails taking turns from the south. Each row has one bump on every M9 strap
+of its rail, so a rail is fed every 43.2 um along the strip and every
+46.9 um across it. Each bump is a 16 um pad with five feed points 4 um
+apart along its strap. That gives 48 VDD bumps and 51 VSS bumps.
+
+The limit of 3% per rail is shared between the levels, since their drops
+add: 1.0% inside each partition and 2.0% at the top (*Floorplan and
+clocking*, section Power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - static drop, VDD
+     - limit
+     - run
+   * - ``pcl_search``
+     - 0.20%
+     - 1.0%
+     - *Whole sign-off runs of every level*
+   * - ``pcl_encoder``
+     - 0.36%
+     - 1.0%
+     - *Whole sign-off runs of every level*
+   * - ``pcl`` own
+     - see below
+     - 2.0%
+     -
+
+The top's own drop is being reworked. Its current figure stands in the run
+record *Whole sign-off runs of every level* (``runs/signoff-whole.rst``),
+which will be updated. The chip's grid between its bumps and the block's
+M9 straps may add what the block leaves of 3%. If the top meets its 2.0%,
+that is at most 3.0 - 2.0 - 0.36 = 0.64% (4.5 mV at the typical 0.70 V)
+over the encoder, the worst partition. This is derived from the limits and
+the partitions' measured drops, not measured at the chip.
+
+The same sign-off run gives the block 135.1 mW at its workload, 130.8 mW
+of it in the macros and partitions.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - ``func``
+     - ``shift``
+     - what it clocks
+   * - ``clk``
+     - ``clk``
+     - 943 ps (1.06 GHz)
+     - 10 ns (100 MHz)
+     - the lookup pipeline in every level, the write path's core side and
+       scan chains 0 to 3
+   * - ``hclk``
+     - ``hclk``
+     - 2.0 ns, asynchronous to ``clk``
+     - 10 ns (100 MHz)
+     - the AHB-Lite slave, the fabric side of the synchronizers and scan
+       chain 4
+
+In ``shift`` both clocks come from the tester and ``scan_en`` is high.
+
+Every port budget counts from the mean clock arrival at the top's own port
+registers, not from the clock pin. The written SDCs carry this as a
+reference register for each clock, the one nearest the mean at both
+corners (``u_tag_delay.g_stage[16].tag_value[15]`` for ``clk`` and
+``u_ahb_regs.g_wdata[3].value[21]`` for ``hclk``). The chip's tree must
+therefore treat the block's clock pins as pins with the insertion delays
+below, and balance them against the parser's and the match-action
+stage's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - ``clk`` SS
+     - ``clk`` FF
+     - ``hclk`` SS
+     - ``hclk`` FF
+   * - mean arrival at the top's port registers
+     - 595.9
+     - 365.1
+     - 172.0
+     - 100.0
+   * - spread of the top's registers, min to max
+     - 572.6 to 677.5
+     - 352.1 to 398.8
+     -
+     -
+   * - timing view, ``min_clock_tree_path`` / ``max_clock_tree_path``
+     - 463 / 672
+     - 278 / 400
+     - 143 / 161
+     - 86 / 99
+
+The arrivals are from ``make clock-report`` (``reports/clock_flat.rpt`` of
+the top), midway between early and late, with the SDC's ``BUFx4`` driving
+the clock pin. The view's figures are its own arcs at the fastest clock
+slew of their table.
+
+Resets
+------
+
+Both resets are active low, synchronous to their own clocks at the pins,
+and asserted for at least 8 cycles of their clock. At power-up they are
+asserted together and overlap for at least 8 ``hclk`` cycles. Either may
+then be asserted alone (*Murrelet-PCL specification*, section Clocks,
+resets and modes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - release
+     - meanwhile
+   * - ``rst_n``
+     - ``clk``
+     - passes three flip-flops to every level, so all stages leave reset on
+       one edge. With ``rst_n`` first sampled high on edge ``n``, the key
+       sampled on edge ``n + 3`` is the first accepted.
+     - Keys in flight and keys sampled meanwhile give no ``result_valid``.
+       Tables and macros keep their contents. Core ready reads low until 16
+       core cycles after the release, and COMMAND gets ERROR. A command that
+       the fabric holds is carried out in full afterwards.
+   * - ``hresetn``
+     - ``hclk``
+     - resets the AHB-Lite slave directly. A transfer in the first cycle
+       after the release is served.
+     - ``ahb_readyout`` is high. Lookups go on and their results do not
+       change. A request raised before the reset is carried out, and STATUS
+       shows busy until it completes.
+
+With both resets asserted together, a command in flight is dropped and not
+replayed. A dropped CLEAR can leave the tables partly cleared, so software
+repeats it (*Murrelet-PCL interface*, section Where requests meet).
+
+Port timing
+-----------
+
+The budgets are external delays counted from the mean clock arrival above.
+They are the specification's, and the pin map lists them for each pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - clock
+     - ``func`` max / min (ps)
+     - ``shift`` max / min (ps)
+   * - keys
+     - ``key_*``
+     - ``clk``
+     - 380 / 0
+     - 380 / 0
+   * - results
+     - ``result_*``
+     - ``clk``
+     - 425 / 0
+     - 425 / 0
+   * - core reset
+     - ``rst_n``
+     - ``clk``
+     - 380 / 0
+     - 380 / 0
+   * - AHB-Lite
+     - ``ahb_*``, ``hresetn``
+     - ``hclk``
+     - 1100 / 0
+     - 1100 / 0
+   * - scan, chains 0 to 3
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``clk``
+     - 190 / 0
+     - 4000 / 0
+   * - scan, chain 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``hclk``
+     - 400 / 0
+     - 4000 / 0
+   * - scan enable
+     - ``scan_en``
+     - ``clk`` and ``hclk``
+     - 190 / 0 and 400 / 0, held at 0
+     - 4000 / 0, held at 1
+
+A chip timer that reads the ``pcl`` view counts from the clock pin instead.
+``reports/view_ports.rst`` gives the slack of every port in that form, with
+the budgets above taken from the clock pin, for the view and for the flat
+design. At SS, for example, the keys show +755.5 ps of setup slack and
+-483.5 ps of hold slack, and the results -490.5 ps and +797.0 ps. Moved by
+the mean arrival of 595.9 ps, they come back to the budget's terms. The
+view agrees with flat timing within 5.4 ps at every port and corner
+(``make port-compare``, which fails beyond 10 ps). ``scan_en`` is left out
+of that comparison, because the view keeps an arc that the functional
+mode's case analysis disables inside the block.
+
+Note that the view's setup and hold arcs already carry the block's 5% cell
+and wire derates, while its clock-to-output arcs are written without them.
+With 5% derates on cells and wires at the chip, as in the comparison, the
+clock-to-output arcs take them and the view matches the flat design.
+Without them the results' clock-to-output reads about 45 ps short at SS.
+
+Scan
+----
+
+Scan is full, with muxed-D flip-flops. There are five chains, each from
+``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 3 run through chain ``i`` of
+``u_search0``, ``u_search1``, ``u_encoder``, ``u_search2`` and
+``u_search3`` and then the top's own flip-flops. Chain 4 holds the top's
+``hclk`` flip-flops. Every flip-flop inverts, so a bit arrives inverted
+once for each flip-flop it passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flip-flops
+     - shift at 100 MHz (us)
+   * - 0
+     - ``clk``
+     - 3,071
+     - 30.7
+   * - 1
+     - ``clk``
+     - 3,082
+     - 30.8
+   * - 2
+     - ``clk``
+     - 3,073
+     - 30.7
+   * - 3
+     - ``clk``
+     - 3,090
+     - 30.9
+   * - 4
+     - ``hclk``
+     - 167
+     - 1.7
+
+The lengths are from the chain maps of the routed levels
+(``scan_chains.txt`` of each level, 265 flip-flops a chain in each search
+pipeline and 1,107 or 1,108 in the encoder). ``make scan-sim`` shifts
+patterns through every chain of each level.
+
+Table writes
+------------
+
+Tables are written over AHB-Lite, one word a command, while lookups run.
+Software stages the word in WDATA0 to WDATA3 and writes COMMAND while
+STATUS shows core ready and not busy, then waits for busy to fall before
+the next command. Each command takes one idle lookup cycle, so writes wait
+while keys arrive on every edge. The registers, the command targets and the order
+of a multi-word update are in *Murrelet-PCL interface* (sections Registers
+and Where requests meet) and in the specification (section Table writes).
+
+Estimates
+---------
+
+These figures rest on a model and are estimates:
+
+- every timing figure on a path through an SRAM, since the fakeram views
+  are typical only and are derated by 10% at every corner;
+- the power and IR-drop figures, which take the modeled bump array and
+  fixed macro powers;
+- the top's views and the clock report's ``views`` design, which see the
+  partitions through their timing views. The flat comparison above bounds
+  that error at the top's ports.
+
+The three SPEF corners of a level come from one set of extraction rules,
+since the kit has one, each extracted in a session of its own.
