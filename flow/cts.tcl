@@ -169,6 +169,9 @@ if {[llength $macro_pins]} {
 }
 global_connect
 
+source flow/scan_order.tcl
+order_chains_by_leaf $run_dir/scan_chains_placed.txt $run_dir/scan_chains.txt
+
 # PORT BUDGETS
 # Budgets count from the mean arrival at the registers once the tree stands,
 # so the SDC is read again.

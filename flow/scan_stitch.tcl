@@ -204,6 +204,8 @@ proc stitch_chains {count map_file} {
 
 # STITCH
 set chain_lengths [stitch_chains $scan_chains $run_dir/scan_chains.txt]
+# The clock stage orders the chains again from this map.
+file copy -force $run_dir/scan_chains.txt $run_dir/scan_chains_placed.txt
 
 # PORT BUFFERS
 # Every switching port gets a buffer of its own, scan ports included.
