@@ -287,6 +287,48 @@ Power
   and channels) carry the partition-style grid below M7.
 - The top is fed at a modeled bump array on M9.
 
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pair pitch (um)
+     - role
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - stacks onto the partitions' M6 pins and the top's own M6 straps
+   * - M8
+     - horizontal
+     - 2.0
+     - 6.0
+     - carries current from the M9 straps to the M7 stacks
+   * - M9
+     - vertical
+     - 3.2
+     - 43.2
+     - takes the bumps
+
+M8 is at the layer's largest width, and the two rails of a pair stand 1.0 um
+apart, which the kit asks of metal 1.0 um wide or more over a long run. M8
+and M9 carry no signals, and M7 keeps the routing tracks it had.
+
+The bump array has six rows across the strip's height, 23.4 um apart, and
+the rails take turns by row. Each bump sits on an M9 strap of its own rail,
+so a rail's bumps are 43.2 um apart along a row and 46.9 um apart across.
+The nearest bumps of the two rails are 24.0 um apart centre to centre, and
+7.4 um of the row pitch is left between their 16 um pads. Each pad is modeled as feed points every
+4 um along the strap under it. The pitch follows from the M9 strap pitch and
+the strip's height, and it was not changed to meet the drop.
+
+The sign-off solver ties every supply pin shape of a hardened block to one
+terminal at the centre of the shape, so a partition's whole current enters
+the top's grid at the middle of its M6 pins. The top's grid is sized for
+that model, which concentrates the encoder's 50 mA on one column, rather
+than for the spread current that the partition's own grid delivers.
+
 The static IR limit of 3% per rail is split as 1.0% inside each partition and
 2.0% at the top, since the drops add. At the typical 0.70 V that is 7 mV and
 14 mV.

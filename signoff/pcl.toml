@@ -52,246 +52,246 @@ macro_mw = { fakeram_256x128 = 1.0, fakeram7_64x256 = 1.0 }
 # turns, 16 um pads, written by flow/top_bumps.py from the top's DEF.
 # VDD: 48 bumps, 240 feed points
 sources.VDD = [
-  ["M9", 12.896, 3.722],
-  ["M9", 12.896, 7.722],
-  ["M9", 12.896, 11.722],
-  ["M9", 12.896, 15.722],
-  ["M9", 12.896, 19.722],
-  ["M9", 56.096, 3.722],
-  ["M9", 56.096, 7.722],
-  ["M9", 56.096, 11.722],
-  ["M9", 56.096, 15.722],
-  ["M9", 56.096, 19.722],
-  ["M9", 99.296, 3.722],
-  ["M9", 99.296, 7.722],
-  ["M9", 99.296, 11.722],
-  ["M9", 99.296, 15.722],
-  ["M9", 99.296, 19.722],
-  ["M9", 142.496, 3.722],
-  ["M9", 142.496, 7.722],
-  ["M9", 142.496, 11.722],
-  ["M9", 142.496, 15.722],
-  ["M9", 142.496, 19.722],
-  ["M9", 185.696, 3.722],
-  ["M9", 185.696, 7.722],
-  ["M9", 185.696, 11.722],
-  ["M9", 185.696, 15.722],
-  ["M9", 185.696, 19.722],
-  ["M9", 228.896, 3.722],
-  ["M9", 228.896, 7.722],
-  ["M9", 228.896, 11.722],
-  ["M9", 228.896, 15.722],
-  ["M9", 228.896, 19.722],
-  ["M9", 272.096, 3.722],
-  ["M9", 272.096, 7.722],
-  ["M9", 272.096, 11.722],
-  ["M9", 272.096, 15.722],
-  ["M9", 272.096, 19.722],
-  ["M9", 315.296, 3.722],
-  ["M9", 315.296, 7.722],
-  ["M9", 315.296, 11.722],
-  ["M9", 315.296, 15.722],
-  ["M9", 315.296, 19.722],
-  ["M9", 358.496, 3.722],
-  ["M9", 358.496, 7.722],
-  ["M9", 358.496, 11.722],
-  ["M9", 358.496, 15.722],
-  ["M9", 358.496, 19.722],
-  ["M9", 401.696, 3.722],
-  ["M9", 401.696, 7.722],
-  ["M9", 401.696, 11.722],
-  ["M9", 401.696, 15.722],
-  ["M9", 401.696, 19.722],
-  ["M9", 444.896, 3.722],
-  ["M9", 444.896, 7.722],
-  ["M9", 444.896, 11.722],
-  ["M9", 444.896, 15.722],
-  ["M9", 444.896, 19.722],
-  ["M9", 488.096, 3.722],
-  ["M9", 488.096, 7.722],
-  ["M9", 488.096, 11.722],
-  ["M9", 488.096, 15.722],
-  ["M9", 488.096, 19.722],
-  ["M9", 531.296, 3.722],
-  ["M9", 531.296, 7.722],
-  ["M9", 531.296, 11.722],
-  ["M9", 531.296, 15.722],
-  ["M9", 531.296, 19.722],
-  ["M9", 574.496, 3.722],
-  ["M9", 574.496, 7.722],
-  ["M9", 574.496, 11.722],
-  ["M9", 574.496, 15.722],
-  ["M9", 574.496, 19.722],
-  ["M9", 617.696, 3.722],
-  ["M9", 617.696, 7.722],
-  ["M9", 617.696, 11.722],
-  ["M9", 617.696, 15.722],
-  ["M9", 617.696, 19.722],
-  ["M9", 660.896, 3.722],
-  ["M9", 660.896, 7.722],
-  ["M9", 660.896, 11.722],
-  ["M9", 660.896, 15.722],
-  ["M9", 660.896, 19.722],
-  ["M9", 12.896, 50.612],
-  ["M9", 12.896, 54.612],
-  ["M9", 12.896, 58.612],
-  ["M9", 12.896, 62.612],
-  ["M9", 12.896, 66.612],
-  ["M9", 56.096, 50.612],
-  ["M9", 56.096, 54.612],
-  ["M9", 56.096, 58.612],
-  ["M9", 56.096, 62.612],
-  ["M9", 56.096, 66.612],
-  ["M9", 99.296, 50.612],
-  ["M9", 99.296, 54.612],
-  ["M9", 99.296, 58.612],
-  ["M9", 99.296, 62.612],
-  ["M9", 99.296, 66.612],
-  ["M9", 142.496, 50.612],
-  ["M9", 142.496, 54.612],
-  ["M9", 142.496, 58.612],
-  ["M9", 142.496, 62.612],
-  ["M9", 142.496, 66.612],
-  ["M9", 185.696, 50.612],
-  ["M9", 185.696, 54.612],
-  ["M9", 185.696, 58.612],
-  ["M9", 185.696, 62.612],
-  ["M9", 185.696, 66.612],
-  ["M9", 228.896, 50.612],
-  ["M9", 228.896, 54.612],
-  ["M9", 228.896, 58.612],
-  ["M9", 228.896, 62.612],
-  ["M9", 228.896, 66.612],
-  ["M9", 272.096, 50.612],
-  ["M9", 272.096, 54.612],
-  ["M9", 272.096, 58.612],
-  ["M9", 272.096, 62.612],
-  ["M9", 272.096, 66.612],
-  ["M9", 315.296, 50.612],
-  ["M9", 315.296, 54.612],
-  ["M9", 315.296, 58.612],
-  ["M9", 315.296, 62.612],
-  ["M9", 315.296, 66.612],
-  ["M9", 358.496, 50.612],
-  ["M9", 358.496, 54.612],
-  ["M9", 358.496, 58.612],
-  ["M9", 358.496, 62.612],
-  ["M9", 358.496, 66.612],
-  ["M9", 401.696, 50.612],
-  ["M9", 401.696, 54.612],
-  ["M9", 401.696, 58.612],
-  ["M9", 401.696, 62.612],
-  ["M9", 401.696, 66.612],
-  ["M9", 444.896, 50.612],
-  ["M9", 444.896, 54.612],
-  ["M9", 444.896, 58.612],
-  ["M9", 444.896, 62.612],
-  ["M9", 444.896, 66.612],
-  ["M9", 488.096, 50.612],
-  ["M9", 488.096, 54.612],
-  ["M9", 488.096, 58.612],
-  ["M9", 488.096, 62.612],
-  ["M9", 488.096, 66.612],
-  ["M9", 531.296, 50.612],
-  ["M9", 531.296, 54.612],
-  ["M9", 531.296, 58.612],
-  ["M9", 531.296, 62.612],
-  ["M9", 531.296, 66.612],
-  ["M9", 574.496, 50.612],
-  ["M9", 574.496, 54.612],
-  ["M9", 574.496, 58.612],
-  ["M9", 574.496, 62.612],
-  ["M9", 574.496, 66.612],
-  ["M9", 617.696, 50.612],
-  ["M9", 617.696, 54.612],
-  ["M9", 617.696, 58.612],
-  ["M9", 617.696, 62.612],
-  ["M9", 617.696, 66.612],
-  ["M9", 660.896, 50.612],
-  ["M9", 660.896, 54.612],
-  ["M9", 660.896, 58.612],
-  ["M9", 660.896, 62.612],
-  ["M9", 660.896, 66.612],
-  ["M9", 12.896, 97.502],
-  ["M9", 12.896, 101.502],
-  ["M9", 12.896, 105.502],
-  ["M9", 12.896, 109.502],
-  ["M9", 12.896, 113.502],
-  ["M9", 56.096, 97.502],
-  ["M9", 56.096, 101.502],
-  ["M9", 56.096, 105.502],
-  ["M9", 56.096, 109.502],
-  ["M9", 56.096, 113.502],
-  ["M9", 99.296, 97.502],
-  ["M9", 99.296, 101.502],
-  ["M9", 99.296, 105.502],
-  ["M9", 99.296, 109.502],
-  ["M9", 99.296, 113.502],
-  ["M9", 142.496, 97.502],
-  ["M9", 142.496, 101.502],
-  ["M9", 142.496, 105.502],
-  ["M9", 142.496, 109.502],
-  ["M9", 142.496, 113.502],
-  ["M9", 185.696, 97.502],
-  ["M9", 185.696, 101.502],
-  ["M9", 185.696, 105.502],
-  ["M9", 185.696, 109.502],
-  ["M9", 185.696, 113.502],
-  ["M9", 228.896, 97.502],
-  ["M9", 228.896, 101.502],
-  ["M9", 228.896, 105.502],
-  ["M9", 228.896, 109.502],
-  ["M9", 228.896, 113.502],
-  ["M9", 272.096, 97.502],
-  ["M9", 272.096, 101.502],
-  ["M9", 272.096, 105.502],
-  ["M9", 272.096, 109.502],
-  ["M9", 272.096, 113.502],
-  ["M9", 315.296, 97.502],
-  ["M9", 315.296, 101.502],
-  ["M9", 315.296, 105.502],
-  ["M9", 315.296, 109.502],
-  ["M9", 315.296, 113.502],
-  ["M9", 358.496, 97.502],
-  ["M9", 358.496, 101.502],
-  ["M9", 358.496, 105.502],
-  ["M9", 358.496, 109.502],
-  ["M9", 358.496, 113.502],
-  ["M9", 401.696, 97.502],
-  ["M9", 401.696, 101.502],
-  ["M9", 401.696, 105.502],
-  ["M9", 401.696, 109.502],
-  ["M9", 401.696, 113.502],
-  ["M9", 444.896, 97.502],
-  ["M9", 444.896, 101.502],
-  ["M9", 444.896, 105.502],
-  ["M9", 444.896, 109.502],
-  ["M9", 444.896, 113.502],
-  ["M9", 488.096, 97.502],
-  ["M9", 488.096, 101.502],
-  ["M9", 488.096, 105.502],
-  ["M9", 488.096, 109.502],
-  ["M9", 488.096, 113.502],
-  ["M9", 531.296, 97.502],
-  ["M9", 531.296, 101.502],
-  ["M9", 531.296, 105.502],
-  ["M9", 531.296, 109.502],
-  ["M9", 531.296, 113.502],
-  ["M9", 574.496, 97.502],
-  ["M9", 574.496, 101.502],
-  ["M9", 574.496, 105.502],
-  ["M9", 574.496, 109.502],
-  ["M9", 574.496, 113.502],
-  ["M9", 617.696, 97.502],
-  ["M9", 617.696, 101.502],
-  ["M9", 617.696, 105.502],
-  ["M9", 617.696, 109.502],
-  ["M9", 617.696, 113.502],
-  ["M9", 660.896, 97.502],
-  ["M9", 660.896, 101.502],
-  ["M9", 660.896, 105.502],
-  ["M9", 660.896, 109.502],
-  ["M9", 660.896, 113.502],
+  ["M9", 14.496, 3.722],
+  ["M9", 14.496, 7.722],
+  ["M9", 14.496, 11.722],
+  ["M9", 14.496, 15.722],
+  ["M9", 14.496, 19.722],
+  ["M9", 57.696, 3.722],
+  ["M9", 57.696, 7.722],
+  ["M9", 57.696, 11.722],
+  ["M9", 57.696, 15.722],
+  ["M9", 57.696, 19.722],
+  ["M9", 100.896, 3.722],
+  ["M9", 100.896, 7.722],
+  ["M9", 100.896, 11.722],
+  ["M9", 100.896, 15.722],
+  ["M9", 100.896, 19.722],
+  ["M9", 144.096, 3.722],
+  ["M9", 144.096, 7.722],
+  ["M9", 144.096, 11.722],
+  ["M9", 144.096, 15.722],
+  ["M9", 144.096, 19.722],
+  ["M9", 187.296, 3.722],
+  ["M9", 187.296, 7.722],
+  ["M9", 187.296, 11.722],
+  ["M9", 187.296, 15.722],
+  ["M9", 187.296, 19.722],
+  ["M9", 230.496, 3.722],
+  ["M9", 230.496, 7.722],
+  ["M9", 230.496, 11.722],
+  ["M9", 230.496, 15.722],
+  ["M9", 230.496, 19.722],
+  ["M9", 273.696, 3.722],
+  ["M9", 273.696, 7.722],
+  ["M9", 273.696, 11.722],
+  ["M9", 273.696, 15.722],
+  ["M9", 273.696, 19.722],
+  ["M9", 316.896, 3.722],
+  ["M9", 316.896, 7.722],
+  ["M9", 316.896, 11.722],
+  ["M9", 316.896, 15.722],
+  ["M9", 316.896, 19.722],
+  ["M9", 360.096, 3.722],
+  ["M9", 360.096, 7.722],
+  ["M9", 360.096, 11.722],
+  ["M9", 360.096, 15.722],
+  ["M9", 360.096, 19.722],
+  ["M9", 403.296, 3.722],
+  ["M9", 403.296, 7.722],
+  ["M9", 403.296, 11.722],
+  ["M9", 403.296, 15.722],
+  ["M9", 403.296, 19.722],
+  ["M9", 446.496, 3.722],
+  ["M9", 446.496, 7.722],
+  ["M9", 446.496, 11.722],
+  ["M9", 446.496, 15.722],
+  ["M9", 446.496, 19.722],
+  ["M9", 489.696, 3.722],
+  ["M9", 489.696, 7.722],
+  ["M9", 489.696, 11.722],
+  ["M9", 489.696, 15.722],
+  ["M9", 489.696, 19.722],
+  ["M9", 532.896, 3.722],
+  ["M9", 532.896, 7.722],
+  ["M9", 532.896, 11.722],
+  ["M9", 532.896, 15.722],
+  ["M9", 532.896, 19.722],
+  ["M9", 576.096, 3.722],
+  ["M9", 576.096, 7.722],
+  ["M9", 576.096, 11.722],
+  ["M9", 576.096, 15.722],
+  ["M9", 576.096, 19.722],
+  ["M9", 619.296, 3.722],
+  ["M9", 619.296, 7.722],
+  ["M9", 619.296, 11.722],
+  ["M9", 619.296, 15.722],
+  ["M9", 619.296, 19.722],
+  ["M9", 662.496, 3.722],
+  ["M9", 662.496, 7.722],
+  ["M9", 662.496, 11.722],
+  ["M9", 662.496, 15.722],
+  ["M9", 662.496, 19.722],
+  ["M9", 14.496, 50.612],
+  ["M9", 14.496, 54.612],
+  ["M9", 14.496, 58.612],
+  ["M9", 14.496, 62.612],
+  ["M9", 14.496, 66.612],
+  ["M9", 57.696, 50.612],
+  ["M9", 57.696, 54.612],
+  ["M9", 57.696, 58.612],
+  ["M9", 57.696, 62.612],
+  ["M9", 57.696, 66.612],
+  ["M9", 100.896, 50.612],
+  ["M9", 100.896, 54.612],
+  ["M9", 100.896, 58.612],
+  ["M9", 100.896, 62.612],
+  ["M9", 100.896, 66.612],
+  ["M9", 144.096, 50.612],
+  ["M9", 144.096, 54.612],
+  ["M9", 144.096, 58.612],
+  ["M9", 144.096, 62.612],
+  ["M9", 144.096, 66.612],
+  ["M9", 187.296, 50.612],
+  ["M9", 187.296, 54.612],
+  ["M9", 187.296, 58.612],
+  ["M9", 187.296, 62.612],
+  ["M9", 187.296, 66.612],
+  ["M9", 230.496, 50.612],
+  ["M9", 230.496, 54.612],
+  ["M9", 230.496, 58.612],
+  ["M9", 230.496, 62.612],
+  ["M9", 230.496, 66.612],
+  ["M9", 273.696, 50.612],
+  ["M9", 273.696, 54.612],
+  ["M9", 273.696, 58.612],
+  ["M9", 273.696, 62.612],
+  ["M9", 273.696, 66.612],
+  ["M9", 316.896, 50.612],
+  ["M9", 316.896, 54.612],
+  ["M9", 316.896, 58.612],
+  ["M9", 316.896, 62.612],
+  ["M9", 316.896, 66.612],
+  ["M9", 360.096, 50.612],
+  ["M9", 360.096, 54.612],
+  ["M9", 360.096, 58.612],
+  ["M9", 360.096, 62.612],
+  ["M9", 360.096, 66.612],
+  ["M9", 403.296, 50.612],
+  ["M9", 403.296, 54.612],
+  ["M9", 403.296, 58.612],
+  ["M9", 403.296, 62.612],
+  ["M9", 403.296, 66.612],
+  ["M9", 446.496, 50.612],
+  ["M9", 446.496, 54.612],
+  ["M9", 446.496, 58.612],
+  ["M9", 446.496, 62.612],
+  ["M9", 446.496, 66.612],
+  ["M9", 489.696, 50.612],
+  ["M9", 489.696, 54.612],
+  ["M9", 489.696, 58.612],
+  ["M9", 489.696, 62.612],
+  ["M9", 489.696, 66.612],
+  ["M9", 532.896, 50.612],
+  ["M9", 532.896, 54.612],
+  ["M9", 532.896, 58.612],
+  ["M9", 532.896, 62.612],
+  ["M9", 532.896, 66.612],
+  ["M9", 576.096, 50.612],
+  ["M9", 576.096, 54.612],
+  ["M9", 576.096, 58.612],
+  ["M9", 576.096, 62.612],
+  ["M9", 576.096, 66.612],
+  ["M9", 619.296, 50.612],
+  ["M9", 619.296, 54.612],
+  ["M9", 619.296, 58.612],
+  ["M9", 619.296, 62.612],
+  ["M9", 619.296, 66.612],
+  ["M9", 662.496, 50.612],
+  ["M9", 662.496, 54.612],
+  ["M9", 662.496, 58.612],
+  ["M9", 662.496, 62.612],
+  ["M9", 662.496, 66.612],
+  ["M9", 14.496, 97.502],
+  ["M9", 14.496, 101.502],
+  ["M9", 14.496, 105.502],
+  ["M9", 14.496, 109.502],
+  ["M9", 14.496, 113.502],
+  ["M9", 57.696, 97.502],
+  ["M9", 57.696, 101.502],
+  ["M9", 57.696, 105.502],
+  ["M9", 57.696, 109.502],
+  ["M9", 57.696, 113.502],
+  ["M9", 100.896, 97.502],
+  ["M9", 100.896, 101.502],
+  ["M9", 100.896, 105.502],
+  ["M9", 100.896, 109.502],
+  ["M9", 100.896, 113.502],
+  ["M9", 144.096, 97.502],
+  ["M9", 144.096, 101.502],
+  ["M9", 144.096, 105.502],
+  ["M9", 144.096, 109.502],
+  ["M9", 144.096, 113.502],
+  ["M9", 187.296, 97.502],
+  ["M9", 187.296, 101.502],
+  ["M9", 187.296, 105.502],
+  ["M9", 187.296, 109.502],
+  ["M9", 187.296, 113.502],
+  ["M9", 230.496, 97.502],
+  ["M9", 230.496, 101.502],
+  ["M9", 230.496, 105.502],
+  ["M9", 230.496, 109.502],
+  ["M9", 230.496, 113.502],
+  ["M9", 273.696, 97.502],
+  ["M9", 273.696, 101.502],
+  ["M9", 273.696, 105.502],
+  ["M9", 273.696, 109.502],
+  ["M9", 273.696, 113.502],
+  ["M9", 316.896, 97.502],
+  ["M9", 316.896, 101.502],
+  ["M9", 316.896, 105.502],
+  ["M9", 316.896, 109.502],
+  ["M9", 316.896, 113.502],
+  ["M9", 360.096, 97.502],
+  ["M9", 360.096, 101.502],
+  ["M9", 360.096, 105.502],
+  ["M9", 360.096, 109.502],
+  ["M9", 360.096, 113.502],
+  ["M9", 403.296, 97.502],
+  ["M9", 403.296, 101.502],
+  ["M9", 403.296, 105.502],
+  ["M9", 403.296, 109.502],
+  ["M9", 403.296, 113.502],
+  ["M9", 446.496, 97.502],
+  ["M9", 446.496, 101.502],
+  ["M9", 446.496, 105.502],
+  ["M9", 446.496, 109.502],
+  ["M9", 446.496, 113.502],
+  ["M9", 489.696, 97.502],
+  ["M9", 489.696, 101.502],
+  ["M9", 489.696, 105.502],
+  ["M9", 489.696, 109.502],
+  ["M9", 489.696, 113.502],
+  ["M9", 532.896, 97.502],
+  ["M9", 532.896, 101.502],
+  ["M9", 532.896, 105.502],
+  ["M9", 532.896, 109.502],
+  ["M9", 532.896, 113.502],
+  ["M9", 576.096, 97.502],
+  ["M9", 576.096, 101.502],
+  ["M9", 576.096, 105.502],
+  ["M9", 576.096, 109.502],
+  ["M9", 576.096, 113.502],
+  ["M9", 619.296, 97.502],
+  ["M9", 619.296, 101.502],
+  ["M9", 619.296, 105.502],
+  ["M9", 619.296, 109.502],
+  ["M9", 619.296, 113.502],
+  ["M9", 662.496, 97.502],
+  ["M9", 662.496, 101.502],
+  ["M9", 662.496, 105.502],
+  ["M9", 662.496, 109.502],
+  ["M9", 662.496, 113.502],
 ]
 # VSS: 51 bumps, 255 feed points
 sources.VSS = [

@@ -18,8 +18,11 @@ lassign [core_box] core_left core_bottom core_right core_top
 add_pdn_stripe -grid strip -layer M6 -width 0.16 -spacing 0.096 -pitch 5.4 \
   -offset [expr {$core_top - $core_bottom - 0.576}] -number_of_straps 1
 add_pdn_stripe -grid strip -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid strip -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid strip -layer M9 -width 1.6 -spacing 2.0 -pitch 43.2 -offset 8.0
+# The sign-off solver hands a partition's whole current to the centres of
+# its M6 pins, so M8 carries it across from the M9 straps in pairs of the
+# layer's largest width, 1.0 um apart as wide metal must be.
+add_pdn_stripe -grid strip -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
+add_pdn_stripe -grid strip -layer M9 -width 3.2 -spacing 2.0 -pitch 43.2 -offset 8.0
 add_pdn_connect -grid strip -layers {M1 M2}
 add_pdn_connect -grid strip -layers {M2 M5}
 add_pdn_connect -grid strip -layers {M5 M6}
