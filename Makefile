@@ -314,7 +314,7 @@ signoff-quick-$(1): route-$(1)
 	signoff run signoff/$(1).toml --only $(QUICK_CHECKS) --out build/signoff/$(1)-quick -j 4
 
 signoff-$(1): route-$(1) views-$(1)
-	flock $(SIGNOFF_LOCK) signoff run signoff/$(1).toml -j 4
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) -j 4
 
 doc/images/$(1)_routed.png: $(FLOW_DIR)/$(1)/final.odb flow/image.tcl
 	@mkdir -p $$(@D)
@@ -550,19 +550,24 @@ handoff: $(TOP_DIR)/final.gds $(TOP_DIR)/pcl.lef $(TOP_TIMING_VIEWS) $(TOP_CORNE
 # It takes the lock, since only one whole run fits in memory at a time;
 # between layouts the quick checks serve.
 signoff-pcl: route-pcl
-	flock $(TOP_SIGNOFF_LOCK) signoff run signoff/pcl.toml -j 4
+	flock $(TOP_SIGNOFF_LOCK) signoff run signoff/pcl.toml $(SIGNOFF_FLAGS) -j 4
 
 signoff-quick-pcl: route-pcl
 	signoff run signoff/pcl.toml --only slack,electrical,clocks --out build/signoff/pcl-quick -j 4
 
 # WHOLE SIGN-OFF
-# Every level from its sources to GDS, signed off in order, then the project's
-# own checks. Each step runs even when one before it failed, so that one run
-# reports every miss, and the target fails when any step did.
+# Every level from its sources to GDS, signed off in order with its verdicts
+# recorded, then the project's own checks. Each step runs even when one
+# before it failed, so that one run reports every miss, and the target fails
+# when any step did.
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := signoff-pcl_search signoff-pcl_encoder signoff-pcl scan-sim fourstate flat-timing own-checks \
+  check-pins-pcl checks-self-test
 .PHONY: signoff
 signoff:
 	@status=0; \
-	for target in signoff-pcl_search signoff-pcl_encoder signoff-pcl scan-sim fourstate flat-timing own-checks; do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
+	for target in $(SIGNOFF_STEPS); do \
+	  echo "signoff step: $$target"; \
+	  $(MAKE) --no-print-directory $$target SIGNOFF_FLAGS=--record || { status=1; echo "signoff step failed: $$target"; }; \
 	done; \
 	exit $$status
