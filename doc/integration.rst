@@ -118,11 +118,13 @@ each pin's position, clock and budgets.
 Power
 -----
 
-The block's supply pins ``VDD`` and ``VSS`` are its M9 straps. The
-top's grid carries M8 straps of 1.6 um every 21.6 um and M9 straps of
-1.6 um every 43.2 um over the whole strip, with the VDD and VSS straps of a
-pair 3.6 um apart. M7 stacks take the supply down to the partitions' M6
-pins every 10.8 um. The chip connects to the M9 straps only.
+The block's supply pins ``VDD`` and ``VSS`` are its M9 straps. The top's
+grid carries M8 straps of 2.0 um in VDD and VSS pairs every 6.0 um, the
+rails of a pair 1.0 um apart, and M9 straps of 3.2 um every 43.2 um over the
+whole strip, the VDD and VSS centres 5.2 um apart. M8 and M9 carry no
+signals. M7 stacks take the supply down to the partitions' M6 pins every
+10.8 um. The chip connects to the M9 straps only (*Floorplan and clocking*,
+section Power).
 
 The IR-drop analysis feeds the block at a modeled bump array on M9
 (``flow/top_bumps.py``). There are six rows of bumps across the height, the

@@ -15,3 +15,13 @@ top-port-buffers,a5cdc7d,pcl,final,60.6,0,12.5,14,0,5446.1,flow extraction; 1617
 signoff-whole,07800c7,pcl_search,signoff,42.1,0,2.9,0,0,7818.8,SIGNOFF PASS; power 21.9 mW; IR 0.20%; mutants 28 of 30 and 16 of 20; recorded
 signoff-whole,07800c7,pcl_encoder,signoff,34.8,0,13.0,0,0,9027.0,SIGNOFF PASS; power 35.3 mW; IR 0.36%; mutants 27 of 30 and 20 of 20; recorded
 signoff-whole,07800c7,pcl,signoff,69.1,0,12.3,0,0,,SIGNOFF FAIL on ir (3.26%) and clocks (one pin at 74.1 ps slew); 27 passed; power 135.1 mW; key port buffers in; recorded
+clock-plan,ab74ed8,pcl_search,final,33.7,0,8.0,,0,,SRAM buffers hung on tree nets toward the registers' mean less 40 ps; 5460 cells; taken back for the builder's balance; flow uncommitted
+clock-plan,ab74ed8,pcl_encoder,final,24.6,0,7.0,,0,,same scheme; 14810 cells; utilization 55.9%; 2236 hold buffers mostly on scan links; flow uncommitted
+clock-plan,5357bec,pcl_search,final,52.1,0,6.3,,0,,SRAMs on the builder's tree and their own leaf buffers moved up; 4749 cells; utilization 54.5%; read setup +82.2 ps
+clock-plan,5357bec,pcl_encoder,final,54.1,0,2.0,,0,,SRAMs left on the builder's balanced tree; 14175 cells; utilization 55.6%
+clock-plan,bef8925,pcl_search,final,49.2,0,6.2,,0,,chains ordered by clock leaf; 469 hold buffers; 4669 cells; utilization 54.5%
+clock-plan,bef8925,pcl_encoder,final,17.5,0,3.1,,0,,chains ordered by clock leaf; 985 hold buffers; 13598 cells; utilization 55.4%
+top-clock-slew,5357bec,pcl,signoff,36.8,0,10.2,,,,quick sign-off (slack electrical clocks): clocks pass but for the pending row; worst clock pin slew 27.8 ps at TT; top grid of the IR work
+top-ir,c092bf7,pcl,finish,80.5,0,5.4,12,0,,M8 2.0 um pairs every 6.0 um and M9 3.2 um; sign-off IR 1.59% VDD and 1.73% VSS; clock slew 123.3 ps on 8 pins with the old clock stage
+budgets-second,bef8925,pcl,flat,41.5,0,5.5,,,,flat timing: every port of every placement within its revised budget; worst flat hold key_valid to u_tag_delay.valid[0] at FF inside the top
+signoff-partitions,5df206a,pcl_search,signoff,50.1,0,2.9,0,0,,whole run without --record: 27 passed; record failed on cell area 698 um2 and wire length 69530 um against the first pass's recorded figures
