@@ -244,7 +244,8 @@ ci-equivalence-flow: $(CI_DIR)/global_place.odb
 
 # SELF-TEST
 # Every check above on bad inputs made on the fly; each must fail.
-checks-self-test:
+# The equivalence case corrupts the CI flow's netlist, so that is built first.
+checks-self-test: $(CI_DIR)/global_place.odb
 	@CHECK_DIR=$(CHECK_DIR)/self_test FLOW_DIR=$(FLOW_DIR) PYTHON=$(PYTHON) MAKE="$(MAKE)" scripts/checks_self_test.sh
 
 # PARTITION LAYOUT
@@ -554,6 +555,17 @@ signoff-pcl: route-pcl
 
 signoff-quick-pcl: route-pcl
 	signoff run signoff/pcl.toml --only slack,electrical,clocks --out build/signoff/pcl-quick -j 4
+
+# SRAM PATHS
+# Each routed partition's SRAM clock arrivals, hold buffers and SRAM path
+# slacks at SS and FF
+.PHONY: macro-paths
+macro-paths: $(foreach block,$(PARTITIONS),$(FLOW_DIR)/$(block)/final.odb $(FLOW_DIR)/$(block)/final_slow.spef)
+	@for level in $(PARTITIONS); do \
+	  LEVEL=$$level BLOCK_DIR=$(FLOW_DIR) $(PNR_RUN) flow/macro_paths.tcl > $(FLOW_DIR)/$$level/macro_paths.log 2>&1 \
+	    || { grep -E "Error" $(FLOW_DIR)/$$level/macro_paths.log | head -n 5; exit 1; }; \
+	  grep "^macro paths" $(FLOW_DIR)/$$level/macro_paths.log; \
+	done
 
 # WHOLE SIGN-OFF
 # Every level from its sources to GDS, signed off in order with its verdicts
