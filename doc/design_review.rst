@@ -129,8 +129,9 @@ check still stands open, the entry says so.
      - Two rows of 42 um macros, DA levels and the DP table above, SA levels
        and the SP table below, 75 um of macros a row.
      - encoder floorplan run and utilization check: the macros fit in two
-       rows, and utilization is 54.5% at placement but 56.0% after routing
-       (open)
+       rows, and utilization is 54.4% at placement and 55.4% after routing,
+       within 54% +-2.0 once the scan chains were ordered by clock leaf
+       (``runs/clock-plan.rst``)
    * - R12
      - The fakeram Liberty gives every macro about 3.0 mW at 1.06 GHz whatever
        its size. Adding power cannot bring the smaller macros down to the

@@ -10,10 +10,9 @@ places the copies and times and powers them at the chip. The block's
 function and registers are in the specification and in *Murrelet-PCL
 interface*.
 
-Unless a figure names another run, it is from ``make handoff`` on the
-routed layouts of ``make route-pcl``, ``route-pcl_search`` and
-``route-pcl_encoder``, recorded in *Hand-off views and their checks*
-(``runs/handoff-views.rst``). The timing figures are at the slow corner
+Unless a figure names another run, it is from release 1.0: the clean-checkout
+``make signoff`` and ``make handoff`` of *Release 1.0*
+(``runs/release-1.0.rst``). The timing figures are at the slow corner
 (SS, 0.63 V, 100 C) for setup and at the slow and fast corners for hold,
 with the derates and uncertainties of the block's own SDC.
 
@@ -65,7 +64,7 @@ netlist and parasitics, and need neither this project's scripts nor the
 sign-off installation. Each was read back in ``sta`` at the slow and fast
 corners with no message (``reports/sdc_read_back.txt``). In ``shift`` a
 plain timer passes no clock through a clock gate whose test enable is held
-high, so the registers behind the gates show as unconstrained there (7,233
+high, so the registers behind the gates show as unconstrained there (7,106
 endpoints at the top). Sign-off times them.
 
 Outline and placement
@@ -145,28 +144,28 @@ clocking*, section Power).
      - limit
      - run
    * - ``pcl_search``
-     - 0.20%
+     - 0.22%
      - 1.0%
-     - *Whole sign-off runs of every level*
+     - release run, ``ir``
    * - ``pcl_encoder``
-     - 0.36%
+     - 0.32%
      - 1.0%
-     - *Whole sign-off runs of every level*
+     - release run, ``ir``
    * - ``pcl`` own
-     - see below
+     - 1.58% (1.71% on VSS)
      - 2.0%
-     -
+     - release run, ``ir``
 
-The top's own drop is being reworked. Its current figure stands in the run
-record *Whole sign-off runs of every level* (``runs/signoff-whole.rst``),
-which will be updated. The chip's grid between its bumps and the block's
-M9 straps may add what the block leaves of 3%. If the top meets its 2.0%,
-that is at most 3.0 - 2.0 - 0.36 = 0.64% (4.5 mV at the typical 0.70 V)
-over the encoder, the worst partition. This is derived from the limits and
-the partitions' measured drops, not measured at the chip.
+The top's worst point is at the centre of ``u_encoder``'s M6 pins, where
+the sign-off solver feeds the partition's whole current (*Static IR drop of
+the top*, ``runs/top-ir.rst``). There the block takes 1.71% + 0.32% = 2.03%
+of the supply on VSS, so the chip's grid between its bumps and the block's
+M9 straps may add up to 0.97% (6.8 mV at the typical 0.70 V). This is
+derived from the release run's figures and the modeled bumps, not measured
+at the chip.
 
-The same sign-off run gives the block 135.1 mW at its workload, 130.8 mW
-of it in the macros and partitions.
+The same run gives the block 134.9 mW at its workload, 122.7 mW of it in
+the five partitions.
 
 Clocks
 ------
@@ -197,7 +196,7 @@ In ``shift`` both clocks come from the tester and ``scan_en`` is high.
 Every port budget counts from the mean clock arrival at the top's own port
 registers, not from the clock pin. The written SDCs carry this as a
 reference register for each clock, the one nearest the mean at both
-corners (``u_tag_delay.g_stage[16].tag_value[15]`` for ``clk`` and
+corners (``u_resolver.in_id[3][7]`` for ``clk`` and
 ``u_ahb_regs.g_wdata[3].value[21]`` for ``hclk``). The chip's tree must
 therefore treat the block's clock pins as pins with the insertion delays
 below, and balance them against the parser's and the match-action
@@ -212,20 +211,20 @@ stage's registers.
      - ``hclk`` SS
      - ``hclk`` FF
    * - mean arrival at the top's port registers
-     - 595.9
-     - 365.1
-     - 172.0
-     - 100.0
+     - 529.8
+     - 316.2
+     - 169.8
+     - 100.5
    * - spread of the top's registers, min to max
-     - 572.6 to 677.5
-     - 352.1 to 398.8
+     - 516.3 to 552.7
+     - 305.5 to 334.5
      -
      -
    * - timing view, ``min_clock_tree_path`` / ``max_clock_tree_path``
-     - 463 / 672
-     - 278 / 400
-     - 143 / 161
-     - 86 / 99
+     - 423 / 562
+     - 263 / 336
+     - 151 / 168
+     - 90 / 101
 
 The arrivals are from ``make clock-report`` (``reports/clock_flat.rpt`` of
 the top), midway between early and late, with the SDC's ``BUFx4`` driving
@@ -322,10 +321,10 @@ They are the specification's, and the pin map lists them for each pin.
 A chip timer that reads the ``pcl`` view counts from the clock pin instead.
 ``reports/view_ports.rst`` gives the slack of every port in that form, with
 the budgets above taken from the clock pin, for the view and for the flat
-design. At SS, for example, the keys show +755.5 ps of setup slack and
--483.5 ps of hold slack, and the results -490.5 ps and +797.0 ps. Moved by
-the mean arrival of 595.9 ps, they come back to the budget's terms. The
-view agrees with flat timing within 5.4 ps at every port and corner
+design. At SS, for example, the key fields show +707.0 ps of setup slack and
+-379.9 ps of hold slack flat, and the results -426.7 ps and +726.3 ps. Moved
+by the mean arrival of 529.8 ps, they come back to the budget's terms. The
+view agrees with flat timing within 9.1 ps at every port and corner
 (``make port-compare``, which fails beyond 10 ps). ``scan_en`` is left out
 of that comparison, because the view keeps an arc that the functional
 mode's case analysis disables inside the block.
@@ -355,19 +354,19 @@ once for each flip-flop it passes.
      - shift at 100 MHz (us)
    * - 0
      - ``clk``
-     - 3,071
+     - 3,069
      - 30.7
    * - 1
      - ``clk``
-     - 3,082
+     - 3,085
      - 30.8
    * - 2
      - ``clk``
-     - 3,073
+     - 3,074
      - 30.7
    * - 3
      - ``clk``
-     - 3,090
+     - 3,088
      - 30.9
    * - 4
      - ``hclk``

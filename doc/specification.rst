@@ -488,7 +488,8 @@ The outline is fixed at RTL freeze from the measured areas. Each partition is
 sized to 54% utilization (cells, taps and macros over the core) at its
 detailed placement, runs the full height above the south band, and the strip
 is then closed to five times its height. The figures below are from the
-routed layouts of the frozen RTL (``make route-pcl``).
+routed layouts of the frozen RTL at release 1.0 (``make route-pcl`` in the
+clean-checkout run of ``runs/closure.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -502,12 +503,12 @@ routed layouts of the frozen RTL (``make route-pcl``).
      - 117.072
      - 126.630
      - 14,825
-     - 54.1% / 55.2%
+     - 54.2% / 54.5%
    * - ``pcl_encoder``
      - 132.624
      - 126.630
      - 16,794
-     - 54.5% / 56.0%
+     - 54.4% / 55.4%
    * - ``pcl`` (the strip)
      - 703.350
      - 140.670

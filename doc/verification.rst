@@ -85,5 +85,13 @@ to fail on a bad input (``make checks-self-test``):
   the channel widths, the pin edges, the 5:1 outline, the SLVT share and the
   IR split (1.0% per partition, 2.0% at the top) read from each level's
   sign-off report.
+- ``make check-pins-pcl`` holds the routed top's pins to the frozen edge
+  assignment, each edge's pin count and each pin's layer. Its bad input
+  (a pin moved to another edge) is in ``make handoff-self-test``.
+
+The hand-off has checks of its own, each seen to fail on a bad input
+(``make handoff-self-test``): every written SDC is read back in a plain
+timer with no message, and the top's timing views agree with flat timing
+within 10 ps at every port and corner.
 
 A miss of one of these stands in the pending list under a key without a colon.

@@ -96,6 +96,11 @@ What stays open
 ---------------
 
 - The label inputs of ``u_search0`` sit 2 ps inside their budget.
-- ``u_search3``'s registers are clocked 76 to 87 ps after the top's mean
-  (the clock stage could not move its pin earlier), against the plan of 30
-  ps ahead. Flat timing meets with it, and the budgets above include it.
+- The partitions' registers do not all come the planned 30 ps ahead of the
+  top's. From ``make clock-report`` (flat design, SS) on the release
+  layouts: ``u_search0`` 1.5 ps ahead, ``u_search1`` 33 ps, ``u_encoder``
+  50 ps, ``u_search2`` 52 ps, and ``u_search3`` 1.6 ps after the top's mean.
+  The clock stage, which judges them by placement estimates and the
+  partitions' views, put ``u_search3`` 87 ps late and could not move its pin
+  earlier. Flat timing meets with these offsets, and the budgets above
+  include them.

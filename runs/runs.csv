@@ -25,3 +25,9 @@ top-clock-slew,5357bec,pcl,signoff,36.8,0,10.2,,,,quick sign-off (slack electric
 top-ir,c092bf7,pcl,finish,80.5,0,5.4,12,0,,M8 2.0 um pairs every 6.0 um and M9 3.2 um; sign-off IR 1.59% VDD and 1.73% VSS; clock slew 123.3 ps on 8 pins with the old clock stage
 budgets-second,bef8925,pcl,flat,41.5,0,5.5,,,,flat timing: every port of every placement within its revised budget; worst flat hold key_valid to u_tag_delay.valid[0] at FF inside the top
 signoff-partitions,5df206a,pcl_search,signoff,50.1,0,2.9,0,0,,whole run without --record: 27 passed; record failed on cell area 698 um2 and wire length 69530 um against the first pass's recorded figures
+release-first,5df206a,pcl_search,signoff,50.1,0,2.9,0,0,,clean-checkout make signoff with --record: SIGNOFF PASS; IR 0.22%; 21.9 mW
+release-first,5df206a,pcl_encoder,signoff,20.0,0,3.8,0,0,,SIGNOFF PASS; IR 0.32%; 35.1 mW; worst setup at the key inputs against the 600 ps budget
+release-first,5df206a,pcl,signoff,62.3,0,8.8,0,0,,SIGNOFF PASS 29 checks; IR 1.58% VDD 1.71% VSS; slew 27.8 ps; 134.9 mW; own checks passed but checks-self-test stopped at 10 of 11 (CI flow netlist not built)
+release-bars,5df206a,pcl_search,signoff,50.1,0,2.9,0,0,,signoff run --release on the clean checkout's layouts: SIGNOFF PASS 28 checks
+release-bars,5df206a,pcl_encoder,signoff,20.0,0,3.8,0,0,,signoff run --release: SIGNOFF PASS 28 checks
+release-bars,5df206a,pcl,signoff,62.3,0,8.8,0,0,,signoff run --release: SIGNOFF PASS 30 checks
