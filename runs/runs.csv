@@ -31,3 +31,6 @@ release-first,5df206a,pcl,signoff,62.3,0,8.8,0,0,,SIGNOFF PASS 29 checks; IR 1.5
 release-bars,5df206a,pcl_search,signoff,50.1,0,2.9,0,0,,signoff run --release on the clean checkout's layouts: SIGNOFF PASS 28 checks
 release-bars,5df206a,pcl_encoder,signoff,20.0,0,3.8,0,0,,signoff run --release: SIGNOFF PASS 28 checks
 release-bars,5df206a,pcl,signoff,62.3,0,8.8,0,0,,signoff run --release: SIGNOFF PASS 30 checks
+release,f9e653e,pcl_search,signoff,50.1,0,2.9,0,0,,release run (clean-checkout make signoff with --record): SIGNOFF PASS 27 checks; DEF equal to the first clean run's
+release,f9e653e,pcl_encoder,signoff,20.0,0,3.8,0,0,,release run: SIGNOFF PASS 27 checks
+release,f9e653e,pcl,signoff,62.3,0,8.8,0,0,,release run: SIGNOFF PASS 29 checks; every own check passed; checks-self-test 11 of 11

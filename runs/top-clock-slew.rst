@@ -36,8 +36,9 @@ Result
 
 The top's quick sign-off run (``--only slack,electrical,clocks``) on the
 first layout with the fix passed ``clocks`` but for the pending row, which
-then had nothing under it. The worst clock-pin slew at TT, from the
-sign-off figure ``clock_slew_ps`` of the runs in ``runs/closure.rst``:
+then had nothing under it, and the row was removed. The worst clock-pin
+slew at TT, from the sign-off figure ``clock_slew_ps`` of the release run
+(``runs/closure.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +46,8 @@ sign-off figure ``clock_slew_ps`` of the runs in ``runs/closure.rst``:
    * - level
      - worst clock-pin slew at TT (limit 60 ps)
    * - ``pcl_search``
-     - see ``runs/closure.rst``
+     - 23.3 ps (``command_data[126]``)
    * - ``pcl_encoder``
-     - see ``runs/closure.rst``
+     - 28.2 ps (``u_dst_trie.next_address[0]``)
    * - ``pcl``
-     - 27.8 ps (quick run on commit bef8925's layout)
+     - 27.8 ps (``u_top_tree.part1[28]``), 0 of 3,813 pins over 60 ps

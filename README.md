@@ -12,57 +12,85 @@ times), with 32 SRAM macros.
 
 ![Routed strip](doc/images/pcl_routed.png)
 
-The assembled top after routing, west to east: control column, `u_search0`,
-`u_search1`, `u_encoder`, top column, `u_search2`, `u_search3`, over the
-south band. The strip is 703.35 x 140.67 um.
-
-## Status
-
-**Not signed off.** Every level is routed and streamed to GDS, and every level
-has had a whole run of the `signoff` command (runs/signoff-whole.rst, layouts
-of commit 07800c7 with the top's key port buffers):
-
-| level | verdict | open |
-|---|---|---|
-| `pcl_search` | SIGNOFF PASS | |
-| `pcl_encoder` | SIGNOFF PASS | routed utilization 56.0% against 54% (own check) |
-| `pcl` | SIGNOFF FAIL, 27 checks passed | `ir` 3.26% against 2.0%; `clocks` one pin at 74.1 ps slew against 60 ps |
-
-Each miss stands in `signoff/pending` with its figure. The RTL is frozen at
-commit 9a2bc25, and the specification's section on the outline records the
-areas and the 5:1 outline it gives.
-
-Closed: the specification, the reference model and the table builder, the
-RTL of every unit, the testbench with its twelve runs, coverage and mutants at
-every level, constraints by level and mode, synthesis, scan, floorplan, power
-grid, placement, clock trees, routing and GDS at every level, the partitions'
-views, flat timing across the levels, the scan shift simulation and the
-four-state check.
+The assembled top of release 1.0 after routing, west to east: control
+column, `u_search0`, `u_search1`, `u_encoder`, top column, `u_search2`,
+`u_search3`, over the south band. The strip is 703.35 x 140.67 um.
 
 ## Targets and results
 
-| target | limit | result | commit, run |
-|---|---|---|---|
-| throughput | 1,060 lookups/us | 1,060.4 lookups/us (4,096 keys back to back) | 07800c7, sign-off `bench`, run `test=workload` |
-| latency, key to result | at most 29 cycles | 20 cycles | 07800c7, sign-off `bench`, run `test=workload` |
-| core clock setup at SS, routed, 5% OCV | 943 ps, no negative slack | search +42.1 ps, encoder +34.8 ps, top +69.1 ps | whole sign-off runs, runs/signoff-whole.rst |
-| hold at SS and FF | no negative slack | search +2.9 ps, encoder +13.0 ps, top +12.3 ps | whole sign-off runs |
-| flat timing, every level with SPEF | no negative slack | setup +37.8 ps, hold +0.4 ps (func) | 4c6c4f6, `make flat-timing`, doc/budgets.rst |
-| SLVT share | at most 35% of cells | search 1.2%, encoder 0.4%, top 9.1% | runs/partitions-first-route.rst, runs/top-port-buffers.rst |
-| partition utilization | 54% | search 54.1%, encoder 54.5% placed; 55.2% and 56.0% routed (encoder open) | runs/placement-first.rst, runs/signoff-whole.rst |
-| outline | 5:1 | 703.35 x 140.67 um (5.00:1) | runs/placement-first.rst |
-| static IR drop | 1.0% per partition, 2.0% top | search 0.20%, encoder 0.36%, top 3.26% (open) | whole sign-off runs |
-| clock slew at TT | at most 60 ps | search 25.8 ps, encoder 25.4 ps, top 74.1 ps at one pin (open) | whole sign-off runs |
-| power, workload | | search 21.9 mW, encoder 35.3 mW, whole block 135.1 mW | whole sign-off runs |
-| coverage | 90% of lines and branches | top 99.6% and 98.6%, search 99.5% and 98.8%, encoder 100% | whole sign-off runs |
-| mutants | 85% of 30, 70% of 20 in control | top 29 and 18, search 28 and 16, encoder 27 and 20 | whole sign-off runs |
-| cells, synthesis | at most 22,000 / 7,000 / 17,000 (encoder, search, top), the planned sizes as corrected at first synthesis | encoder 10,872, search 3,529, top 8,523 | d9962ed, runs/synthesis-first.rst |
-| sign-off | SIGNOFF PASS at every level | both partitions; not the top | runs/signoff-whole.rst |
+Every figure is from the release run: one `make signoff` on a clean checkout
+of commit f9e653e with `build/` empty, which rebuilt every level from its
+sources to GDS and ran the `signoff` command whole on each level with
+`--record` and then every own check (runs/closure.rst). Figures of other
+runs name them.
 
-Figures rest on the fakeram timing views, which are typical only, so every
-path through a macro is an estimate. The first synthesis counted about a
-third of the cells that the plan first estimated; the reasons are in its
-record, and the cell limits follow the corrected sizes.
+| target | limit | result | run |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS at every level | search, encoder and top: SIGNOFF PASS | release run |
+| throughput | 1,060 lookups/us | 1,060.4 lookups/us (4,096 keys back to back) | release run, `bench` |
+| latency, key to result | at most 29 cycles | 20 cycles | release run, `bench` |
+| core clock setup at SS, 5% OCV | 943 ps, no negative slack | search +50.1 ps, encoder +20.0 ps, top +62.3 ps | release run, `slack` |
+| hold at SS and FF | no negative slack | search +2.9 ps, encoder +3.8 ps, top +8.8 ps (at FF) | release run, `slack` |
+| flat timing, every level with SPEF | no negative slack, every port within its budget | setup +41.5 ps, hold +5.5 ps; every port within budget | release run, `make flat-timing`, doc/budgets.rst |
+| static IR drop | 1.0% per partition, 2.0% top, 3% in all | search 0.22%, encoder 0.32%, top 1.58% VDD and 1.71% VSS | release run, `ir` |
+| clock slew at TT | at most 60 ps | search 23.3 ps, encoder 28.2 ps, top 27.8 ps | release run, `clocks` |
+| partition utilization | 54% +-2.0 | search 54.2% placed, 54.5% routed; encoder 54.4% and 55.4% | release run, flow reports |
+| outline | 5:1, 98,940 um2 | 703.35 x 140.67 um (5.00:1), 98,940.2 um2 | release run, `goals` |
+| SLVT share | at most 35% of cells | search 0.6%, encoder 0.0%, top 4.4% | release run, `make own-checks` |
+| power, workload | | search 21.9 mW, encoder 35.1 mW, whole block 134.9 mW | release run, `power` |
+| coverage | 90% of lines and branches | top 99.6% and 98.6%, search 99.5% and 98.8%, encoder 100% | release run, `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | top 29 and 18, search 28 and 16, encoder 27 and 20 | release run, `mutants` |
+| cells, synthesis | at most 22,000 / 7,000 / 17,000 (encoder, search, top) | encoder 10,872, search 3,451, top 8,479 | release run, `size` |
+
+Every figure on a path through an SRAM rests on the fakeram timing views,
+which are typical only, so it is an estimate. The power and IR figures rest
+on the modeled bump array and fixed macro powers.
+
+## Release 1.0
+
+**Release 1.0 is signed off.** One `make signoff` on a clean checkout of
+commit f9e653e gave SIGNOFF PASS at `pcl_search`, `pcl_encoder` and `pcl`,
+and every own check passed. Nothing is pending (`signoff/pending` is
+empty), and `signoff run --release` passed at every level, on the layouts
+of the first clean run, whose DEFs the release run rebuilt exactly. The
+hand-off
+(`make handoff`, same checkout) is described in doc/integration.rst. The
+records are runs/closure.rst and runs/release-1.0.rst.
+
+Closed: the specification, the reference model and table builder, the RTL
+of every unit (frozen at commit 9a2bc25), the testbench with its twelve
+runs, coverage and mutants at every level, constraints by level and mode
+with port budgets derived from the clock plan and the floorplan
+(runs/budgets-second.rst), synthesis, scan, floorplan, power grid
+(runs/top-ir.rst), placement, clock trees (runs/clock-plan.rst,
+runs/top-clock-slew.rst), routing and GDS at every level, the partitions'
+and the top's views, flat timing across the levels, the scan shift
+simulation, the four-state check and the hand-off (`make handoff`,
+doc/integration.rst, doc/pinmap.rst).
+
+Open and noted:
+
+- The table builder reports dense pair sets whose labels collide in the pair
+  index before 256 pairs as overflow (design review R18).
+- The search's SRAMs lead its registers by 15 to 19 ps at FF, not the 40 ps
+  aimed at, the encoder's are balanced with its registers, and the top's two
+  SRAMs come about 24 ps after its registers (runs/clock-plan.rst).
+- The partitions' registers come 1.5 to 52 ps ahead of the top's instead of
+  the planned 30 ps, and `u_search3` 1.6 ps after them; flat timing meets
+  with these offsets (runs/budgets-second.rst).
+- Thin margins: hold +2.9 ps in the search pipeline (its label and
+  write-bus inputs against a `-min` budget of 0 ps, where flat timing shows
+  at least 41 ps), setup +20.0 ps at the encoder's key inputs, the labels of
+  `u_search0` 2 ps inside their budget, and the top's views 9.1 ps from flat
+  timing against a 10 ps tolerance.
+- The sign-off solver feeds a partition's current at the centre of each of
+  its pins, so the top's IR figure is pessimistic at the encoder
+  (runs/top-ir.rst). The bump pitch has not been checked against a
+  package's rules.
+- The top's own scan chains keep their placement order; only the
+  partitions' chains are ordered by clock leaf.
+- Every mutant check passes, but the surviving mutants that the runs list
+  (runs/release-1.0.rst) have not yet been given better tests.
 
 ## Running
 
@@ -78,12 +106,20 @@ Other targets:
 
 | target | what it does |
 |---|---|
+| `make signoff` | the release run: every level rebuilt to GDS, signed off whole with `--record`, then every own check |
 | `make place-pcl` | every level through detailed placement |
 | `make route-pcl_search`, `route-pcl_encoder`, `route-pcl` | routing, fill and GDS |
 | `make signoff-pcl_search`, `signoff-pcl_encoder`, `signoff-pcl` | the whole sign-off run of one level |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC in `build/handoff/` |
-| `make scan-sim`, `fourstate`, `flat-timing`, `own-checks` | the project's own checks |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of every level in `build/handoff/`, with the checks of the views and constraints |
+| `make scan-sim`, `fourstate`, `flat-timing`, `own-checks`, `check-pins-pcl` | the project's own checks |
+| `make checks-self-test`, `handoff-self-test` | each own check run on bad inputs, where it must fail |
 | `make clock-report` | clock insertion and skew at every level and across the band hops |
+| `make macro-paths` | SRAM clock arrivals, hold buffers and SRAM path slacks of each routed partition |
+
+To rebuild and check release 1.0 from a clean checkout, make `build/` a
+link to an empty folder outside the repository (or leave it empty), then
+run `make signoff` and `make handoff`. The release run took 109 minutes
+on 15 cores, and `make handoff` about 6 more.
 
 ## Tools
 
