@@ -47,7 +47,7 @@ commit 5df206a, which the run above rebuilt to the same DEF at every level (equa
 Hand-off
 --------
 
-``make handoff`` wrote 39 (with ``FILES``) files to ``build/handoff``, listed
+``make handoff`` wrote 39 files (``FILES`` among them) to ``build/handoff``, listed
 with their sizes in ``FILES`` and with checksums in ``SHA256SUMS``:
 
 ::
