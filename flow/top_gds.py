@@ -65,7 +65,10 @@ if len(layout.top_cells()) != 1:
 if failed:
     sys.exit(1)
 
+# The stream carries no time stamps, so that two builds of one commit
+# give the same bytes.
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 layout.write(args.out, save)
 print(f"gds: {design.name} with {layout.cells() - 1} cells written to {args.out}")
