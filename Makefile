@@ -23,7 +23,7 @@ define stamp
 endef
 
 FLOW_LIBRARY := flow/run_stage.tcl flow/common.tcl flow/platform.tcl flow/strip.tcl \
-  flow/setup.tcl flow/reports.tcl flow/scan.tcl flow/pdn.tcl
+  flow/setup.tcl flow/reports.tcl flow/scan.tcl flow/pdn.tcl flow/spares.tcl
 level_scripts = $(FLOW_LIBRARY) $(sort $(wildcard flow/$(1)/*.tcl))
 netlist = build/synth/$(1)/synth.v
 functional_sdc = constraints/$(1)_func.sdc
@@ -349,7 +349,7 @@ define top_run
 	NETLIST=$(call netlist,pcl) SDC=$(call functional_sdc,pcl) \
 	$(PNR_RUN) flow/top_stage.tcl > $(TOP_DIR)/$(1).log 2>&1 \
 	  || { grep -E "FLOW-FAIL|Error" $(TOP_DIR)/$(1).log | head -n 20; tail -n 5 $(TOP_DIR)/$(1).log; exit 1; }
-	@grep -E "^(scan stitch|scan|clock|clock_tree|global route|global_route|route|antennas|final):|^note:|took" $(TOP_DIR)/$(1).log || true
+	@grep -E "^(scan stitch|scan|clock|clock_tree|global route|global_route|port hold|route|antennas|final):|^note:|took" $(TOP_DIR)/$(1).log || true
 endef
 
 # stage, input database, the stage's own scripts, output database, inputs
@@ -418,8 +418,8 @@ clock-report: $(TOP_DIR)/final.odb $(TOP_FLAT_INPUTS) flow/clock_report.tcl
 # HAND-OFF
 # GDS, abstracts, timing views, netlists, parasitics of every corner that
 # sign-off reads and constraints by mode, for integration, with the pin map,
-# the budgets, the checks of the views and constraints, a file list and
-# checksums
+# the budgets, the spare list, the checks of the views and constraints, a
+# file list and checksums
 TOP_VIEW_CORNERS := slow fast typical
 TOP_TIMING_VIEWS = $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_DIR)/pcl_$(corner).lib)
 TOP_CORNER_SPEFS = $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_DIR)/final_$(corner).spef)
@@ -520,13 +520,28 @@ doc/pinmap.rst $(TOP_DIR)/pinmap.csv &: $(TOP_DIR)/final.def flow/pinmap.py $(HA
 check-pins-pcl: $(TOP_DIR)/final.odb
 	@CHECK_ROUTED=1 $(call check_floorplan,pcl,$(TOP_DIR)/final.def)
 
+# Every spare cell of every level, from the routed databases. Each spare
+# must still be unused and kept out of repair, and each cluster must hold
+# its level's whole mix.
+SPARE_LIST := $(TOP_DIR)/spares.csv
+$(SPARE_LIST): $(foreach level,$(LEVELS),$(FLOW_DIR)/$(level)/final.odb flow/$(level)/place.tcl) \
+  flow/spare_list.tcl flow/spares.tcl
+	@echo "level,instance,cell,x_um,y_um,orientation" > $@.new
+	@for level in $(LEVELS); do \
+	  LEVEL=$$level SPARE_DB=$(FLOW_DIR)/$$level/final.odb SPARE_LIST=$@.new \
+	  $(PNR_RUN) flow/spare_list.tcl > $(TOP_DIR)/spare_list_$$level.log 2>&1; status=$$?; \
+	  grep -E "^(ok|FAULT)" $(TOP_DIR)/spare_list_$$level.log; \
+	  [ $$status -eq 0 ] || { tail -n 5 $(TOP_DIR)/spare_list_$$level.log; rm -f $@.new; exit 1; }; \
+	done
+	@mv $@.new $@
+
 # The hand-off's own checks on bad inputs: each must fail
-handoff-self-test: $(TOP_DIR)/final.odb $(HANDOFF_SDC_DIR)/pcl_search_func.sdc $(PORT_WORK)/report.rst
+handoff-self-test: $(TOP_DIR)/final.odb $(HANDOFF_SDC_DIR)/pcl_search_func.sdc $(PORT_WORK)/report.rst $(SPARE_LIST)
 	FLOW_DIR=$(FLOW_DIR) SDC_DIR=$(HANDOFF_SDC_DIR) PORT_WORK=$(PORT_WORK) OPENROAD=$(OPENROAD) STA=$(STA) \
-	  PYTHON=$(PYTHON) flow/test_checks.sh handoff
+	  PYTHON=$(PYTHON) PNR_RUN="$(PNR_RUN)" flow/test_checks.sh handoff
 
 handoff: $(TOP_DIR)/final.gds $(TOP_DIR)/pcl.lef $(TOP_TIMING_VIEWS) $(TOP_CORNER_SPEFS) $(TOP_VIEWS) $(TOP_FLAT_INPUTS) \
-  $(HANDOFF_SDC_DIR)/read_back.txt $(PORT_WORK)/report.rst doc/pinmap.rst check-pins-pcl
+  $(HANDOFF_SDC_DIR)/read_back.txt $(PORT_WORK)/report.rst doc/pinmap.rst check-pins-pcl $(SPARE_LIST)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(foreach folder,gds lef lib netlist spef sdc reports,$(HANDOFF_DIR)/$(folder))
 	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/gds/pcl.gds
@@ -541,7 +556,7 @@ handoff: $(TOP_DIR)/final.gds $(TOP_DIR)/pcl.lef $(TOP_TIMING_VIEWS) $(TOP_CORNE
 	cp $(HANDOFF_SDC_DIR)/read_back.txt $(HANDOFF_DIR)/reports/sdc_read_back.txt
 	cp $(PORT_WORK)/report.rst $(HANDOFF_DIR)/reports/view_ports.rst
 	grep -E "^(ok|FAULT|check_floorplan)" $(TOP_DIR)/final.check.log > $(HANDOFF_DIR)/reports/pin_check.txt
-	cp doc/pinmap.rst $(TOP_DIR)/pinmap.csv doc/budgets.rst $(HANDOFF_DIR)/
+	cp doc/pinmap.rst $(TOP_DIR)/pinmap.csv doc/budgets.rst $(SPARE_LIST) $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS ! -name FILES -printf '%P %s\n' | sort > FILES
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"

@@ -162,7 +162,10 @@ North and south pins are on M5 and west pins on M4 and M6, four tracks apart.
 Every switching input of the top passes through a buffer of the top beside its
 pin. For the 104 key field pins these buffers stand in two rows of the top
 along the north edge, right over the encoder's key pins, which the encoder's
-outline leaves free.
+outline leaves free. They are ``BUFx6f``, because some key nets run on inside
+the encoder past its macro rows (up to 16 fF), and the encoder's timing view
+lumps that load at its pin. Behind a weaker buffer the edge there is slow,
+and the top's view then strays from flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -276,6 +279,159 @@ checked against flat timing.
 of the synchronizers) through a short tree of its own. In ``shift`` both
 clocks come from the tester at 100 MHz on the same pins. Clock gates use
 ``pcl_clock_gate``, with ``scan_en`` as their test enable.
+
+Spare cells
+-----------
+
+Once a level is handed off it changes only by metal-only ECOs, so every
+level carries spare cells from its global placement on. They stand in small
+clusters beside the logic that a functional change would most likely touch.
+Each cluster holds the level's whole mix and one pair of tie cells
+(``TIEHIx1``, ``TIELOx1``). The count is about 1% of the level's
+synthesized cells. ASAP7 has no two-input mux cell, so ``AO22x1`` with an
+``INVx1`` on the select serves as one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized cells
+     - clusters
+     - mix in each cluster
+     - spares
+   * - ``pcl_search``
+     - 3,451
+     - 4
+     - 2 ``NAND2x1``, 2 ``NOR2x1``, 1 ``AO22x1``, 1 ``XOR2x2``, 1 ``INVx1``,
+       1 ``BUFx2``, 1 ``DFFHQNx1``
+     - 36 (1.04%) and 8 tie cells
+   * - ``pcl_encoder``
+     - 10,872
+     - 5
+     - 4 ``NAND2x1``, 4 ``NOR2x1``, 3 ``AO22x1``, 2 ``XOR2x2``, 4 ``INVx1``,
+       2 ``BUFx2``, 3 ``DFFHQNx1``
+     - 110 (1.01%) and 10 tie cells
+   * - ``pcl``
+     - 8,479
+     - 4
+     - 4 ``NAND2x1``, 4 ``NOR2x1``, 3 ``AO22x1``, 1 ``XOR2x2``, 4 ``INVx1``,
+       2 ``BUFx2``, 3 ``DFFHQNx1``
+     - 84 (0.99%) and 8 tie cells
+
+Each cluster is found by an instance-name pattern on the globally placed
+database. Only registers keep their names in the synthesized netlists, so
+the patterns name the registers of the logic in question. The cluster's
+centre is the centroid of the matched cells, and its cells go on the free
+sites nearest to it, the tie cells first. Free sites are those of the rows
+less taps, blocks and the spares already placed. The spares are then fixed,
+so that legalization and every later repair place around them. The mix
+lists and patterns stand in ``flow/LEVEL/place.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cluster
+     - pattern
+     - logic
+     - centre (um)
+   * - ``pcl_search``
+     - ``pair``
+     - ``^u_pair\.``
+     - address pair and root stage
+     - 29.8, 40.4
+   * - ``pcl_search``
+     - ``node``
+     - ``^u_node\.``
+     - level-2 node stage
+     - 34.9, 41.5
+   * - ``pcl_search``
+     - ``leaf``
+     - ``^u_leaf\.(slot_hit|slot_id|leaf_hit|leaf_id|found|cover)``
+     - slot compare, priority select and cover merge
+     - 65.4, 40.3
+   * - ``pcl_search``
+     - ``write``
+     - ``^(wr|command)_``
+     - write bus and command registers
+     - 60.7, 42.4
+   * - ``pcl_encoder``
+     - ``dst_trie``, ``src_trie``
+     - ``^u_dst_trie\.``, ``^u_src_trie\.``
+     - DA and SA trie walks
+     - 50.9, 95.3 and 50.9, 75.4
+   * - ``pcl_encoder``
+     - ``dst_port``, ``src_port``
+     - ``^u_dport\.``, ``^u_sport\.``
+     - DP and SP range labels
+     - 88.0, 45.3 and 76.0, 15.8
+   * - ``pcl_encoder``
+     - ``protocol``
+     - ``^u_proto\.``
+     - protocol labels
+     - 120.0, 48.9
+   * - ``pcl``
+     - ``resolver``
+     - ``^u_resolver\.``
+     - five-way merge
+     - 412.1, 8.3
+   * - ``pcl``
+     - ``top_tree``
+     - ``^u_top_tree\.``
+     - all-wildcard tree
+     - 433.8, 56.2
+   * - ``pcl``
+     - ``write_path``
+     - ``^u_write_path\.(command_|claim_|ready_|drain_|core_|launch|...)``
+     - command register and write control, core side
+     - 185.6, 5.4
+   * - ``pcl``
+     - ``ahb``
+     - ``^u_ahb_regs\.``
+     - AHB-Lite registers
+     - 151.0, 5.2
+
+Coordinates are in the level's own frame, from the placement of the
+spare runs (``runs/spares.rst``). Notes on the clusters:
+
+- The trie walks' registers lie in the pin channels on both sides of the
+  level 2 macros, so their centroid falls inside a macro. Those two
+  clusters stand in the channel between levels 1 and 2, within 19 um of
+  the centre. Every other cluster lies within 4 um of its centre.
+- The write path's bus stages along the band only carry the command east,
+  so its pattern leaves them out and the cluster stays with the command
+  register.
+- The placer puts the AHB-Lite registers and the core side of the write
+  path in the band below ``u_search1``, not in the 12 um control column,
+  and their clusters follow them.
+
+Inputs are tied and outputs left open. NAND inputs go to the tie-high cell
+and every other input to the tie-low cell, the flip-flops' D inputs
+included. A change that uses only some inputs of a gate then leaves the
+others on their tie: a NAND2 or NOR2 with one input moved is an inverter,
+an XOR2 a buffer, and an AO22 with one pair moved an AND2.
+
+The spare flip-flops hang on the clock tree. Each takes the clock of the
+registers that its cluster matched (``hclk`` beside the AHB-Lite registers,
+``clk`` elsewhere), and the tree builder balances it as a sink like any
+register. A metal-only change that uses one then gets a flip-flop already
+on a balanced leaf, which a routed database could not give it. A flip-flop
+with a tied clock would need a new clock wire and would arrive unbalanced.
+The cost is 4 clock sinks in each search pipeline, 15 in the encoder and
+12 at the top, 43 in the assembled block against its 12,483 scan
+flip-flops.
+
+Every spare and both tie nets of each cluster are kept out of repair and
+resizing (``dont_touch``) from their insertion on. The tree builder refuses
+a register that is kept, so the spare flip-flops are freed for the tree
+alone and kept again right after it.
+
+Spare flip-flops are plain ``DFFHQNx1`` with no scan input, so they stay off
+every chain. The scan swap runs at the floorplan, before the spares exist,
+and the stitcher, the chain maps and ``make scan-sim`` take scan flip-flops
+only. The floorplan check counts spare flip-flops apart from the plain
+flip-flops that it fails. A spare flip-flop brought into use is therefore
+not scanned.
 
 Power
 -----

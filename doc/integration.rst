@@ -48,8 +48,9 @@ Hand-off
    * - ``reports``
      - the checks below, as they ran for this hand-off
    * - top folder
-     - the pin map (``pinmap.rst``, ``pinmap.csv``) and the partitions'
-       budgets with their flat figures (``budgets.rst``)
+     - the pin map (``pinmap.rst``, ``pinmap.csv``), the partitions'
+       budgets with their flat figures (``budgets.rst``) and the list of
+       spare cells (``spares.csv``)
 
 Each corner's timing view is written in a session of its own, from the
 functional SDC without its ``set_driving_cell`` lines, so that the chip's
@@ -377,6 +378,67 @@ The lengths are from the chain maps of the routed levels
 (``scan_chains.txt`` of each level, 265 flip-flops a chain in each search
 pipeline and 1,107 or 1,108 in the encoder). ``make scan-sim`` shifts
 patterns through every chain of each level.
+
+Spare cells
+-----------
+
+Every level carries spare cells for metal-only changes, in clusters beside
+the logic that a functional change would most likely touch (*Floorplan and
+clocking*, section Spare cells). ``spares.csv`` lists each one as level,
+instance, cell, the lower-left corner x and y in um and the orientation
+(``R0`` or ``MX``, as the rows run). It is written from the routed
+databases by ``make handoff``, which fails if a spare drives a net, has an
+input off its cluster's tie cells, is not kept out of repair, or if a
+cluster lacks part of its level's mix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spares
+     - tie cells
+   * - ``pcl_search``, in each of its four placements
+     - 4
+     - 36
+     - 8
+   * - ``pcl_encoder``
+     - 5
+     - 110
+     - 10
+   * - ``pcl``
+     - 4
+     - 84
+     - 8
+
+Names are ``spare_CLUSTER_KIND_N`` (``spare_leaf_nand2_0``, say), and each
+cluster's tie nets are ``spare_CLUSTER_one`` and ``spare_CLUSTER_zero``.
+Coordinates are in the level's own frame. The four search instances are
+one block in R0, so a change to ``pcl_search`` reaches all four, and a
+spare's place in the strip is its instance's origin plus the listed
+position.
+
+A metal-only change uses them on the routed database of the level that it
+changes:
+
+- Take the nearest spare of the right kind from the list. Every cluster has
+  a constant 0 and 1 on its tie nets as well.
+- Take ``dont_touch`` off the spare first. The database refuses to connect
+  a pin of a kept instance.
+- Move the inputs that the change needs from the tie net to the change's
+  nets, connect the output, and leave the unused inputs on their tie. NAND
+  inputs are tied high and all others low, so a NAND2 or NOR2 with one
+  input moved is an inverter, and an AO22 with one pair moved an AND2.
+- A spare flip-flop is already on a balanced leaf of the clock tree, so
+  only its D and QN are rewired. No spare flip-flop is on a scan chain, so
+  one brought into use is not scanned.
+- Rename each spare brought into use without the ``spare_`` prefix. The
+  name is no part of the layout, and the spare list then shows what is
+  left instead of failing on it.
+- Remove the wires of every net whose pins changed and route them again
+  incrementally. The base layers do not change, so only metal and via masks
+  are new. The level's views and the top are then rebuilt and signed off
+  as usual.
 
 Table writes
 ------------

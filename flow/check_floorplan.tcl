@@ -1,5 +1,6 @@
 source flow/platform.tcl
 source flow/strip.tcl
+source flow/spares.tcl
 
 set level $::env(LEVEL)
 set faults 0
@@ -135,6 +136,7 @@ set tap_area 0.0
 set macro_area 0.0
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 set loose_scan 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -176,6 +178,8 @@ foreach inst [$block getInsts] {
         incr loose_scan
       }
     }
+  } elseif {[string match ${spare_prefix}* [$inst getName]] && [string match DFFHQN* $name]} {
+    incr spare_flops
   } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $name]} {
     incr plain_flops
     if {$plain_flops <= 5} {
@@ -221,7 +225,7 @@ if {!$scan_flops} {
 } elseif {$loose_scan} {
   fault "scan: $loose_scan scan inputs or enables on no net"
 } else {
-  passed "scan: $scan_flops scan flip-flops, every scan input and enable connected (chains are stitched later)"
+  passed "scan: $scan_flops scan flip-flops, every scan input and enable connected (chains are stitched later), $spare_flops spare flip-flops off the chains"
 }
 
 # PINS

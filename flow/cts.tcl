@@ -37,8 +37,12 @@ set macro_pins [macro_clock_pins]
 # bounded so that the builder does not spend it on data paths.
 set_wire_rc -clock -layer M5
 source $::env(PNR_HOOKS)
+# Spare flip-flops are freed for the builder, which balances them with the
+# registers, and kept again once the tree stands.
+free_spare_flops
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   {*}[clock_tree_bounds $clock_max_skew $clock_max_slew]
+hold_spares
 set_propagated_clock [all_clocks]
 
 # SRAM CLOCKS

@@ -10,6 +10,9 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 stitch_scan_chains $scan_chains
 
+# SPARE CELLS
+insert_spares $spare_clusters $spare_mix
+
 # LEGALIZATION
 detailed_placement
 if {[catch {check_placement -verbose -report_file_name $run_dir/reports/global_place.placement.rpt} message]} {

@@ -3,8 +3,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # HAND-OFF CHECKS
-# The routed-top pin check, the SDC read-back and the view comparison, each
-# on a bad copy of its input. They run alone, on the hand-off's own files.
+# The routed-top pin check, the SDC read-back, the view comparison and the
+# spare list, each on a bad copy of its input. They run alone, on the
+# hand-off's own files.
 if [ "${1:-}" = handoff ]; then
   flow=${FLOW_DIR:-build/flow}
   sdc_dir=${SDC_DIR:-$flow/pcl/sdc}
@@ -55,7 +56,24 @@ EOF
     --report "$work/ports/report.rst" > "$work/ports.log" 2>&1
   expect_fault "view against flat timing" "key_dst_addr\[0\] hold slack" "$work/ports/report.rst" $?
 
-  echo "$failures of 3 bad hand-off inputs passed the checks"
+  # A spare NAND2 of pcl_search whose output drives a net
+  cat > "$work/used_spare.tcl" <<'EOF'
+read_db $::env(SPARE_DB)
+set block [ord::get_db_block]
+set names [lsort [lmap inst [$block getInsts] {
+  expr {[string match spare_*_nand2_* [$inst getName]] ? [$inst getName] : [continue]}}]]
+set inst [$block findInst [lindex $names 0]]
+$inst setDoNotTouch 0
+[$inst findITerm Y] connect [odb::dbNet_create $block spare_in_use]
+write_db $::env(BAD_DB)
+EOF
+  SPARE_DB=$flow/pcl_search/final.odb BAD_DB=$work/used_spare.odb \
+    env $PNR_RUN "$work/used_spare.tcl" > "$work/used_spare_copy.log" 2>&1
+  LEVEL=pcl_search SPARE_DB=$work/used_spare.odb SPARE_LIST=$work/used_spare.csv \
+    env $PNR_RUN flow/spare_list.tcl > "$work/used_spare.log" 2>&1
+  expect_fault "spare in use" "FAULT spares pcl_search: spare_.*/Y drives spare_in_use" "$work/used_spare.log" $?
+
+  echo "$failures of 4 bad hand-off inputs passed the checks"
   [ "$failures" -eq 0 ]
   exit
 fi

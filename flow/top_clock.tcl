@@ -93,9 +93,12 @@ foreach pair $sram_pins {
 # clk enters at the band on the west edge, and the builder buffers it along
 # the band to the middle of its sinks, from where one balanced tree reaches
 # the partitions, the top column and the band flops. hclk gets a small tree
-# of its own in the control column. Clock wires are priced on M5.
+# of its own in the control column. Clock wires are priced on M5. Spare
+# flip-flops are freed for the builder and kept again once the tree stands.
 set_wire_rc -clock -layer M5
+free_spare_flops
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+hold_spares
 set_propagated_clock [all_clocks]
 
 # Each SRAM clock pin gets a buffer of its own beside the pin, in parallel

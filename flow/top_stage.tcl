@@ -5,6 +5,7 @@ source flow/common.tcl
 source flow/reports.tcl
 source flow/scan.tcl
 source flow/pdn.tcl
+source flow/spares.tcl
 source flow/$level/setup.tcl
 source flow/$level/place.tcl
 
