@@ -187,8 +187,8 @@ proc place_near {inst x y} {
 
 # Port buffers are kept out of repair, which would otherwise take them out
 # again.
-proc add_buffer {name input output location} {
-  set master [[ord::get_db] findMaster $::scan_port_buffer]
+proc add_buffer {name input output location {cell ""}} {
+  set master [[ord::get_db] findMaster [expr {$cell eq "" ? $::scan_port_buffer : $cell}]]
   set inst [odb::dbInst_create [block] $master $name]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
@@ -350,7 +350,12 @@ puts "port buffers: $buffered inputs buffered at their pins"
 
 # KEY PORT BUFFERS
 # Each key input runs straight down on M5 from its pin to the encoder's, so
-# its buffer goes in the lower key row, centred under the pin.
+# its buffer goes in the lower key row, centred under the pin. Inside the
+# encoder some key nets run on past its macro rows, up to 16 fF, which the
+# encoder's timing view lumps at its pin. A BUFx2 left a slow edge there, and
+# the top's view then read up to 10.4 ps from flat timing, so the key buffers
+# are BUFx6f, which still fit the pin pitch.
+set key_port_buffer BUFx6f_ASAP7_75t_R
 set key_row_bottom ""
 foreach row [[block] getRows] {
   if {[string match *_key [$row getName]]} {
@@ -374,7 +379,7 @@ if {$key_row_bottom eq ""} {
       $iterm disconnect
       $iterm connect $buffered_net
     }
-    set inst [add_buffer "port_buffer_$label" $port_net $buffered_net [port_centre $name]]
+    set inst [add_buffer "port_buffer_$label" $port_net $buffered_net [port_centre $name] $key_port_buffer]
     set x [expr {round([lindex [port_centre $name] 0] * $units) - [[$inst getMaster] getWidth] / 2}]
     $inst setLocation $x $key_row_bottom
     incr key_buffers

@@ -20,6 +20,61 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
+
+# PORT HOLD
+# Flat timing counts the port budgets from the mean clock arrival over every
+# level's registers. The partitions' registers come ahead of the top's, so
+# at FF that mean lies about 35 ps before the register that this session
+# counts from, and the hold margin above does not cover the paths from the
+# input ports into the top's own registers. Each such path gets delay
+# buffers in front of its register until it has the wider margin here,
+# unless one would cost its setup margin.
+set port_hold_margin 45
+set port_hold_buffer BUFx2_ASAP7_75t_R
+set port_hold_limit 4
+set hold_ports {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend hold_ports $port
+  }
+}
+set clk_registers [all_registers -clock clk -cells]
+set port_hold_buffers 0
+set port_hold_worst Inf
+foreach pin [get_fanout -from $hold_ports -endpoints_only] {
+  if {[$pin instance] ni $clk_registers || ![string match */D [get_full_name $pin]]} {
+    continue
+  }
+  set register [[block] findInst [get_full_name [$pin instance]]]
+  set x [microns [[$register getBBox] xMin]]
+  set y [microns [[$register getBBox] yMin]]
+  set label [regsub -all {[^A-Za-z0-9]} [$register getName] _]
+  set added 0
+  while {[get_property $pin slack_min] < $port_hold_margin && $added < $port_hold_limit} {
+    set name port_hold_${label}_$added
+    set buffer [insert_buffer -buffer_cell $port_hold_buffer -load_pins $pin -location [list $x $y] \
+      -buffer_name $name -net_name $name]
+    estimate_parasitics -global_routing
+    if {[get_property $pin slack_max] < $setup_margin} {
+      set inserted [[block] findInst [get_full_name $buffer]]
+      set input [[$inserted findITerm A] getNet]
+      set output [[$inserted findITerm Y] getNet]
+      set load [$register findITerm D]
+      $load disconnect
+      $load connect $input
+      odb::dbInst_destroy $inserted
+      odb::dbNet_destroy $output
+      estimate_parasitics -global_routing
+      break
+    }
+    incr added
+  }
+  incr port_hold_buffers $added
+  set port_hold_worst [expr {min($port_hold_worst, [get_property $pin slack_min])}]
+}
+puts [format "port hold: %d delay buffers on the paths from input ports, worst hold %.1f ps" \
+  $port_hold_buffers $port_hold_worst]
+
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
