@@ -88,7 +88,7 @@ failures=0
 stage() {
   local dir=$1 stage=$2 constraints=$3
   LEVEL=pcl_search STAGE=$stage RUN_DIR=$dir THREADS=4 NETLIST=$netlist SDC=$constraints \
-    $PNR_RUN flow/run_stage.tcl > "$dir/$stage.log" 2>&1
+    env $PNR_RUN flow/run_stage.tcl > "$dir/$stage.log" 2>&1
 }
 
 expect_failure() {
@@ -128,7 +128,7 @@ $inst setOrient R90
 $inst setPlacementStatus FIRM
 write_db $::env(RUN_DIR)/pdn.odb
 EOF
-RUN_DIR=$work/macro $PNR_RUN "$work/macro/turn.tcl" > "$work/macro/turn.log" 2>&1
+RUN_DIR=$work/macro env $PNR_RUN "$work/macro/turn.tcl" > "$work/macro/turn.log" 2>&1
 stage "$work/macro" global_place "$sdc"
 expect_failure "macro turned by 90 degrees" "$work/macro/global_place.log" "FLOW-FAIL macro" $?
 
