@@ -56,6 +56,32 @@ cp rtl/*.sv "$work/fourstate/rtl/"
 expect_fault fourstate_reset "result_valid x" \
   $make_command -s fourstate FOURSTATE_RTL="$work/fourstate/rtl" FOURSTATE_WORK="$work/fourstate"
 
+# TESTBENCH LATENCY
+# The bench run with the key-to-result latency one cycle short and one cycle
+# long, and from a folder without the latency file
+bench=$work/bench
+latency=$(awk '$1 == "latency_cycles" { print $2 }' tests/cases/latency.txt)
+mkdir -p "$bench"
+if [ -z "$latency" ]; then
+  echo "FAULT bench_latency: no latency in tests/cases/latency.txt"
+  failures=$((failures + 1))
+elif ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Itb --top-module pcl_tb -j 4 \
+    --Mdir "$bench/obj" -o pcl_tb tb/pcl_tb_pkg.sv rtl/*.sv sim/models/*.v tb/icg_model.sv tb/pcl_tb.sv \
+    > "$bench/build.log" 2>&1; then
+  echo "FAULT bench_latency: the bench does not build; see $bench/build.log"
+  failures=$((failures + 1))
+else
+  bench_run() {
+    "$bench/obj/pcl_tb" +test=first_access +hclk_phase_ps=650 +period_ns=0.943 "$@"
+  }
+  expect_fault bench_latency_early "no result after $((latency - 1)) cycles" \
+    bench_run +latency_cycles=$((latency - 1))
+  expect_fault bench_latency_late "result after $latency cycles, expected $((latency + 1))" \
+    bench_run +latency_cycles=$((latency + 1))
+  expect_fault bench_latency_missing "latency file tests/cases/latency.txt could not be read" \
+    sh -c "cd '$bench' && exec obj/pcl_tb +test=first_access +period_ns=0.943"
+fi
+
 # FLAT TIMING
 # The top's functional SDC with the core clock at 300 ps
 mkdir -p "$work/flat/sdc"

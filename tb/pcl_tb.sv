@@ -14,6 +14,7 @@ module pcl_tb;
   int    timeout_us = 0;
   int    max_errors = 1;
   bit    verbose = 1'b0;
+  int    latency_cycles = 0;
 
   int    error_count = 0;
   string first_error = "";
@@ -101,7 +102,29 @@ module pcl_tb;
     void'($value$plusargs("timeout_us=%d", timeout_us));
     void'($value$plusargs("max_errors=%d", max_errors));
     verbose = $test$plusargs("verbose");
+    read_latency();
   end
+
+  // KEY-TO-RESULT LATENCY
+  // Read from a file outside the bench, so that a change of pipeline depth leaves the bench as
+  // it is. The plusarg replaces the figure, for the self-test of a wrong one.
+  function automatic void read_latency();
+    int    file;
+    int    count;
+    string name;
+    file = $fopen(LATENCY_FILE, "r");
+    if (file == 0) begin
+      fail({"latency file ", LATENCY_FILE, " could not be read"});
+      return;
+    end
+    count = $fscanf(file, "%s %d", name, latency_cycles);
+    $fclose(file);
+    if (count != 2 || name != "latency_cycles" || latency_cycles <= 0) begin
+      fail({"latency file ", LATENCY_FILE, " does not hold a line 'latency_cycles N' with N above 0"});
+      return;
+    end
+    void'($value$plusargs("latency_cycles=%d", latency_cycles));
+  endfunction
 
   // The high and low times are rounded to 1 ps separately so that the period stays exact.
   initial begin
@@ -203,6 +226,7 @@ module pcl_tb;
   `include "pcl_tb_ahb.svh"
   `include "pcl_tb_case.svh"
   `include "pcl_tb_tables.svh"
+  `include "pcl_tb_sets.svh"
   `include "pcl_tb_tests.svh"
 
   // POWER-UP
@@ -229,7 +253,7 @@ module pcl_tb;
     int limit_us;
     #0;
     random_state = 32'h9e37_79b9 ^ seed;
-    limit_us = timeout_us > 0 ? timeout_us : default_timeout_us(test_name);
+    limit_us = timeout_us > 0 ? timeout_us : default_timeout_us(test_name, latency_cycles, period_ns);
     fork
       begin
         #(limit_us * 1000.0);
@@ -238,16 +262,15 @@ module pcl_tb;
         $finish(0);
       end
     join_none
-    $display("run %s, clk %0.3f ns, hclk phase %0d ps, seed %0d", test_name, period_ns,
-             hclk_phase_ps, seed);
+    $display("run %s, clk %0.3f ns, hclk phase %0d ps, seed %0d, latency %0d cycles", test_name,
+             period_ns, hclk_phase_ps, seed, latency_cycles);
     run_test(test_name);
     finish_run();
   end
 
   task automatic finish_run();
-    repeat (4) @(posedge clk);
-    if (pending.size() != 0)
-      fail($sformatf("%0d results still outstanding at the end", pending.size()));
+    traffic_mode = 0;
+    wait_results();
     $display("FIGURE cycles %0d", clk_edge);
     if (error_count == 0)
       $display("BENCH PASS");

@@ -23,11 +23,13 @@
     bit node1_off;
     bit sa_off;
     bit top_leaf_new;
+    bit sp_fine_off;
   } bench_state_t;
 
   bench_state_t probe_state;
   bench_state_t probe_old;
   bit           probe_window = 1'b0;   // old results allowed
+  bit           probe_hold = 1'b0;     // old results only, while no write slot can have passed
   int           probe_group = 0;
 
   function automatic expect_t expect_none();
@@ -168,9 +170,9 @@
       end
       segment_last_result = result_edge;
       segment_last_result_ns = longint'($realtime);
-      if (latency != LATENCY)
+      if (latency != latency_cycles)
         fail($sformatf("key tag %h sampled on edge %0d: result after %0d cycles, expected %0d",
-                       p.tag, p.edge_sampled, latency, LATENCY));
+                       p.tag, p.edge_sampled, latency, latency_cycles));
       if (result_tag !== p.tag)
         fail($sformatf("result on edge %0d: tag %h, expected %h (key sampled on edge %0d)",
                        result_edge, result_tag, p.tag, p.edge_sampled));
@@ -192,10 +194,10 @@
                            p.tag, p.edge_sampled, result_text(result_hit, result_rule_id)));
         end
       end
-    end else if (pending.size() > 0 && pending[0].edge_sampled + LATENCY == result_edge) begin
+    end else if (pending.size() > 0 && pending[0].edge_sampled + latency_cycles == result_edge) begin
       p = pending.pop_front();
-      fail($sformatf("no result on edge %0d for key tag %h sampled on edge %0d", result_edge, p.tag,
-                     p.edge_sampled));
+      fail($sformatf("key tag %h sampled on edge %0d: no result after %0d cycles, expected one", p.tag,
+                     p.edge_sampled, latency_cycles));
     end
   endfunction
 
@@ -221,9 +223,12 @@
     reset_previous = reset_now;
   end
 
-  task automatic wait_results(int limit = 2000);
+  // Every result is due a latency after its key, so a longer wait means a lost one.
+  task automatic wait_results();
     int cycles;
+    int limit;
     cycles = 0;
+    limit = latency_cycles + 16;
     drain_keys();
     while (pending.size() > 0 && cycles < limit) begin
       @(posedge clk);

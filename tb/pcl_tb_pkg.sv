@@ -12,7 +12,8 @@ package pcl_tb_pkg;
   localparam int STATUS_READY = 1;
   localparam int STATUS_ERROR = 2;
 
-  localparam int LATENCY = 20;
+  // File that holds the key-to-result latency of the specification
+  localparam string LATENCY_FILE = "tests/cases/latency.txt";
 
   // COMMAND TARGETS
   localparam int LEVEL_ENCODER = 0;

@@ -9,7 +9,9 @@
   //   300   3      u_search2  DA 200/8
   //   400   4      u_search3  SA 210/8
   //   500   5      top tree   any (rule 510 in slot 7 when toggled, cover rule on the root)
-  localparam int          NUM_TOGGLES = 8;
+  //   490   5      top tree   SP label of fine entry 5, which every probe's source port falls in
+  localparam int          NUM_TOGGLES = 8;        // the toggles of the handshake sweeps
+  localparam int          TOGGLE_SP_FINE = 8;
   localparam logic [7:0]  DA_BYTE = 8'd200;
   localparam logic [7:0]  SA_BYTE = 8'd210;
   localparam logic [11:0] DA_LABEL = 12'h0f0;
@@ -22,6 +24,11 @@
   localparam int          PAIR_DST = int'(DA_LABEL & 12'hff);
   localparam int          PAIR_SRC = int'(SA_LABEL & 12'hff);
   localparam logic [13:0] COVER_BASE = 14'd450;
+  localparam logic [7:0]  SP_FINE_BYTE = 8'h4e;
+  localparam int          SP_FINE_ENTRY = 5;
+  localparam logic [15:0] PROBE_SRC_PORT = 16'h4e21;
+  localparam logic [11:0] SP_COARSE_LABEL = 12'h2c1;
+  localparam logic [11:0] SP_FINE_LABEL = 12'h2c2;
 
   logic [13:0] probe_cover_id = COVER_BASE;
   logic [13:0] probe_cover_old = COVER_BASE;
@@ -32,6 +39,7 @@
     item.valid = 1'b1;
     item.probe = p;
     item.tag = next_tag();
+    item.src_port = PROBE_SRC_PORT;
     case (p)
       0: begin item.dst_addr = 32'hc801_0203; item.src_addr = 32'hd204_0506; item.protocol = 8'd6;  end
       1: begin item.dst_addr = 32'hc807_0707; item.src_addr = 32'hd208_0808; item.protocol = 8'd17; end
@@ -74,6 +82,8 @@
     if (sa && !s.pair3_off && best > 400)
       best = 400;
     top = s.top_leaf_new ? 510 : 500;
+    if (!s.sp_fine_off)
+      top = 490;
     if (s.cover_on && int'(cover_id) < top)
       top = int'(cover_id);
     if (top < best)
@@ -86,6 +96,10 @@
     expect_t e;
     e = expect_none();
     e.check = 1'b1;
+    if (probe_hold) begin
+      probe_result(p, probe_old, probe_cover_old, e.hit, e.id);
+      return e;
+    end
     probe_result(p, probe_state, probe_cover_id, e.hit, e.id);
     if (probe_window) begin
       e.alt_valid = 1'b1;
@@ -124,9 +138,19 @@
   endfunction
 
   function automatic logic [383:0] top_leaf(bit toggled);
+    logic [383:0] leaf;
     if (toggled)
-      return leaf_with(7, rule_slot(14'd510));
-    return leaf_with(0, rule_slot(14'd500));
+      leaf = leaf_with(7, rule_slot(14'd510));
+    else
+      leaf = leaf_with(1, rule_slot(14'd500));
+    leaf[47:0] = rule_slot(14'd490, PORT_ANY, {SP_FINE_LABEL, 1'b1});
+    return leaf;
+  endfunction
+
+  function automatic logic [127:0] sp_fine_word(bit off);
+    if (off)
+      return 128'h0;
+    return {64'h0, fine_entry({SP_FINE_BYTE, 8'h00}, {SP_FINE_BYTE, 8'h7f}, SP_FINE_LABEL)};
   endfunction
 
   function automatic logic [127:0] class4_pair();
@@ -173,6 +197,8 @@
     add_word(LEVEL_ENCODER, SEL_DA_TRIE, DA_BYTE, {64'h0, trie_word(DA_LABEL)});
     add_word(LEVEL_ENCODER, SEL_SA_TRIE, SA_BYTE, {64'h0, trie_word(SA_LABEL)});
     add_word(LEVEL_ENCODER, SEL_PROTOCOL, PROTO_ENTRY, {96'h0, protocol_entry(8'd6, PROTO_LABEL)});
+    add_word(LEVEL_ENCODER, SEL_SP_COARSE, SP_FINE_BYTE, {96'h0, coarse_word(SP_COARSE_LABEL, 1'b1)});
+    add_word(LEVEL_ENCODER, SEL_SP_FINE, SP_FINE_ENTRY, sp_fine_word(1'b0));
     add_search(1, 2'b11, PAIR_BOTH, pair_word(DA_LABEL, SA_LABEL[11:8], root), class1_leaf(1'b0));
     add_search(2, 2'b11, PAIR_BOTH, pair_word(DA_LABEL, SA_LABEL[11:8], root), leaf_with(0, rule_slot(14'd200)));
     add_search(3, 2'b01, PAIR_DST, pair_word(DA_LABEL, 4'h0, root), leaf_with(0, rule_slot(14'd300)));
@@ -207,7 +233,8 @@
       4: return s.leaf0_new;
       5: return s.node1_off;
       6: return s.sa_off;
-      default: return s.top_leaf_new;
+      7: return s.top_leaf_new;
+      default: return s.sp_fine_off;
     endcase
   endfunction
 
@@ -220,7 +247,8 @@
       4: s.leaf0_new = value;
       5: s.node1_off = value;
       6: s.sa_off = value;
-      default: s.top_leaf_new = value;
+      7: s.top_leaf_new = value;
+      default: s.sp_fine_off = value;
     endcase
     return s;
   endfunction
@@ -258,10 +286,14 @@
         level = LEVEL_ENCODER; select = SEL_SA_TRIE; address = SA_BYTE;
         data = value ? 128'h0 : {64'h0, trie_word(SA_LABEL)};
       end
-      default: begin
+      7: begin
         leaf = top_leaf(value);
         level = LEVEL_TOP; select = SEL_TOP_LEAF0 + part; address = 0;
         data = leaf[128 * part +: 128];
+      end
+      default: begin
+        level = LEVEL_ENCODER; select = SEL_SP_FINE; address = SP_FINE_ENTRY;
+        data = sp_fine_word(value);
       end
     endcase
   endtask

@@ -1,10 +1,16 @@
   // RUNS
-  function automatic int default_timeout_us(string name);
+  // The watchdog allows each run its stimulus and up to 4,096 passes through the pipeline, each
+  // a latency long. No run makes more than about 2,100 (a command or a wait for results each).
+  localparam int PIPELINE_PASSES = 4096;
+
+  function automatic int default_timeout_us(string name, int latency, real period);
+    int stimulus_us;
     case (name)
-      "workload": return 400;
-      "core_reset", "fabric_reset", "clear", "first_access": return 300;
-      default: return 200;
+      "workload": stimulus_us = 400;
+      "core_reset", "fabric_reset", "clear", "first_access": stimulus_us = 300;
+      default: stimulus_us = 200;
     endcase
+    return stimulus_us + int'($ceil(PIPELINE_PASSES * latency * period / 1000.0));
   endfunction
 
   task automatic run_test(string name);
@@ -15,7 +21,12 @@
       "fabric_reset": test_fabric_reset();
       "first_access": test_first_access();
       "case": test_case(case_name);
-      "random", "full", "ports", "hosts", "writes", "wildcard", "base", "update": test_case(name);
+      "ports": test_ports();
+      "full": test_full();
+      "writes": test_writes();
+      "wildcard": test_wildcard();
+      "hosts": test_hosts();
+      "random", "base", "update": test_case(name);
       default: fail({"unknown test ", name});
     endcase
   endtask
@@ -65,6 +76,35 @@
     run_case(name);
   endtask
 
+  task automatic test_ports();
+    test_case(pick_case("ports"));
+    slot_codes(1'b1);
+  endtask
+
+  task automatic test_hosts();
+    test_case(pick_case("hosts"));
+    stale_encoder_words();
+  endtask
+
+  task automatic test_full();
+    test_case(pick_case("full"));
+    top_nodes_both_orders();
+  endtask
+
+  task automatic test_writes();
+    test_case(pick_case("writes"));
+    clear_tables();
+    load_bench_tables();
+    held_behind_keys();
+    traffic_stop();
+  endtask
+
+  task automatic test_wildcard();
+    test_case(pick_case("wildcard"));
+    node_keys_and_covers();
+    invalid_encoder_words();
+  endtask
+
   task automatic test_workload();
     real rate;
     longint start_ns;
@@ -75,7 +115,7 @@
       return;
     end
     rate = window_results * 1000.0 / (window_cycles * period_ns);
-    start_ns = window_start_ns - longint'(LATENCY * period_ns);
+    start_ns = window_start_ns - longint'(latency_cycles * period_ns);
     $display("workload window: %0d results in %0d cycles", window_results, window_cycles);
     $display("FIGURE lookups_per_us %0.1f", rate);
     $display("FIGURE latency_cycles %0d", window_latency);
@@ -132,6 +172,9 @@
     refused_while_not_ready();
     probe_burst();
     traffic_stop();
+
+    stale_words_every_pipeline();
+    mode_cleared();
   endtask
 
   // COMMAND and CLEAR get ERROR while core ready is low, and change nothing.
@@ -184,6 +227,9 @@
     clear_cut_by_core_reset();
     for (int offset = 0; offset < 24; offset += 3)
       clear_cut_early(offset);
+    traffic_stop();
+    load_bench_tables();
+    replay_behind_keys();
     traffic_stop();
   endtask
 
@@ -310,6 +356,120 @@
     repeat (40) @(posedge clk);
     probe_burst();
     repeat (30) @(posedge clk);
+
+    // the next command's write slot must not carry the dropped one
+    toggle(0);
+    probe_burst();
+    repeat (30) @(posedge clk);
+  endtask
+
+  // HELD BEHIND KEYS
+  // Keys fill every edge while a command is written, so it waits for its write slot and every
+  // key before the first edge without one sees the old tables. That edge moves across the
+  // COMMAND transfer from one command to the next. Whenever STATUS shows not busy the
+  // command is done, so the new result is then the only one allowed.
+  // The SP fine entry comes first, since the root's cover rule hides it once on.
+  int held_toggles [7] = '{TOGGLE_SP_FINE, 0, 2, 3, 5, 6, 1};
+
+  task automatic held_behind_keys();
+    probe_traffic(100);
+
+    // held until the command has reached every level
+    foreach (held_toggles[i]) begin
+      int level;
+      int select;
+      int address;
+      held_issue(held_toggles[i], 14'(COVER_BASE + i), level, select, address);
+      issue_command(level, select, address);
+      repeat (64) @(posedge clk);
+      release_keys();
+      settle_held();
+    end
+
+    // released across the COMMAND transfer
+    for (int offset = 0; offset < 16; offset++) begin
+      int level;
+      int select;
+      int address;
+      held_issue(held_toggles[offset % 7], 14'(COVER_BASE + offset), level, select, address);
+      fork
+        issue_command(level, select, address);
+        begin
+          repeat (offset) @(negedge clk);
+          release_keys();
+        end
+      join
+      settle_held();
+    end
+  endtask
+
+  // The leading parts of the toggle are written already, so its last command is one write slot.
+  task automatic held_issue(int t, logic [13:0] cover_id, output int level, output int select,
+                            output int address);
+    logic [127:0] data;
+    bit value;
+    value = !state_bit(probe_state, t);
+    toggle_word(t, value, toggle_parts(t) - 1, cover_id, level, select, address, data);
+    stage_data(data);
+    repeat (latency_cycles) @(posedge clk);
+    probe_old = probe_state;
+    probe_cover_old = probe_cover_id;
+    probe_state = with_bit(probe_state, t, value);
+    if (t == 1)
+      probe_cover_id = cover_id;
+    probe_group++;
+    probe_window = 1'b1;
+    probe_hold = 1'b1;
+  endtask
+
+  // One edge without a key; keys from then on may see either table.
+  task automatic release_keys();
+    key_item_t idle;
+    idle = idle_item();
+    probe_hold = 1'b0;
+    key_queue.push_back(idle);
+  endtask
+
+  task automatic settle_held();
+    ahb_op_t ops[$];
+    repeat (64) @(posedge clk);
+    ops.push_back(ahb_read_op(REG_STATUS));
+    bus_sequence(ops);
+    if (ops[0].rdata[STATUS_BUSY] === 1'b1) begin
+      release_keys();
+      wait_idle();
+    end
+    toggle_close();
+    repeat (2 * latency_cycles) @(posedge clk);
+  endtask
+
+  // REPLAY BEHIND KEYS
+  // A command held through a core reset replays once the reset ends and then waits behind keys
+  // on every edge. One edge without a key lands around the start of the reset, where the write
+  // slot it gives is flushed, and the reset lasts 8 or 9 cycles. The targets are in the search
+  // pipelines and the top tree, which the flushed slot never reaches.
+  int replay_toggles [4] = '{1, 2, 3, 5};
+
+  task automatic replay_behind_keys();
+    probe_traffic(100);
+    for (int idle_edge = 0; idle_edge < 5; idle_edge++)
+      for (int length = 8; length <= 9; length++) begin
+        int level;
+        int select;
+        int address;
+        held_issue(replay_toggles[(2 * idle_edge + length) % 4], 14'(COVER_BASE + 2 * idle_edge + length),
+                   level, select, address);
+        issue_command(level, select, address);
+        repeat (32) @(posedge clk);
+        fork
+          core_reset_pulse(length);
+        join_none
+        wait (rst_n === 1'b0);
+        repeat (idle_edge) @(negedge clk);
+        release_keys();
+        wait (rst_n === 1'b1);
+        settle_held();
+      end
   endtask
 
   // FIRST ACCESS AFTER RESET

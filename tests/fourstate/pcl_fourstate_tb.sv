@@ -8,7 +8,11 @@ module pcl_fourstate_tb;
   localparam int FABRIC_HALF = 1000;
   localparam int FABRIC_RESET_CYCLES = 8;
   localparam int CORE_RESET_CYCLES   = 17;    // overlaps the fabric reset by 8 hclk cycles
-  localparam int IDLE_CYCLES = 40;
+  localparam int READ_HCLK_CYCLES    = 16;    // the two reads at the end
+  localparam string LATENCY_FILE     = "tests/cases/latency.txt";
+
+  int          latency_cycles = 0;
+  int          idle_cycles = 0;
 
   logic        clk = 1'b0;
   logic        hclk = 1'b0;
@@ -179,7 +183,7 @@ module pcl_fourstate_tb;
       end
     join
 
-    repeat (IDLE_CYCLES) @(posedge clk);
+    repeat (idle_cycles) @(posedge clk);
 
     // ID, then STATUS, which shows core ready, not busy and no error
     fabric_read(12'h000, 32'h50434C31, 32'hFFFF_FFFF);
@@ -194,9 +198,28 @@ module pcl_fourstate_tb;
     $finish;
   end
 
+  // LATENCY AND WATCHDOG
+  // The idle stretch lasts two key-to-result latencies, so whatever the pipeline held at the
+  // release has reached the result port. The watchdog allows twice the whole sequence.
   initial begin
-    #200ns;
-    $error("four-state check: the sequence did not finish in 200 ns");
+    int    file;
+    int    count;
+    string name;
+    longint limit_ps;
+    count = 0;
+    file = $fopen(LATENCY_FILE, "r");
+    if (file != 0) begin
+      count = $fscanf(file, "%s %d", name, latency_cycles);
+      $fclose(file);
+    end
+    if (count != 2 || name != "latency_cycles" || latency_cycles <= 0) begin
+      $error("four-state check: no line 'latency_cycles N' with N above 0 in %s", LATENCY_FILE);
+      $fatal(1);
+    end
+    idle_cycles = 2 * latency_cycles;
+    limit_ps = 2 * (2 * CORE_HALF * longint'(CORE_RESET_CYCLES + idle_cycles + 10) + 2 * FABRIC_HALF * READ_HCLK_CYCLES);
+    #(limit_ps);
+    $error("four-state check: the sequence did not finish in %0d ps", limit_ps);
     $fatal(1);
   end
 
