@@ -10,9 +10,9 @@ places the copies and times and powers them at the chip. The block's
 function and registers are in the specification and in *Murrelet-PCL
 interface*.
 
-Unless a figure names another run, it is from release 1.0: the clean-checkout
-``make signoff`` and ``make handoff`` of *Release 1.0*
-(``runs/release-1.0.rst``). The timing figures are at the slow corner
+Unless a figure names another run, it is from release 1.1: the clean-checkout
+``make signoff`` and ``make handoff`` of *Release 1.1*
+(``runs/release-1.1.rst``). The timing figures are at the slow corner
 (SS, 0.63 V, 100 C) for setup and at the slow and fast corners for hold,
 with the derates and uncertainties of the block's own SDC.
 
@@ -65,7 +65,7 @@ netlist and parasitics, and need neither this project's scripts nor the
 sign-off installation. Each was read back in ``sta`` at the slow and fast
 corners with no message (``reports/sdc_read_back.txt``). In ``shift`` a
 plain timer passes no clock through a clock gate whose test enable is held
-high, so the registers behind the gates show as unconstrained there (7,106
+high, so the registers behind the gates show as unconstrained there (7,233
 endpoints at the top). Sign-off times them.
 
 Outline and placement
@@ -145,27 +145,27 @@ clocking*, section Power).
      - limit
      - run
    * - ``pcl_search``
-     - 0.22%
+     - 0.21%
      - 1.0%
      - release run, ``ir``
    * - ``pcl_encoder``
-     - 0.32%
+     - 0.25% (0.27% on VSS)
      - 1.0%
      - release run, ``ir``
    * - ``pcl`` own
-     - 1.58% (1.71% on VSS)
+     - 1.59% (1.72% on VSS)
      - 2.0%
      - release run, ``ir``
 
 The top's worst point is at the centre of ``u_encoder``'s M6 pins, where
 the sign-off solver feeds the partition's whole current (*Static IR drop of
-the top*, ``runs/top-ir.rst``). There the block takes 1.71% + 0.32% = 2.03%
+the top*, ``runs/top-ir.rst``). There the block takes 1.72% + 0.27% = 1.99%
 of the supply on VSS, so the chip's grid between its bumps and the block's
-M9 straps may add up to 0.97% (6.8 mV at the typical 0.70 V). This is
+M9 straps may add up to 1.01% (7.1 mV at the typical 0.70 V). This is
 derived from the release run's figures and the modeled bumps, not measured
 at the chip.
 
-The same run gives the block 134.9 mW at its workload, 122.7 mW of it in
+The same run gives the block 134.9 mW at its workload, 122.6 mW of it in
 the five partitions.
 
 Clocks
@@ -197,11 +197,11 @@ In ``shift`` both clocks come from the tester and ``scan_en`` is high.
 Every port budget counts from the mean clock arrival at the top's own port
 registers, not from the clock pin. The written SDCs carry this as a
 reference register for each clock, the one nearest the mean at both
-corners (``u_resolver.in_id[3][7]`` for ``clk`` and
-``u_ahb_regs.g_wdata[3].value[21]`` for ``hclk``). The chip's tree must
-therefore treat the block's clock pins as pins with the insertion delays
-below, and balance them against the parser's and the match-action
-stage's registers.
+corners (``u_write_path.g_search[3].bus_stage3_search_data[1]`` for
+``clk`` and ``u_ahb_regs.g_wdata[1].value[19]`` for ``hclk``). The chip's
+tree must therefore treat the block's clock pins as pins with the
+insertion delays below, and balance them against the parser's and the
+match-action stage's registers.
 
 .. list-table::
    :header-rows: 1
@@ -212,20 +212,20 @@ stage's registers.
      - ``hclk`` SS
      - ``hclk`` FF
    * - mean arrival at the top's port registers
-     - 529.8
-     - 316.2
-     - 169.8
-     - 100.5
+     - 533.2
+     - 330.2
+     - 164.8
+     - 96.6
    * - spread of the top's registers, min to max
-     - 516.3 to 552.7
-     - 305.5 to 334.5
+     - 503.1 to 549.3
+     - 302.9 to 342.5
      -
      -
    * - timing view, ``min_clock_tree_path`` / ``max_clock_tree_path``
-     - 423 / 562
-     - 263 / 336
-     - 151 / 168
-     - 90 / 101
+     - 410 / 578
+     - 251 / 361
+     - 132 / 157
+     - 81 / 94
 
 The arrivals are from ``make clock-report`` (``reports/clock_flat.rpt`` of
 the top), midway between early and late, with the SDC's ``BUFx4`` driving
@@ -322,10 +322,10 @@ They are the specification's, and the pin map lists them for each pin.
 A chip timer that reads the ``pcl`` view counts from the clock pin instead.
 ``reports/view_ports.rst`` gives the slack of every port in that form, with
 the budgets above taken from the clock pin, for the view and for the flat
-design. At SS, for example, the key fields show +707.0 ps of setup slack and
--379.9 ps of hold slack flat, and the results -426.7 ps and +726.3 ps. Moved
-by the mean arrival of 529.8 ps, they come back to the budget's terms. The
-view agrees with flat timing within 9.1 ps at every port and corner
+design. At SS, for example, the key fields show +710.8 ps of setup slack and
+-401.3 ps of hold slack flat, and the results -252.9 ps and +607.6 ps. Moved
+by the mean arrival of 533.2 ps, they come back to the budget's terms. The
+view agrees with flat timing within 8.1 ps at every port and corner
 (``make port-compare``, which fails beyond 10 ps). ``scan_en`` is left out
 of that comparison, because the view keeps an arc that the functional
 mode's case analysis disables inside the block.
@@ -334,7 +334,7 @@ Note that the view's setup and hold arcs already carry the block's 5% cell
 and wire derates, while its clock-to-output arcs are written without them.
 With 5% derates on cells and wires at the chip, as in the comparison, the
 clock-to-output arcs take them and the view matches the flat design.
-Without them the results' clock-to-output reads about 45 ps short at SS.
+Without them the results' clock-to-output reads about 35 ps short at SS.
 
 Scan
 ----
@@ -355,19 +355,19 @@ once for each flip-flop it passes.
      - shift at 100 MHz (us)
    * - 0
      - ``clk``
-     - 3,069
+     - 3,068
      - 30.7
    * - 1
      - ``clk``
-     - 3,085
+     - 3,084
      - 30.8
    * - 2
      - ``clk``
-     - 3,074
-     - 30.7
+     - 3,075
+     - 30.8
    * - 3
      - ``clk``
-     - 3,088
+     - 3,089
      - 30.9
    * - 4
      - ``hclk``

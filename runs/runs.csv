@@ -34,3 +34,11 @@ release-bars,5df206a,pcl,signoff,62.3,0,8.8,0,0,,signoff run --release: SIGNOFF 
 release,f9e653e,pcl_search,signoff,50.1,0,2.9,0,0,,release run (clean-checkout make signoff with --record): SIGNOFF PASS 27 checks; DEF equal to the first clean run's
 release,f9e653e,pcl_encoder,signoff,20.0,0,3.8,0,0,,release run: SIGNOFF PASS 27 checks
 release,f9e653e,pcl,signoff,62.3,0,8.8,0,0,,release run: SIGNOFF PASS 29 checks; every own check passed; checks-self-test 11 of 11
+spares,e18d740,pcl_search,signoff,28.6,0,4.1,0,,,quick sign-off (8 checks) on the spare layouts; 36 spares and 8 tie cells; routed utilization 54.6%; 4924 cells; flow uncommitted (landed as 0003df5)
+spares,e18d740,pcl_encoder,signoff,38.8,0,8.5,0,,,quick sign-off (8 checks); 110 spares and 10 tie cells; routed utilization 55.4%; 13494 cells; flow uncommitted (landed as 0003df5)
+spares,e18d740,pcl,signoff,107.3,0,10.3,14,,,quick sign-off (8 checks) of run D; 84 spares; port hold buffers took flat hold from -3.9 to +7.9 ps; BUFx6f key buffers took the views from 10.4 to 8.1 ps of flat timing; 16311 cells; flow uncommitted (landed as e18d740)
+release-1.1,286b5d3,pcl_search,signoff,28.6,0,4.1,0,0,,release run (clean checkout A: make signoff with --record): SIGNOFF PASS 27 checks; IR 0.21%; 21.9 mW
+release-1.1,286b5d3,pcl_encoder,signoff,38.8,0,8.5,0,0,,release run: SIGNOFF PASS 27 checks; IR 0.27% VSS; 35.2 mW
+release-1.1,286b5d3,pcl,signoff,107.3,0,10.3,0,0,,release run: SIGNOFF PASS 29 checks; IR 1.59% VDD 1.72% VSS; slew 34.0 ps; 134.9 mW; every own check passed; checks-self-test 14 of 14; hand-off checksums equal to checkout B's
+release-1.1-bars,286b5d3,pcl_search,signoff,28.6,0,4.1,0,0,,signoff run --release in clean checkout B with the recorded figures: SIGNOFF PASS 28 checks (a first run before the record failed record only)
+release-1.1-bars,286b5d3,pcl_encoder,signoff,38.8,0,8.5,0,0,,signoff run --release in checkout B: SIGNOFF PASS 28 checks

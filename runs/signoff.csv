@@ -1,53 +1,53 @@
 name,figure,value
-pcl,bench_cycles,66243
+pcl,bench_cycles,66242
 pcl,bench_latency_cycles,20
 pcl,bench_lookups_per_us,1060.4
 pcl,bench_window_end_ns,62461
 pcl,bench_window_start_ns,58580
-pcl,cell_area_um2,2371.36
+pcl,cell_area_um2,2481.31
 pcl,core_area_um2,97659.7
 pcl,die_area_um2,98940.2
 pcl,excepted_endpoints,604
 pcl,exceptions,10
-pcl,hold_slack_ns,0.008757
+pcl,hold_slack_ns,0.010275
 pcl,max_delays_ns,0.943
 pcl,period_ns,0.943
-pcl,power_mw,134.916
-pcl,setup_slack_ns,0.062309
+pcl,power_mw,134.908
+pcl,setup_slack_ns,0.107306
 pcl,synth_cells,8479
 pcl,timed_endpoints,18260
-pcl,wire_length_um,228556
-pcl_encoder,bench_cycles,66243
+pcl,wire_length_um,230153
+pcl_encoder,bench_cycles,66242
 pcl_encoder,bench_latency_cycles,20
 pcl_encoder,bench_lookups_per_us,1060.4
 pcl_encoder,bench_window_end_ns,62461
 pcl_encoder,bench_window_start_ns,58580
-pcl_encoder,cell_area_um2,2608.33
+pcl_encoder,cell_area_um2,2605.49
 pcl_encoder,core_area_um2,16238.9
 pcl_encoder,die_area_um2,16794.2
 pcl_encoder,excepted_endpoints,0
 pcl_encoder,exceptions,2
-pcl_encoder,hold_slack_ns,0.003801
+pcl_encoder,hold_slack_ns,0.008516
 pcl_encoder,period_ns,0.943
-pcl_encoder,power_mw,35.0905
-pcl_encoder,setup_slack_ns,0.019971
+pcl_encoder,power_mw,35.1513
+pcl_encoder,setup_slack_ns,0.038764
 pcl_encoder,synth_cells,10872
 pcl_encoder,timed_endpoints,19328
-pcl_encoder,wire_length_um,116210
-pcl_search,bench_cycles,66243
+pcl_encoder,wire_length_um,116575
+pcl_search,bench_cycles,66242
 pcl_search,bench_latency_cycles,20
 pcl_search,bench_lookups_per_us,1060.4
 pcl_search,bench_window_end_ns,62461
 pcl_search,bench_window_start_ns,58580
-pcl_search,cell_area_um2,698.003
+pcl_search,cell_area_um2,712.204
 pcl_search,core_area_um2,14303.1
 pcl_search,die_area_um2,14824.8
 pcl_search,excepted_endpoints,0
 pcl_search,exceptions,2
-pcl_search,hold_slack_ns,0.002892
+pcl_search,hold_slack_ns,0.004088
 pcl_search,period_ns,0.943
-pcl_search,power_mw,21.8993
-pcl_search,setup_slack_ns,0.050069
+pcl_search,power_mw,21.8644
+pcl_search,setup_slack_ns,0.02858
 pcl_search,synth_cells,3451
 pcl_search,timed_endpoints,5656
-pcl_search,wire_length_um,69529.5
+pcl_search,wire_length_um,69535.3
