@@ -12,85 +12,110 @@ times), with 32 SRAM macros.
 
 ![Routed strip](doc/images/pcl_routed.png)
 
-The assembled top of release 1.0 after routing, west to east: control
+The assembled top of release 1.1 after routing, west to east: control
 column, `u_search0`, `u_search1`, `u_encoder`, top column, `u_search2`,
 `u_search3`, over the south band. The strip is 703.35 x 140.67 um.
 
 ## Targets and results
 
-Every figure is from the release run: one `make signoff` on a clean checkout
-of commit f9e653e with `build/` empty, which rebuilt every level from its
-sources to GDS and ran the `signoff` command whole on each level with
-`--record` and then every own check (runs/closure.rst). Figures of other
-runs name them.
+Every figure is from the release run of release 1.1: one `make signoff` on
+a clean checkout of commit 286b5d3 with `build/` empty, which rebuilt every
+level from its sources to GDS, ran the `signoff` command whole on each level
+with `--record` and then every own check (runs/release-1.1.rst). Figures of
+other runs name them.
 
 | target | limit | result | run |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS at every level | search, encoder and top: SIGNOFF PASS | release run |
 | throughput | 1,060 lookups/us | 1,060.4 lookups/us (4,096 keys back to back) | release run, `bench` |
 | latency, key to result | at most 29 cycles | 20 cycles | release run, `bench` |
-| core clock setup at SS, 5% OCV | 943 ps, no negative slack | search +50.1 ps, encoder +20.0 ps, top +62.3 ps | release run, `slack` |
-| hold at SS and FF | no negative slack | search +2.9 ps, encoder +3.8 ps, top +8.8 ps (at FF) | release run, `slack` |
-| flat timing, every level with SPEF | no negative slack, every port within its budget | setup +41.5 ps, hold +5.5 ps; every port within budget | release run, `make flat-timing`, doc/budgets.rst |
-| static IR drop | 1.0% per partition, 2.0% top, 3% in all | search 0.22%, encoder 0.32%, top 1.58% VDD and 1.71% VSS | release run, `ir` |
-| clock slew at TT | at most 60 ps | search 23.3 ps, encoder 28.2 ps, top 27.8 ps | release run, `clocks` |
-| partition utilization | 54% +-2.0 | search 54.2% placed, 54.5% routed; encoder 54.4% and 55.4% | release run, flow reports |
+| core clock setup at SS, 5% OCV | 943 ps, no negative slack | search +28.6 ps, encoder +38.8 ps, top +107.3 ps | release run, `slack` |
+| hold at SS and FF | no negative slack | search +4.1 ps, encoder +8.5 ps, top +10.3 ps (at FF) | release run, `slack` |
+| flat timing, every level with SPEF | no negative slack, every port within its budget | setup +68.2 ps, hold +7.9 ps; every port within budget | release run, `make flat-timing`, doc/budgets.rst |
+| static IR drop | 1.0% per partition, 2.0% top, 3% in all | search 0.21%, encoder 0.27% (worst rail), top 1.59% VDD and 1.72% VSS | release run, `ir` |
+| clock slew at TT | at most 60 ps | search 25.5 ps, encoder 22.9 ps, top 34.0 ps | release run, `clocks` |
+| partition utilization | 54% +-2.0 | search 54.2% placed, 54.6% routed; encoder 54.5% and 55.4% | release run, flow reports |
 | outline | 5:1, 98,940 um2 | 703.35 x 140.67 um (5.00:1), 98,940.2 um2 | release run, `goals` |
-| SLVT share | at most 35% of cells | search 0.6%, encoder 0.0%, top 4.4% | release run, `make own-checks` |
-| power, workload | | search 21.9 mW, encoder 35.1 mW, whole block 134.9 mW | release run, `power` |
+| SLVT share | at most 35% of cells | search 0.4%, encoder 0.1%, top 3.9% | release run, `make own-checks` |
+| power, workload | | search 21.9 mW, encoder 35.2 mW, whole block 134.9 mW | release run, `power` |
 | coverage | 90% of lines and branches | top 99.6% and 98.6%, search 99.5% and 98.8%, encoder 100% | release run, `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | top 29 and 18, search 28 and 16, encoder 27 and 20 | release run, `mutants` |
+| mutants, default draw | 85% of 30, 70% of 20 in control | top 29 and 18, search 28 and 16, encoder 29 and 20 | release run, `mutants` |
+| mutants, seeds 1 to 3 | the same bars | every draw at every level passes; lowest 27 of 30 and 19 of 20 | mutant runs on the bench of 286b5d3 (runs/release-1.1.rst) |
 | cells, synthesis | at most 22,000 / 7,000 / 17,000 (encoder, search, top) | encoder 10,872, search 3,451, top 8,479 | release run, `size` |
+| spare cells | about 1% of each level's cells | search 36, encoder 110, top 84 | release run, `make handoff` (`spares.csv`) |
+| hand-off checksums | equal on two clean builds of one commit | all 40 files equal | two clean checkouts of 286b5d3, `make handoff` |
 
 Every figure on a path through an SRAM rests on the fakeram timing views,
 which are typical only, so it is an estimate. The power and IR figures rest
 on the modeled bump array and fixed macro powers.
 
-## Release 1.0
+## Release 1.1
 
-**Release 1.0 is signed off.** One `make signoff` on a clean checkout of
-commit f9e653e gave SIGNOFF PASS at `pcl_search`, `pcl_encoder` and `pcl`,
+**Release 1.1 is signed off.** One `make signoff` on a clean checkout of
+commit 286b5d3 gave SIGNOFF PASS at `pcl_search`, `pcl_encoder` and `pcl`,
 and every own check passed. Nothing is pending (`signoff/pending` is
-empty), and `signoff run --release` passed at every level, on the layouts
-of the first clean run, whose DEFs the release run rebuilt exactly. The
-hand-off
-(`make handoff`, same checkout) is described in doc/integration.rst. The
-records are runs/closure.rst and runs/release-1.0.rst.
+empty), and `signoff run --release` passed at every level on a second clean
+checkout of the same commit. The hand-off (`make handoff`) is described in
+doc/integration.rst. The records are runs/release-1.1.rst and
+runs/spares.rst.
 
-Closed: the specification, the reference model and table builder, the RTL
-of every unit (frozen at commit 9a2bc25), the testbench with its twelve
-runs, coverage and mutants at every level, constraints by level and mode
-with port budgets derived from the clock plan and the floorplan
-(runs/budgets-second.rst), synthesis, scan, floorplan, power grid
-(runs/top-ir.rst), placement, clock trees (runs/clock-plan.rst,
-runs/top-clock-slew.rst), routing and GDS at every level, the partitions'
-and the top's views, flat timing across the levels, the scan shift
-simulation, the four-state check and the hand-off (`make handoff`,
-doc/integration.rst, doc/pinmap.rst).
+Release 1.1 keeps the function, the RTL (frozen at commit 9a2bc25), the
+outline, every pin's edge and layer, and every locked limit of release 1.0.
+It adds:
+
+- Spare cells at every level for metal-only changes, in clusters beside the
+  logic that a change would most likely touch, listed in the hand-off
+  (doc/floorplan.rst, section Spare cells, and doc/integration.rst).
+- A testbench that takes the key-to-result latency from one value,
+  `tests/cases/latency.txt`, so that a change of the pipeline depth edits
+  the specification, the RTL and that file, and not the testbench.
+- Tests for the mutants that survived the default draw and seeds 1 to 3 at
+  every level. The 28 that no test catches are each given a reason in
+  doc/verification.rst (section Mutants).
+- GDS streamed without time stamps, so that two clean builds of one commit
+  give the same checksum for every hand-off file.
+- At the top, delay buffers on paths from input ports into the top's own
+  registers, and stronger key port buffers, which closed flat hold and the
+  views' agreement with flat timing again once the spares had moved the
+  layouts (runs/spares.rst).
+
+Closed: everything that release 1.0 closed, and the spare cells, the
+latency file, the survivors' tests or reasons, and reproducible hand-off
+views, each with its run in runs/release-1.1.rst.
 
 Open and noted:
 
 - The table builder reports dense pair sets whose labels collide in the pair
   index before 256 pairs as overflow (design review R18).
-- The search's SRAMs lead its registers by 15 to 19 ps at FF, not the 40 ps
-  aimed at, the encoder's are balanced with its registers, and the top's two
-  SRAMs come about 24 ps after its registers (runs/clock-plan.rst).
-- The partitions' registers come 1.5 to 52 ps ahead of the top's instead of
-  the planned 30 ps, and `u_search3` 1.6 ps after them; flat timing meets
-  with these offsets (runs/budgets-second.rst).
-- Thin margins: hold +2.9 ps in the search pipeline (its label and
-  write-bus inputs against a `-min` budget of 0 ps, where flat timing shows
-  at least 41 ps), setup +20.0 ps at the encoder's key inputs, the labels of
-  `u_search0` 2 ps inside their budget, and the top's views 9.1 ps from flat
-  timing against a 10 ps tolerance.
+- 28 mutants over the twelve draws are not caught. 27 are argued, from the
+  RTL and the specification, to change no output; none of these is proved,
+  since the equivalence checker gave no answer on the one tried. One
+  (`pcl_encoder.sv:157`) can be told apart only by a bench of the encoder
+  alone.
+- The `drc` check reads a sample of each die's 10 um windows. The draws of
+  this release together read 77 of the search pipeline's 156 windows, 84 of
+  the encoder's 182 and 306 of the top's 1,065, with no violation. The
+  draws favour windows with standard cells, so most windows never drawn
+  lie over the SRAMs or, at the top, over the partitions; 8, 21 and 36
+  unchecked windows hold cells of their level (runs/release-1.1.rst lists
+  every one).
+- Thin margins: hold +4.1 ps in the search pipeline (its label inputs
+  against a `-min` budget of 0 ps), the encoder's label outputs 1 ps inside
+  their budget, and the top's views 8.1 ps from flat timing against a 10 ps
+  tolerance.
+- At FF the partitions' registers come 25 to 56 ps ahead of the top's, and
+  those of `u_search3` 21 ps after them, instead of the planned 30 ps lead
+  (`make clock-report`); flat timing meets with these offsets, and the
+  top's port hold buffers cover them at its inputs.
+- The SRAM clock arrivals of release 1.0 (runs/clock-plan.rst) were not
+  measured again on these layouts (`make macro-paths` was not run).
 - The sign-off solver feeds a partition's current at the centre of each of
   its pins, so the top's IR figure is pessimistic at the encoder
   (runs/top-ir.rst). The bump pitch has not been checked against a
   package's rules.
 - The top's own scan chains keep their placement order; only the
-  partitions' chains are ordered by clock leaf.
-- Every mutant check passes, but the surviving mutants that the runs list
-  (runs/release-1.0.rst) have not yet been given better tests.
+  partitions' chains are ordered by clock leaf. Spare flip-flops are on no
+  chain, and no test exercises a spare cell.
 
 ## Running
 
@@ -110,16 +135,19 @@ Other targets:
 | `make place-pcl` | every level through detailed placement |
 | `make route-pcl_search`, `route-pcl_encoder`, `route-pcl` | routing, fill and GDS |
 | `make signoff-pcl_search`, `signoff-pcl_encoder`, `signoff-pcl` | the whole sign-off run of one level |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of every level in `build/handoff/`, with the checks of the views and constraints |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of every level in `build/handoff/`, with the spare list and the checks of the views and constraints |
 | `make scan-sim`, `fourstate`, `flat-timing`, `own-checks`, `check-pins-pcl` | the project's own checks |
-| `make checks-self-test`, `handoff-self-test` | each own check run on bad inputs, where it must fail |
+| `make checks-self-test`, `handoff-self-test`, `flow-self-test` | each own check, and the flow's own checks, run on bad inputs, where they must fail |
 | `make clock-report` | clock insertion and skew at every level and across the band hops |
 | `make macro-paths` | SRAM clock arrivals, hold buffers and SRAM path slacks of each routed partition |
 
-To rebuild and check release 1.0 from a clean checkout, make `build/` a
-link to an empty folder outside the repository (or leave it empty), then
-run `make signoff` and `make handoff`. The release run took 109 minutes
-on 15 cores, and `make handoff` about 6 more.
+To rebuild and check a release from a clean checkout, make `build/` a link
+to an empty folder outside the repository (or leave it empty), with the
+locked limits beside the checkout, then run `make signoff` and
+`make handoff`. Release 1.1 is commit 286b5d3 (release run 133 minutes
+on 15 cores). Release 1.0 is commit f9e653e: check it out and run the same
+two commands (109 minutes, and about 6 more for the hand-off); its records
+are runs/release-1.0.rst.
 
 ## Tools
 
@@ -136,7 +164,7 @@ Verilator and Python 3.11 with pytest.
 | `sim/models/` | simulation models of the SRAM macros |
 | `tb/` | the self-checking testbench |
 | `model/` | reference classifier, table builder and emulation, with tests |
-| `tests/cases/` | test cases generated by `model/make_cases.py` |
+| `tests/cases/` | test cases generated by `model/make_cases.py`, and the latency that the testbench checks |
 | `tests/scan/`, `tests/fourstate/` | benches of the scan shift simulation and the four-state check |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout flow: setup, floorplan, power grid, placement, clock, routing and ECO per level |
