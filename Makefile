@@ -137,7 +137,7 @@ CHECK_STAGE ?= final
 CHECK_LEVELS ?= $(LEVELS)
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_MACRO_MODELS := $(sort $(wildcard sim/models/*.v))
-.PHONY: scan-sim fourstate flat-timing own-checks ci-equivalence-flow checks-self-test
+.PHONY: scan-sim fourstate encoder-bench flat-timing own-checks ci-equivalence-flow checks-self-test
 
 # SCAN SHIFT
 # Patterns through every chain of each level's netlist in shift mode, checked
@@ -174,6 +174,25 @@ fourstate:
 	  status=$$?; grep -E "four-state check|unknown|^read" $(FOURSTATE_WORK)/sim.log | head -n 20; \
 	  [ $$status -eq 0 ] && grep -q "four-state check: control outputs known" $(FOURSTATE_WORK)/sim.log \
 	  || { echo "fourstate: fails, see $(FOURSTATE_WORK)/sim.log"; exit 1; }
+
+# ENCODER BENCH
+# The bench of the encoder alone, four-state in the simulator, at the clock
+# period of the encoder's design file. Sign-off runs the same bench in
+# Verilator as an extra bench of the encoder level.
+ENCODER_BENCH_RTL ?= rtl
+ENCODER_BENCH_WORK ?= $(CHECK_DIR)/encoder_bench
+ENCODER_PERIOD_NS = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' designs/pcl_encoder.json)
+
+encoder-bench:
+	@test -d $(KIT_CELL_MODELS) || { echo "encoder-bench: no kit cell models in $(KIT_CELL_MODELS)"; exit 1; }
+	@mkdir -p $(ENCODER_BENCH_WORK)
+	@printf '%s\n' $(patsubst rtl/%,$(ENCODER_BENCH_RTL)/%,$(call design_files,pcl_encoder)) $(SIM_MACRO_MODELS) \
+	  $(wildcard $(KIT_CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v) tb/pcl_encoder_tb.sv \
+	  +test=tables +period_ns=$(ENCODER_PERIOD_NS) > $(ENCODER_BENCH_WORK)/files.f
+	@$(call sim_run,$(ENCODER_BENCH_WORK)/files.f,pcl_encoder_tb) > $(ENCODER_BENCH_WORK)/sim.log 2>&1; \
+	  status=$$?; grep -E "^(run|ERROR|BENCH|FIGURE)" $(ENCODER_BENCH_WORK)/sim.log | head -n 10; \
+	  [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH' $(ENCODER_BENCH_WORK)/sim.log | tail -n 1)" = "BENCH PASS" ] \
+	  || { echo "encoder-bench: fails, see $(ENCODER_BENCH_WORK)/sim.log"; exit 1; }
 
 # OWN LAYOUT CHECKS
 # The floorplan check and the plain channels on the final DEFs, the SLVT
@@ -588,7 +607,7 @@ macro-paths: $(foreach block,$(PARTITIONS),$(FLOW_DIR)/$(block)/final.odb $(FLOW
 # before it failed, so that one run reports every miss, and the target fails
 # when any step did.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-pcl_search signoff-pcl_encoder signoff-pcl scan-sim fourstate flat-timing own-checks \
+SIGNOFF_STEPS := signoff-pcl_search signoff-pcl_encoder signoff-pcl scan-sim fourstate encoder-bench flat-timing own-checks \
   check-pins-pcl checks-self-test
 .PHONY: signoff
 signoff:

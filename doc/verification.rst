@@ -10,7 +10,9 @@ just past it.
 
 The testbench (``tb/``) is written from the specification and the interface
 document. It drives the top level through its ports only and checks every
-result against the model's expected values.
+result against the model's expected values. A second bench,
+``tb/pcl_encoder_tb.sv``, drives the encoder alone through its own ports
+(``make encoder-bench``).
 
 Case files
 ----------
@@ -98,6 +100,15 @@ to fail on a bad input (``make checks-self-test``):
 - ``make check-pins-pcl`` holds the routed top's pins to the frozen edge
   assignment, each edge's pin count and each pin's layer. Its bad input
   (a pin moved to another edge) is in ``make handoff-self-test``.
+
+- ``make encoder-bench`` runs the bench of the encoder alone
+  (``tb/pcl_encoder_tb.sv``) in the four-state simulator. It drives the
+  encoder's write-slot inputs as the interface allows and the top never
+  does; the testbench notes (section Encoder bench) list what it checks.
+  The sign-off command runs the same bench as an extra bench of the encoder
+  level, counted by coverage and mutants but not at a release. Its bad input
+  in the self-test is the encoder with ``clear_mode`` loaded in every cycle
+  but the one of ``wr_pending``.
 
 The self-test also holds the testbench to the latency: built as the sign-off
 command builds it, it must fail when run with the latency of
@@ -225,8 +236,11 @@ default).
      - The write path raises ``wr_clear`` one cycle ahead of ``wr_pending``,
        so ``clear_mode`` holds the command's flag before its first claim
        either way.
-     - not caught: no input of the top reaches it, and only a bench of the
-       encoder alone that raises both in one cycle could tell
+     - caught by the encoder bench (``pcl_encoder_tb``, run ``tables``),
+       whose CLEARs raise ``wr_clear`` with the pulse alone and whose
+       one-slot request has ``wr_clear`` high beside the pulse; seen caught
+       in the encoder's seed-2 draw. No input of the top reaches it, and the
+       sign-off command does not count an extra bench at a release
    * - ``pcl_encoder.sv:192``
      - the count's adder input bit 7 or the new count's bit 3 inverted
        (top 1, encoder 1)

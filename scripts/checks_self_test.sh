@@ -82,6 +82,20 @@ else
     sh -c "cd '$bench' && exec obj/pcl_tb +test=first_access +period_ns=0.943"
 fi
 
+# ENCODER BENCH
+# The encoder with clear_mode loaded in every cycle but the one of wr_pending,
+# a mutant that no input of the top can tell from the design
+mkdir -p "$work/encoder_bench/rtl"
+cp rtl/*.sv "$work/encoder_bench/rtl/"
+sed -i -E 's/^( *)if \(write_pending\)$/\1if (!write_pending)/' "$work/encoder_bench/rtl/pcl_encoder.sv"
+if [ "$(diff rtl/pcl_encoder.sv "$work/encoder_bench/rtl/pcl_encoder.sv" | grep -c '^>')" != 1 ]; then
+  echo "FAULT encoder_bench: not exactly one 'if (write_pending)' to change in rtl/pcl_encoder.sv"
+  failures=$((failures + 1))
+else
+  expect_fault encoder_bench "BENCH FAIL after the first CLEAR" \
+    $make_command -s encoder-bench ENCODER_BENCH_RTL="$work/encoder_bench/rtl" ENCODER_BENCH_WORK="$work/encoder_bench/run"
+fi
+
 # FLAT TIMING
 # The top's functional SDC with the core clock at 300 ps
 mkdir -p "$work/flat/sdc"

@@ -43,6 +43,7 @@ step signoff_top signoff_step signoff run signoff/pcl.toml --only lock,design,be
 
 # FOUR-STATE RESET CHECK
 step fourstate make fourstate
+step encoder_bench make encoder-bench
 
 # FLOW THROUGH GLOBAL PLACEMENT, EQUIVALENCE, EARLY CHECKS
 step synthesis make build/synth/pcl_search/synth.v build/synth/pcl_encoder/synth.v build/synth/pcl/synth.v

@@ -37,6 +37,13 @@ model = ["sim/models/fakeram_256x128.v"]
 name = "fakeram7_64x256"
 model = ["sim/models/fakeram7_64x256.v"]
 
+# A bench of the encoder alone, through its own ports: it drives wr_clear only
+# with the wr_pending pulse, and beside a one-slot pulse, as the interface
+# allows and the top's write path never does.
+[[extra_bench]]
+top = "pcl_encoder_tb"
+files = ["tb/pcl_encoder_tb.sv"]
+plusargs = ["+test=tables"]
 
 [power]
 workload = "test=workload"

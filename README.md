@@ -136,7 +136,7 @@ Other targets:
 | `make route-pcl_search`, `route-pcl_encoder`, `route-pcl` | routing, fill and GDS |
 | `make signoff-pcl_search`, `signoff-pcl_encoder`, `signoff-pcl` | the whole sign-off run of one level |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of every level in `build/handoff/`, with the spare list and the checks of the views and constraints |
-| `make scan-sim`, `fourstate`, `flat-timing`, `own-checks`, `check-pins-pcl` | the project's own checks |
+| `make scan-sim`, `fourstate`, `encoder-bench`, `flat-timing`, `own-checks`, `check-pins-pcl` | the project's own checks and the encoder's own bench |
 | `make checks-self-test`, `handoff-self-test`, `flow-self-test` | each own check, and the flow's own checks, run on bad inputs, where they must fail |
 | `make clock-report` | clock insertion and skew at every level and across the band hops |
 | `make macro-paths` | SRAM clock arrivals, hold buffers and SRAM path slacks of each routed partition |
