@@ -1,29 +1,40 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 286b5d3. It keeps the function, the RTL (frozen at
+Release 1.1 is commit b9ad29a. It keeps the function, the RTL (frozen at
 9a2bc25), the outline, every pin's edge and layer and every locked limit of
 release 1.0, and adds spare cells at every level, a testbench that takes
 the key-to-result latency from ``tests/cases/latency.txt``, tests for the
-surviving mutants, and GDS streamed without time stamps.
+surviving mutants (among them a bench of the encoder alone), and GDS
+streamed without time stamps.
 
-Two clean checkouts of that commit, each with ``build/`` empty and the
-locked limits beside it, made the records below:
+The release was run twice, each time on two clean checkouts with ``build/``
+empty and the locked limits beside them:
 
-- checkout A ran ``make signoff`` (every level rebuilt to GDS and signed off
-  whole with ``--record``, then every own check) and then ``make handoff``;
-- checkout B ran ``make handoff`` alone, and then ``signoff run
-  signoff/LEVEL.toml --release`` at every level, with the
-  ``runs/signoff.csv`` that checkout A's run had recorded.
+- commit 286b5d3, the first release run: checkout A ran ``make signoff``
+  (every level rebuilt to GDS and signed off whole with ``--record``, then
+  every own check) and then ``make handoff``; checkout B ran
+  ``make handoff`` alone and then ``signoff run signoff/LEVEL.toml
+  --release`` at every level, with the ``runs/signoff.csv`` that checkout
+  A's run had recorded. Every level passed.
+- commit b9ad29a, the release: the same in checkouts C (as A) and D (as B).
+  Against 286b5d3 it adds ``tb/pcl_encoder_tb.sv``, that bench's entry in
+  ``signoff/pcl_encoder.toml``, ``make encoder-bench`` (a step of
+  ``make signoff`` and of CI) and its case in ``make checks-self-test``,
+  and changes no RTL, constraint or layout script.
 
-Every level's DEF and GDS had the same checksum in both checkouts and in the
-working build on which the further ``drc`` seeds ran.
+Every level's DEF and GDS had the same checksum in all four checkouts and
+in the working build on which the further ``drc`` seeds ran. Checkout C's
+run recorded the same ``runs/signoff.csv`` as checkout A's, figure for
+figure, and wrote the same ``doc/budgets.rst``. The figures below are from
+checkouts C and D unless they name A or B.
 
 Verdicts
 --------
 
-From ``make signoff`` in checkout A (133 min on 15 cores, while
-checkout B and the ``drc`` seeds ran beside it):
+From ``make signoff`` in checkout C (125 min on 15 cores, while
+checkout D ran beside it; checkout A's run of 286b5d3 took 133 min and gave
+the same three lines):
 
 ::
 
@@ -39,6 +50,8 @@ Own checks
     scan pcl: 5 chains of 3068, 3084, 3075, 3089, 167 flops, 12483 scan flops in all
     scan-sim: 0 of 3 levels fail
     four-state check: control outputs known from each reset's release, reads served
+    run tables, clk 0.943 ns
+    BENCH PASS
     flat timing: setup and hold met in both modes
     ok    floorplan pcl_search: utilization: 54.6% (target 54% within 2.0 points)
     ok    floorplan pcl_search: scan: 1060 scan flip-flops, every scan input and enable connected (chains are stitched later), 4 spare flip-flops off the chains
@@ -50,7 +63,12 @@ Own checks
     ok    routed pins: 121 top, 32 bottom, 109 left, every pin on its frozen layer
     ok    bench_latency_early: fails with 'ERROR at 79.683 ns: key tag 0040 sampled on edge 65: no result after 19 cycles, expected one'
     ok    bench_latency_late: fails with 'ERROR at 80.626 ns: key tag 0040 sampled on edge 65: result after 20 cycles, expected 21'
-    checks self-test: 14 of 14 bad inputs failed as they must
+    ok    encoder_bench: fails with 'BENCH FAIL after the first CLEAR, first key: labels xxx xxx 000 000 0, expected 000 000 000 000 0'
+    checks self-test: 15 of 15 bad inputs failed as they must
+
+The ``run tables`` and ``BENCH PASS`` lines are ``make encoder-bench``, the
+bench of the encoder alone in the four-state simulator. Checkout A's run of
+286b5d3 had no such step and 14 self-test cases, all passing.
 
 Flat timing, worst of every path (``make flat-timing``)::
 
@@ -63,7 +81,10 @@ Flat timing, worst of every path (``make flat-timing``)::
 Release bars
 ------------
 
-Nothing was pending. In checkout B:
+Nothing was pending. In checkout D, each level's ``signoff run
+signoff/LEVEL.toml --release -j 4`` started only once checkout C's run had
+recorded that level, with checkout C's ``runs/signoff.csv`` copied in
+(which equals the committed one of checkout A's run):
 
 ::
 
@@ -71,16 +92,18 @@ Nothing was pending. In checkout B:
     SIGNOFF PASS pcl_encoder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
     SIGNOFF PASS pcl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The top's run took 64 minutes and read its partitions' runs of checkout B.
+The runs took 21, 30 and 69 minutes; the top's read its partitions' runs of
+checkout D. Every level's ``record`` check passed on the first run.
 
-The first ``--release`` run of ``pcl_search`` in checkout B failed only
-``record`` (setup 28.6 ps and cell area 712.2 um2 against the 50.1 ps and
-698.0 um2 of release 1.0), because it ran before checkout A's run had
-recorded the new figures; it passed once they were in. Each level's run
-then used checkout A's ``runs/signoff.csv`` as it stood after that level's
-recorded run. The top's run started before checkout A had recorded the top,
-and checkout B's ``runs/signoff.csv`` was replaced by the recorded one
-while it ran, ahead of its ``record`` check, which read the new figures.
+In checkout B, on 286b5d3, the same three lines came out. There the first
+``--release`` run of ``pcl_search`` failed only ``record`` (setup 28.6 ps
+and cell area 712.2 um2 against the 50.1 ps and 698.0 um2 of release 1.0),
+because it ran before checkout A's run had recorded the new figures; it
+passed once they were in. Each level's run then used checkout A's
+``runs/signoff.csv`` as it stood after that level's recorded run. The top's
+run (64 minutes) started before checkout A had recorded the top, and
+checkout B's ``runs/signoff.csv`` was replaced by the recorded one while it
+ran, ahead of its ``record`` check, which read the new figures.
 
 Hand-off and its checksums
 --------------------------
@@ -94,16 +117,18 @@ modification and access dates. Both GDS writers now stream with
 already repeatable: thread counts are fixed in the Makefile, and two
 rebuilds of every level gave equal DEFs at every stage (runs/spares.rst).
 
-The two clean builds of commit 286b5d3::
+The two clean builds of commit b9ad29a, and those of 286b5d3 before them::
 
-    git clone REPOSITORY A && cd A && git checkout 286b5d3 && make signoff && make handoff
-    git clone REPOSITORY B && cd B && git checkout 286b5d3 && make handoff
-    diff A/build/handoff/SHA256SUMS B/build/handoff/SHA256SUMS
+    git clone REPOSITORY C && cd C && git checkout b9ad29a && make signoff && make handoff
+    git clone REPOSITORY D && cd D && git checkout b9ad29a && make handoff
+    diff C/build/handoff/SHA256SUMS D/build/handoff/SHA256SUMS
+    (the same in A and B with 286b5d3)
 
-No line differs: both ``SHA256SUMS`` files have the checksum
+No line differs: all four ``SHA256SUMS`` files have the checksum
 ``760d8532a6dfb10a1a66427748f1af699f583bea3b4a13a89d54f6851f0d0f86``, and
 each lists the same checksum for every one of the 40 files (``FILES``
-among them). In ``gds/pcl.gds`` the library header (BGNLIB) now carries
+among them). Commit b9ad29a changes nothing that the hand-off is built
+from, so its files equal those of 286b5d3. In ``gds/pcl.gds`` the library header (BGNLIB) now carries
 24 zero bytes where its two dates stood.
 
 ``make handoff`` wrote 40 files (``FILES`` among them), one more than
@@ -159,8 +184,8 @@ Before and after release 1.0
 ----------------------------
 
 Release 1.0 figures are from its release run (commit f9e653e), those of 1.1
-from checkout A's run. Slack is the worst over both modes, at SS for setup
-and over SS and FF for hold.
+from checkout C's run (equal to checkout A's). Slack is the worst over both
+modes, at SS for setup and over SS and FF for hold.
 
 .. list-table::
    :header-rows: 1
@@ -335,6 +360,60 @@ notes (section Mutants) give the test that now catches each of the other
 30, and the reason for each of the 28. The default draw in checkout A's run
 gave the same scores as the after column.
 
+One of the 28, ``pcl_encoder.sv:157`` (``clear_mode`` loaded in every
+cycle but the one of ``wr_pending``, drawn at the encoder by seed 2 and at
+the top by seed 3), cannot be told apart through the top, whose write path
+holds ``wr_clear`` from a cycle before the pulse. The bench of the encoder
+alone (commit b9ad29a, ``tb/pcl_encoder_tb.sv``) raises ``wr_clear`` with
+the pulse alone and beside a one-slot pulse, and catches it. The sign-off
+command runs that bench as an extra bench of the encoder level, which counts
+for coverage and mutants except at a release. The encoder's four draws
+again on the bench of b9ad29a, each with ``signoff run
+signoff/pcl_encoder.toml --only design,bench,coverage,mutants [--seed N]
+-j 3`` and its own ``--out``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all, with the encoder bench
+     - control, with the encoder bench
+     - all, own bench alone
+     - control, own bench alone
+     - survivors
+   * - default
+     - 29/30
+     - 20/20
+     - 29/30
+     - 20/20
+     - ``pcl_sram_256x32.sv:10`` (an unused bit of the SP coarse word)
+   * - 1
+     - 29/30
+     - 19/20
+     - 29/30
+     - 19/20
+     - ``pcl_sram_256x32.sv:10`` (an unused bit), ``pcl_encoder.sv:192``
+   * - 2
+     - 28/30
+     - 20/20
+     - 28/30
+     - 19/20
+     - ``pcl_sram_256x64.sv:10`` (an unused bit of a trie word),
+       ``pcl_clock_gate.sv:9``
+   * - 3
+     - 29/30
+     - 20/20
+     - 29/30
+     - 20/20
+     - ``pcl_encoder.sv:124``
+
+In seed 2 the encoder bench's run ``tables`` caught ``pcl_encoder.sv:157``
+(mutant 100, ``caught`` by ``pcl_encoder_tb.test=tables`` in that run's
+``mutants.csv``); no other mutant of the four draws was caught by it alone.
+Every survivor above is of a kind that the verification notes give a reason
+for. With the encoder bench, 27 of the 28 survivors of the twelve draws are
+left, each argued unable to change an output.
+
 DRC windows
 -----------
 
@@ -461,21 +540,33 @@ may be missing from the count.
 What failed or was not run
 --------------------------
 
-- The first ``--release`` run of ``pcl_search`` in checkout B failed
-  ``record``, as said above, and a first ``--release`` run of
+- On 286b5d3, the first ``--release`` run of ``pcl_search`` in checkout B
+  failed ``record``, as said above, and a first ``--release`` run of
   ``pcl_encoder`` was stopped unfinished for the same reason. Both were
-  run again once the figures were recorded, and passed.
+  run again once the figures were recorded, and passed. On b9ad29a no run
+  failed.
 - The ``drc`` seeds leave windows unchecked at every level (listed above),
   most of them over the SRAMs or, at the top, over the partitions.
-- 28 of the mutants that survived the twelve draws are not caught by any
-  test. 27 are argued unable to change an output, by reading the RTL
+- 27 of the mutants that survived the twelve draws are not caught by any
+  test. Each is argued unable to change an output, by reading the RTL
   against the specification; none of them is proved, since two runs of the
-  equivalence checker on one of them ended without an answer. The
-  remaining one, ``pcl_encoder.sv:157``, needs a bench of the encoder alone.
+  equivalence checker on one of them ended without an answer. The 28th,
+  ``pcl_encoder.sv:157``, is caught by the bench of the encoder alone, which
+  the sign-off command does not count at a release, so the release's
+  mutant scores are those of the design's own bench.
+- The top-level and search draws were not run again on commit b9ad29a:
+  their benches are those of 286b5d3, and the encoder bench runs only at the
+  encoder level.
+- The top's worst clock slew at TT rose from 27.8 ps (release 1.0) to
+  34.0 ps, against the limit of 60 ps. The pin is the clock of
+  ``u_write_path.g_search[2].bus_stage3_search_data[35]``, on a leaf net of
+  31 clock pins within about 9 x 5 um, driven by a BUFx6f. The cause of the rise
+  was not traced, and the tree was not compared with release 1.0's.
 - Nothing tests a spare cell's function, and the spare flip-flops are on no
   scan chain, so their stuck-at faults are not covered by the chains.
-- ``make checks-self-test`` ran in checkout A (14 of 14), and
-  ``make handoff-self-test`` in checkout A after the hand-off (4 of 4).
+- ``make checks-self-test`` ran in checkout C (15 of 15) and in checkout A
+  (14 of 14), and ``make handoff-self-test`` in checkouts C and A after the
+  hand-off (0 of 4 bad inputs passed, in each).
   ``make flow-self-test`` ran on the working build of the same flow
   (0 of 4 bad inputs passed).
 - No chip-level timing, power or IR analysis, and no check of the bump array

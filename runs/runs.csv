@@ -42,3 +42,11 @@ release-1.1,286b5d3,pcl_encoder,signoff,38.8,0,8.5,0,0,,release run: SIGNOFF PAS
 release-1.1,286b5d3,pcl,signoff,107.3,0,10.3,0,0,,release run: SIGNOFF PASS 29 checks; IR 1.59% VDD 1.72% VSS; slew 34.0 ps; 134.9 mW; every own check passed; checks-self-test 14 of 14; hand-off checksums equal to checkout B's
 release-1.1-bars,286b5d3,pcl_search,signoff,28.6,0,4.1,0,0,,signoff run --release in clean checkout B with the recorded figures: SIGNOFF PASS 28 checks (a first run before the record failed record only)
 release-1.1-bars,286b5d3,pcl_encoder,signoff,38.8,0,8.5,0,0,,signoff run --release in checkout B: SIGNOFF PASS 28 checks
+release-1.1-bars,286b5d3,pcl,signoff,107.3,0,10.3,0,0,,signoff run --release in checkout B: SIGNOFF PASS 30 checks (64 min; its signoff.csv was replaced by checkout A's recorded one while it ran)
+encoder-bench,b9ad29a,pcl_encoder,mutants,,,,,,,mutants of the default draw and seeds 1 to 3 with the bench of the encoder alone (run on the working tree before the commit; same files): 29/30 20/20; 29/30 19/20; 28/30 20/20; 29/30 20/20; pcl_encoder.sv:157 caught in seed 2 by pcl_encoder_tb test=tables; coverage 100% lines and branches
+release-1.1,b9ad29a,pcl_search,signoff,28.6,0,4.1,0,0,,release run (clean checkout C: make signoff with --record): SIGNOFF PASS 27 checks; signoff.csv and layouts equal to checkout A's run of 286b5d3
+release-1.1,b9ad29a,pcl_encoder,signoff,38.8,0,8.5,0,0,,release run: SIGNOFF PASS 27 checks; the encoder bench runs as an extra bench (not counted at a release)
+release-1.1,b9ad29a,pcl,signoff,107.3,0,10.3,0,0,,release run: SIGNOFF PASS 29 checks; every own check passed (encoder-bench among them); checks-self-test 15 of 15; 125 min; hand-off checksums equal to checkout D's and to those of 286b5d3
+release-1.1-bars,b9ad29a,pcl_search,signoff,28.6,0,4.1,0,0,,signoff run --release in clean checkout D with checkout C's recorded figures: SIGNOFF PASS 28 checks (21 min)
+release-1.1-bars,b9ad29a,pcl_encoder,signoff,38.8,0,8.5,0,0,,signoff run --release in checkout D: SIGNOFF PASS 28 checks (30 min)
+release-1.1-bars,b9ad29a,pcl,signoff,107.3,0,10.3,0,0,,signoff run --release in checkout D: SIGNOFF PASS 30 checks (69 min)

@@ -19,7 +19,7 @@ column, `u_search0`, `u_search1`, `u_encoder`, top column, `u_search2`,
 ## Targets and results
 
 Every figure is from the release run of release 1.1: one `make signoff` on
-a clean checkout of commit 286b5d3 with `build/` empty, which rebuilt every
+a clean checkout of commit b9ad29a with `build/` empty, which rebuilt every
 level from its sources to GDS, ran the `signoff` command whole on each level
 with `--record` and then every own check (runs/release-1.1.rst). Figures of
 other runs name them.
@@ -40,10 +40,10 @@ other runs name them.
 | power, workload | | search 21.9 mW, encoder 35.2 mW, whole block 134.9 mW | release run, `power` |
 | coverage | 90% of lines and branches | top 99.6% and 98.6%, search 99.5% and 98.8%, encoder 100% | release run, `coverage` |
 | mutants, default draw | 85% of 30, 70% of 20 in control | top 29 and 18, search 28 and 16, encoder 29 and 20 | release run, `mutants` |
-| mutants, seeds 1 to 3 | the same bars | every draw at every level passes; lowest 27 of 30 and 19 of 20 | mutant runs on the bench of 286b5d3 (runs/release-1.1.rst) |
+| mutants, seeds 1 to 3 | the same bars | every draw at every level passes; lowest 27 of 30 and 19 of 20 | mutant runs on the bench of 286b5d3, and of b9ad29a at the encoder (runs/release-1.1.rst) |
 | cells, synthesis | at most 22,000 / 7,000 / 17,000 (encoder, search, top) | encoder 10,872, search 3,451, top 8,479 | release run, `size` |
 | spare cells | about 1% of each level's cells | search 36, encoder 110, top 84 | release run, `make handoff` (`spares.csv`) |
-| hand-off checksums | equal on two clean builds of one commit | all 40 files equal | two clean checkouts of 286b5d3, `make handoff` |
+| hand-off checksums | equal on two clean builds of one commit | all 40 files equal | two clean checkouts of b9ad29a, and two of 286b5d3, `make handoff` |
 
 Every figure on a path through an SRAM rests on the fakeram timing views,
 which are typical only, so it is an estimate. The power and IR figures rest
@@ -52,12 +52,15 @@ on the modeled bump array and fixed macro powers.
 ## Release 1.1
 
 **Release 1.1 is signed off.** One `make signoff` on a clean checkout of
-commit 286b5d3 gave SIGNOFF PASS at `pcl_search`, `pcl_encoder` and `pcl`,
+commit b9ad29a gave SIGNOFF PASS at `pcl_search`, `pcl_encoder` and `pcl`,
 and every own check passed. Nothing is pending (`signoff/pending` is
 empty), and `signoff run --release` passed at every level on a second clean
 checkout of the same commit. The hand-off (`make handoff`) is described in
 doc/integration.rst. The records are runs/release-1.1.rst and
-runs/spares.rst.
+runs/spares.rst. A first release run, of commit 286b5d3, passed the same
+way; commit b9ad29a adds the bench of the encoder alone and changes no
+RTL, constraint or layout script, and its run gave the same layouts,
+hand-off checksums and recorded figures.
 
 Release 1.1 keeps the function, the RTL (frozen at commit 9a2bc25), the
 outline, every pin's edge and layer, and every locked limit of release 1.0.
@@ -70,7 +73,9 @@ It adds:
   `tests/cases/latency.txt`, so that a change of the pipeline depth edits
   the specification, the RTL and that file, and not the testbench.
 - Tests for the mutants that survived the default draw and seeds 1 to 3 at
-  every level. The 28 that no test catches are each given a reason in
+  every level, and a bench of the encoder alone (`tb/pcl_encoder_tb.sv`,
+  `make encoder-bench`) for the one survivor that no input of the top
+  reaches. The 27 that no test catches are each given a reason in
   doc/verification.rst (section Mutants).
 - GDS streamed without time stamps, so that two clean builds of one commit
   give the same checksum for every hand-off file.
@@ -87,11 +92,12 @@ Open and noted:
 
 - The table builder reports dense pair sets whose labels collide in the pair
   index before 256 pairs as overflow (design review R18).
-- 28 mutants over the twelve draws are not caught. 27 are argued, from the
-  RTL and the specification, to change no output; none of these is proved,
-  since the equivalence checker gave no answer on the one tried. One
-  (`pcl_encoder.sv:157`) can be told apart only by a bench of the encoder
-  alone.
+- 27 mutants over the twelve draws are not caught. Each is argued, from
+  the RTL and the specification, to change no output; none of these is
+  proved, since the equivalence checker gave no answer on the one tried.
+  The encoder bench catches `pcl_encoder.sv:157`, but the sign-off command
+  counts an extra bench only outside a release, so the release scores do
+  not count it.
 - The `drc` check reads a sample of each die's 10 um windows. The draws of
   this release together read 77 of the search pipeline's 156 windows, 84 of
   the encoder's 182 and 306 of the top's 1,065, with no violation. The
@@ -122,7 +128,7 @@ Open and noted:
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs the model's tests, the testbench at every level through the
 `signoff` command (with coverage and mutants at the top), the four-state
-check, synthesis of every level, the layout flow of `pcl_search` through
+check, the bench of the encoder alone, synthesis of every level, the layout flow of `pcl_search` through
 global placement with its checks, the equivalence check of that netlist, the
 early sign-off runs and the floorplan check. It ends with a line
 `N passed, N failed`.
@@ -144,7 +150,7 @@ Other targets:
 To rebuild and check a release from a clean checkout, make `build/` a link
 to an empty folder outside the repository (or leave it empty), with the
 locked limits beside the checkout, then run `make signoff` and
-`make handoff`. Release 1.1 is commit 286b5d3 (release run 133 minutes
+`make handoff`. Release 1.1 is commit b9ad29a (release run 125 minutes
 on 15 cores). Release 1.0 is commit f9e653e: check it out and run the same
 two commands (109 minutes, and about 6 more for the hand-off); its records
 are runs/release-1.0.rst.
@@ -162,7 +168,7 @@ Verilator and Python 3.11 with pytest.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/models/` | simulation models of the SRAM macros |
-| `tb/` | the self-checking testbench |
+| `tb/` | the self-checking testbench, and the bench of the encoder alone |
 | `model/` | reference classifier, table builder and emulation, with tests |
 | `tests/cases/` | test cases generated by `model/make_cases.py`, and the latency that the testbench checks |
 | `tests/scan/`, `tests/fourstate/` | benches of the scan shift simulation and the four-state check |
