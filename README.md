@@ -119,6 +119,11 @@ Open and noted:
   its pins, so the top's IR figure is pessimistic at the encoder
   (runs/top-ir.rst). The bump pitch has not been checked against a
   package's rules.
+- Besides the latency of `tests/cases/latency.txt`, the testbench holds
+  two figures of the specification's reset section as constants: `rst_n`
+  passes three flip-flops to every level, and core ready stays low for 16
+  core cycles after a core reset. A change of the reset path would edit the
+  testbench (tb/README.rst).
 - The top's own scan chains keep their placement order; only the
   partitions' chains are ordered by clock leaf. Spare flip-flops are on no
   chain, and no test exercises a spare cell.
