@@ -263,6 +263,54 @@ modes, at SS for setup and over SS and FF for hold.
      - 38 of 39
      - 40 of 40
 
+SRAM paths
+----------
+
+``make macro-paths`` (``flow/macro_paths.tcl`` on each routed partition,
+10 s) ran in checkout C after the hand-off, on the release layouts. The
+earlier column is from the routed partitions of commit bef8925 in
+runs/clock-plan.rst, before the closure of release 1.0; it was not run on
+release 1.0's own layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - search, bef8925
+     - search, release 1.1
+     - encoder, bef8925
+     - encoder, release 1.1
+   * - hold buffers
+     - 469
+     - 687
+     - 985
+     - 726
+   * - SRAM clock ahead of the registers' mean, SS / FF (ps)
+     - +50 to +55 / +15 to +19
+     - +50.8 to +55.2 / +14.8 to +18.9
+     - -12 to +7 / -9 to +4
+     - -6.8 to +10.5 / -5.5 to +6.7
+   * - setup on the SRAM read paths, SS (ps)
+     - +90.7
+     - +68.5
+     - +50.5
+     - +68.2
+   * - setup into the SRAM inputs, SS (ps)
+     - +157.9
+     - +173.9
+     - +145.9
+     - +140.0
+   * - hold into the SRAM inputs, FF (ps)
+     - +26.4
+     - +22.7
+     - +27.6
+     - +19.2
+
+The search's SRAMs still lead its registers by about 50 ps at SS and 15 to
+19 ps at FF, and the encoder's stay within 11 ps of its registers. Why the
+search took more hold buffers than at bef8925 was not traced; the closure of
+release 1.0 (hold margins of 15 ps, 5 ps on scan links) came between.
+
 Mutant scores
 -------------
 

@@ -113,8 +113,10 @@ Open and noted:
   those of `u_search3` 21 ps after them, instead of the planned 30 ps lead
   (`make clock-report`); flat timing meets with these offsets, and the
   top's port hold buffers cover them at its inputs.
-- The SRAM clock arrivals of release 1.0 (runs/clock-plan.rst) were not
-  measured again on these layouts (`make macro-paths` was not run).
+- The search's SRAMs lead its registers by 51 to 55 ps at SS and only 15
+  to 19 ps at FF, against the 40 ps aimed at; the encoder's are within
+  11 ps of its registers (`make macro-paths` on the release layouts,
+  runs/release-1.1.rst).
 - The sign-off solver feeds a partition's current at the centre of each of
   its pins, so the top's IR figure is pessimistic at the encoder
   (runs/top-ir.rst). The bump pitch has not been checked against a
