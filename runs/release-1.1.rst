@@ -469,8 +469,9 @@ The ``drc`` check runs the deck on a sample of each die's windows, about
 10 um square: 36 of the 156 windows of ``pcl_search``, 37 of the 182 of
 ``pcl_encoder``, and a fifth of the 1,065 of ``pcl``. Further seeds ran with
 ``signoff run signoff/LEVEL.toml --only drc --seed N --out
-/var/cache/pcl-drc/LEVEL-sN``, on the working build whose GDS equals the
-release's. Which windows a run read was found by
+/var/cache/pcl-drc/LEVEL-sN``: seeds 1 to 5 on the working build whose GDS
+equals the release's, seeds 6 to 9 (search and encoder) in checkout C on
+the release's own GDS. Which windows a run read was found by
 ``scripts/drc_windows.py``, from the window clips that the check leaves in
 its folder.
 
@@ -512,6 +513,26 @@ its folder.
      - 36
      - 0
      - 14,081 in 13 rules
+   * - ``pcl_search``
+     - 6
+     - 36
+     - 0
+     - 13,585 in 13 rules
+   * - ``pcl_search``
+     - 7
+     - 36
+     - 0
+     - 13,192 in 13 rules
+   * - ``pcl_search``
+     - 8
+     - 36
+     - 0
+     - 12,917 in 13 rules
+   * - ``pcl_search``
+     - 9
+     - 36
+     - 0
+     - 13,085 in 13 rules
    * - ``pcl_encoder``
      - default (checkout A)
      - 37
@@ -542,6 +563,26 @@ its folder.
      - 37
      - 0
      - 20,628 in 12 rules
+   * - ``pcl_encoder``
+     - 6
+     - 37
+     - 0
+     - 20,212 in 13 rules
+   * - ``pcl_encoder``
+     - 7
+     - 37
+     - 0
+     - 19,357 in 12 rules
+   * - ``pcl_encoder``
+     - 8
+     - 37
+     - 0
+     - 20,769 in 12 rules
+   * - ``pcl_encoder``
+     - 9
+     - 37
+     - 0
+     - 20,046 in 12 rules
    * - ``pcl``
      - default (checkout A)
      - 213
@@ -553,7 +594,7 @@ its folder.
      - 0
      - 202,815 in 15 rules
 
-Together the draws read 77 of the search pipeline's 156 windows, 84 of the
+Together the draws read 92 of the search pipeline's 156 windows, 89 of the
 encoder's 182 and 306 of the top's 1,065.
 
 A further draw of the top (seed 2) was started on the same GDS and was
@@ -566,15 +607,13 @@ too are not judged by the check, and are given as it counted them.
 The draws favour windows that hold standard cells, so the windows never
 drawn lie mostly over the SRAMs:
 
-- ``pcl_search``: 79 windows unchecked, 71 of them without a standard
-  cell. The 8 with cells (column, row from the south-west corner, and
-  cells): 3,2 (37), 11,4 (1), 6,6 (14), 7,6 (5), 1,8 (20), 11,8 (1),
-  11,11 (3), 11,12 (19).
-- ``pcl_encoder``: 98 windows unchecked, 77 of them without a standard
-  cell. The 21 with cells: 3,0 (32), 2,3 (1), 13,3 (3), 2,4 (24), 2,5 (4),
-  3,5 (23), 7,5 (122), 13,5 (30), 13,6 (13), 7,7 (103), 9,7 (2), 2,8 (4),
-  7,8 (112), 12,8 (5), 2,9 (31), 7,10 (128), 9,10 (2), 2,11 (43), 8,11 (2),
-  9,12 (9), 12,12 (9).
+- ``pcl_search``: 64 windows unchecked, 60 of them without a standard
+  cell. The 4 with cells (column, row from the south-west corner, and
+  cells): 11,4 (1), 1,8 (20), 11,8 (1), 11,11 (3).
+- ``pcl_encoder``: 93 windows unchecked, 75 of them without a standard
+  cell. The 18 with cells: 2,3 (1), 13,3 (3), 2,4 (24), 2,5 (4), 3,5 (23),
+  7,5 (122), 13,5 (30), 13,6 (13), 7,7 (103), 9,7 (2), 2,8 (4), 12,8 (5),
+  2,9 (31), 9,10 (2), 2,11 (43), 8,11 (2), 9,12 (9), 12,12 (9).
 - ``pcl``: 759 windows unchecked, 723 of them without a cell of the top's
   own (most lie over the partitions, whose cells the top's DEF does not
   hold). The 36 with the top's cells: 0,0 (24), 1,0 (3), 2,0 (18), 4,0 (12), 6,0 (17), 7,0 (16), 33,0 (22), 38,0 (31), 39,0 (9), 46,0 (25), 61,0 (13), 62,0 (6), 64,0 (3), 65,0 (3), 3,1 (1), 4,1 (1), 5,1 (2), 6,1 (18), 11,1 (9), 23,1 (24), 35,1 (32), 39,1 (20), 63,1 (48), 1,2 (1), 40,3 (3), 46,3 (1), 40,6 (37), 0,7 (1), 42,7 (31), 29,14 (12), 31,14 (8), 32,14 (10), 33,14 (5), 38,14 (8), 39,14 (7), 43,14 (6).

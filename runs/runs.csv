@@ -50,3 +50,5 @@ release-1.1,b9ad29a,pcl,signoff,107.3,0,10.3,0,0,,release run: SIGNOFF PASS 29 c
 release-1.1-bars,b9ad29a,pcl_search,signoff,28.6,0,4.1,0,0,,signoff run --release in clean checkout D with checkout C's recorded figures: SIGNOFF PASS 28 checks (21 min)
 release-1.1-bars,b9ad29a,pcl_encoder,signoff,38.8,0,8.5,0,0,,signoff run --release in checkout D: SIGNOFF PASS 28 checks (30 min)
 release-1.1-bars,b9ad29a,pcl,signoff,107.3,0,10.3,0,0,,signoff run --release in checkout D: SIGNOFF PASS 30 checks (69 min)
+drc-seeds,b9ad29a,pcl_search,drc,,,,,0,,signoff --only drc seeds 6 to 9 in checkout C: 0 violations each; with the default draw and seeds 1 to 5: 92 of 156 windows read; 4 unchecked windows hold cells
+drc-seeds,b9ad29a,pcl_encoder,drc,,,,,0,,signoff --only drc seeds 6 to 9 in checkout C: 0 violations each; with the default draw and seeds 1 to 5: 89 of 182 windows read; 18 unchecked windows hold cells

@@ -99,10 +99,10 @@ Open and noted:
   counts an extra bench only outside a release, so the release scores do
   not count it.
 - The `drc` check reads a sample of each die's 10 um windows. The draws of
-  this release together read 77 of the search pipeline's 156 windows, 84 of
+  this release together read 92 of the search pipeline's 156 windows, 89 of
   the encoder's 182 and 306 of the top's 1,065, with no violation. The
   draws favour windows with standard cells, so most windows never drawn
-  lie over the SRAMs or, at the top, over the partitions; 8, 21 and 36
+  lie over the SRAMs or, at the top, over the partitions; 4, 18 and 36
   unchecked windows hold cells of their level (runs/release-1.1.rst lists
   every one).
 - Thin margins: hold +4.1 ps in the search pipeline (its label inputs
