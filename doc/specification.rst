@@ -3,10 +3,13 @@ Murrelet-PCL specification
 
 Murrelet-PCL classifies one IPv4 five-tuple per core cycle and returns the
 highest-priority rule that matches it. Priority is the rule ID, and the smaller
-ID wins. The block runs at 1.06 GHz (943 ps) on ASAP7, so it classifies 1.06
-billion keys a second against 595 million packets a second of minimum-size
-400GbE. Every stage has a fixed latency, so results leave in key order and
-nothing stalls.
+ID wins. One RTL and one layout serve two speed grades on ASAP7: 1.06 GHz
+(943 ps), which classifies 1.06 billion keys a second against 595 million
+packets a second of minimum-size 400GbE, and 1.25 GHz (800 ps), which
+classifies 1.25 billion keys a second against the 1,190.5 million minimum-size
+frames a second of one 800GbE port (800 / 672). Every stage has a fixed
+latency in core cycles, the same at both grades, so results leave in key order
+and nothing stalls.
 
 A key enters on the north edge and the encoder turns its five fields into
 labels. Four search pipelines and the all-wildcard tree search the labels in
@@ -373,41 +376,132 @@ key. A write slot is claimed on that edge when ``key_valid`` is low.
    * - 0
      - encoder input register, top tag delay
      - key, ``key_tag`` and the CLEAR-window bit sampled
-   * - 1, 3, 5, 7
+   * - 1
      - encoder
-     - trie levels 1 to 4 read (port coarse tables and fine compare at 1)
-   * - 2, 4, 6, 8
+     - trie level 1 read; port coarse tables read and fine bounds compared by
+       byte; protocol entries compared
+   * - 2
      - encoder
-     - next trie address, final label
+     - trie level 1 word's label taken and its child fields registered; fine
+       ranges matched; protocol label selected
+   * - 3, 5, 7
+     - encoder
+     - trie levels 2 to 4 read, each at the child address formed in the same
+       cycle from the fields registered on the edge before; port label
+       selected at 3 (fine or coarse)
+   * - 4, 6, 8
+     - encoder
+     - child fields of levels 2 and 3 registered; final labels at 8
    * - 9
      - encoder output register
      - labels on the band
    * - 10
+     - band label registers
+     - first half of the band hop
+   * - 11
      - search and top-tree input registers
-     - one band hop
-   * - 11, 12
+     - second half of the band hop
+   * - 12, 13
      - search
-     - macro 1 read, then tag and root compare
-   * - 13, 14
+     - macro 1 read, then the tag compare and the root's key compares
+       registered with its child base
+   * - 14, 15
      - search
-     - macro 2 read, then node compare
-   * - 15, 16
+     - macro 2 read at the child formed in the same cycle from the root's
+       count, then the node's key compares registered with its child base
+   * - 16, 17
      - search
-     - leaf read, then slot compare
-   * - 17, 18
+     - leaf read at the child formed in the same cycle from the node's count,
+       then the slot compares
+   * - 18, 19
      - search
      - priority select, then cover merge into the output register
-   * - 19
+   * - 20
      - resolver input register
      - one band hop
-   * - 20
+   * - 21
      - result output register
      - five-way merge
 
-A key sampled on edge 0 gives ``result_valid`` after edge 20, so the latency is
-20 cycles against the limit of 29. The top tree has its answer early and delays
-it to meet the others on edge 19. ``pcl_tag_delay`` carries ``key_valid``,
-``key_tag`` and the CLEAR-window bit from edge 0 to edge 20.
+A key sampled on edge 0 gives ``result_valid`` after edge 21, so the latency is
+21 cycles against the limit of 29, at both grades. ``pcl_tag_delay`` carries
+``key_valid``, ``key_tag`` and the CLEAR-window bit from edge 0 to edge 21.
+
+The top tree samples the labels on edge 11 as the search pipelines do. It
+picks the root's child on edge 12 as a one-hot node select, loads that node
+on edge 13 and registers its key compares and child base on edge 14, reads
+the leaf on edge 15 at the child formed in that cycle, registers the slot
+compares on 16, the priority select on 17 and the cover merge on 18, and its
+output register meets the search pipelines' on edge 19.
+
+Each compare of a key with the search value is registered as a thermometer
+of seven bits (key ``i`` at or below the value), and the child address is
+formed from it and the child base in the cycle that reads the child, so that
+no macro read and no adder share a cycle. The same holds for the trie walk,
+where the registered child fields of one level form the next level's address
+in the cycle of its read.
+
+Registers of the 1.25 GHz pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline of release 1.1 met 943 ps with 20 cycles. At 800 ps each path
+that missed is split at its cause, and one cycle is added, the band hop of
+the labels. The registers that this adds or changes, at an area of 0.3645 um2
+a scan flip-flop, against the room that each partition had to its 56%
+utilization ceiling at release 1.1 (about 222 um2 in a search pipeline and
+about 100 um2 in the encoder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - change
+     - flip-flops
+   * - ``pcl_search``
+     - root and node compares registered as a thermometer of seven bits and
+       the child base (15 bits) in place of the child address (8 bits), twice
+     - +14 (about 5 um2)
+   * - ``pcl_encoder``
+     - trie levels 1 to 3 of both fields: child base, the next byte less
+       ``child_lo`` and the span bit (17 bits) in place of the next address
+       and the span bit (9 bits)
+     - +48 (about 17 um2)
+   * - ``pcl_encoder``
+     - each port field: the 32 fine matches and the coarse word's ``valid``,
+       ``fine`` and label (46 bits) registered on edge 2, and one register
+       fewer in the label's delay line (12 bits)
+     - +68 (about 25 um2)
+   * - ``pcl_encoder``
+     - protocol: the 15 entry compares registered on edge 1, and one register
+       fewer in the label's delay line (4 bits)
+     - +11 (about 4 um2)
+   * - ``pcl``
+     - band label registers, one bank west and one east of the encoder
+       (54 bits each)
+     - +108
+   * - ``pcl``
+     - write bus: a fourth stage to each search pipeline (140 bits each)
+     - +560
+   * - ``pcl``
+     - top tree: one-hot node select (8 bits for 3) and the node's
+       thermometer and child base (13 bits for the leaf address's 6), and
+       ``pcl_tag_delay`` one stage longer (18 bits)
+     - +30
+
+The encoder's added flip-flops take about 46 um2 of its 100 um2 and the
+search's about 5 um2 of its 222 um2, before the cells that synthesis at
+800 ps sizes up. The top has no utilization ceiling, and its cell count stays
+well inside its limit.
+
+Band hops
+~~~~~~~~~
+
+The labels cross up to 300 um of band from the encoder to the far search
+pipelines, which one period of 800 ps does not cover. They therefore pass one
+band register stage on edge 10 on their way to every search pipeline and to
+the top tree, and the encoder's ``label_valid`` and ``label_slot`` pass it
+too. The matches take one band hop from the search output registers (edge 19)
+to the resolver input register (edge 20), without a band register.
 
 Table writes
 ------------
@@ -470,16 +564,40 @@ three and six bits.
 
 Every command claims exactly one write slot, CLEAR claims 256. The stage that
 owns the target writes it as the claim passes, the last of them (the search
-leaves) on edge 15 and the top tree's leaves on edge 14, and the claim carries no key,
-so that macro is not read in that cycle. CLEAR zeroes every macro word and
-every table register over its 256 claims, each stage counting its own claims
-for the address. The mode registers are zeroed on the first claim.
+leaves) on edge 16 and the top tree's leaves on edge 15, and the claim carries
+no key, so that macro is not read in that cycle. CLEAR zeroes every macro word
+and every table register over its 256 claims, each stage counting its own
+claims for the address. The mode registers are zeroed on the first claim.
+
+Write slot timing
+~~~~~~~~~~~~~~~~~
+
+Counts are in core cycles from edge ``c``, on which the core captures a
+command: its command register, the launch flag and the CLEAR-window register
+load on ``c``.
+
+- The write bus has a register stage at most every 250 um of band. Stages 1
+  to 3 load on ``c + 1`` to ``c + 3``; the third stands beside the encoder
+  and beside the top tree. The search pipelines lie farther, so their bus
+  has a fourth stage, loaded on ``c + 4``.
+- ``wr_pending`` trails the command by one cycle at every stage, so the
+  encoder's write input register samples it on ``c + 5`` and its count of
+  owed claims rises on ``c + 6``. The first slot that the command claims has
+  its edge 0 on ``c + 7`` or later. Every level's command register is loaded
+  by then (the encoder's on ``c + 5``, the search pipelines' on ``c + 6``),
+  and the claim reaches the search input registers on its edge 11.
+- The write path counts a claim when it reaches the second return register,
+  two cycles after the top-tree input register (edge 13 of the slot). After
+  the last claim is counted it waits three cycles, and the acknowledge rises
+  on edge 17 of the last slot, one cycle after the search leaf write on
+  edge 16.
 
 Keys sampled while the CLEAR window is open return ``result_hit`` low. The
-window opens three cycles after the core captures CLEAR, which is at least two
-cycles before its first claim, and closes when the command completes. After a core reset with a CLEAR held by the
-fabric, the window is open from the first accepted key until the replayed CLEAR
-completes.
+window opens three cycles after the core captures CLEAR (the tag delay sees it
+from edge ``c + 4``), which is at least two cycles before its first claim
+(edge 0 on ``c + 7`` or later), and closes when the command completes. After a
+core reset with a CLEAR held by the fabric, the window is open from the first
+accepted key until the replayed CLEAR completes.
 
 Outline and areas
 -----------------
@@ -530,7 +648,7 @@ Clocks, resets and modes
      - ``shift``
    * - ``clk``
      - ``clk``
-     - 0.943 ns
+     - 0.943 ns (1.06 GHz grade) or 0.800 ns (1.25 GHz grade)
      - 10 ns
    * - ``hclk``
      - ``hclk``
@@ -545,7 +663,7 @@ asserted together and overlap for at least 8 ``hclk`` cycles.
   stages enter and leave reset on the same edge. If ``rst_n`` is first sampled
   high on edge ``n``, the first key accepted is the one sampled on edge
   ``n + 3``. If ``rst_n`` is first sampled low on edge ``m``, every stage is in
-  reset from edge ``m + 3``, so a key sampled on edges ``m - 17`` to ``m + 2``
+  reset from edge ``m + 3``, so a key sampled on edges ``m - 18`` to ``m + 2``
   gives no ``result_valid`` and a key sampled earlier gives its result. A core
   reset keeps the tables.
 - ``hresetn`` resets ``pcl_ahb_regs`` directly, so the first transfer after its
