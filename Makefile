@@ -1,5 +1,19 @@
 include tools/tools.mk
 
+# SPEED GRADES
+# One layout, closed at 800 ps, is signed off at 1.06 GHz and at 1.25 GHz.
+# The SDCs read the grade from SPEED_GRADE and stop without it. It is passed
+# to each tool on its command line and never left in the environment, so
+# that sign-off takes the grade from each configuration's modes alone.
+# Synthesis and the layout flow run at LAYOUT_GRADE; a timing run at the
+# other grade sets SPEED_GRADE for its own target only (private).
+GRADES := 1060 1250
+LAYOUT_GRADE := 1250
+SPEED_GRADE = $(LAYOUT_GRADE)
+unexport SPEED_GRADE
+# The configuration of a level at a grade: pcl_search, pcl_search_1250
+grade_config = $(1)$(if $(filter-out 1060,$(2)),_$(2))
+
 .DELETE_ON_ERROR:
 .PHONY: ci ci-flow ci-floorplan-check ci-equivalence flow-self-test plan-strip images check-floorplan FORCE \
   $(foreach level,pcl_search pcl_encoder pcl,place-$(level) check-floorplan-$(level))
