@@ -10,6 +10,12 @@ proc setting {name {default ""}} {
 file mkdir $out_dir
 set_thread_count [setting SYNTH_THREADS 4]
 
+# SPEED GRADE
+# The SDC stops on a missing or unknown SPEED_GRADE, but here a failed SDC
+# command is only a warning (SDC-002), so the grade is required before the
+# SDC and its clock checked after it.
+set speed_grade [setting SPEED_GRADE]
+
 # LIBRARIES
 read_liberty {*}[setting SYNTH_LIBS]
 read_liberty {*}[setting SYNTH_MACRO_LIBS]
@@ -34,6 +40,9 @@ foreach module [setting SYNTH_BLACKBOXES " "] { lappend read_options -blackbox $
 foreach parameter [setting SYNTH_PARAMS " "] { lappend read_options -parameter $parameter }
 read_rtl -top $level {*}$read_options {*}$sources
 read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+if {![llength [get_clocks clk]]} {
+    error "synth.tcl: constraints/${level}_func.sdc made no clock clk at SPEED_GRADE $speed_grade"
+}
 write_reference -findings $out_dir/ref.findings $out_dir/ref.v
 
 # SYNTHESIS

@@ -28,6 +28,7 @@ design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(
 
 build/synth/%/synth.v: tools/synth.tcl constraints/%_func.sdc $(wildcard rtl/*.sv designs/*.json design.json)
 	@mkdir -p $(@D) && rm -f $@
+	SPEED_GRADE=$(LAYOUT_GRADE) \
 	SYNTH_THREADS=$(TOOL_THREADS) \
 	SYNTH_LIBS="$(strip $(SYNTH_CELL_LIBS))" \
 	SYNTH_MACRO_LIBS="$(strip $(SYNTH_MACRO_LIBS))" \
@@ -81,6 +82,7 @@ sim_run = nice $(SIM) sim -f $(1) --top $(2) --seed $(SIM_SEED)
 # PLACE AND ROUTE
 # The router takes OpenROAD's command line: $(PNR) -exit -no_init SCRIPT.
 # The flow sources PNR_HOOKS for the few settings that take the router's own
-# options, so that the flow scripts keep to OpenROAD's commands.
+# options, so that the flow scripts keep to OpenROAD's commands. Every SDC
+# that it reads takes its grade from SPEED_GRADE.
 PNR_HOOKS := tools/pnr_hooks.tcl
-PNR_RUN = PNR_HOOKS=$(abspath $(PNR_HOOKS)) nice $(PNR) -exit -no_init -threads $(TOOL_THREADS)
+PNR_RUN = SPEED_GRADE=$(SPEED_GRADE) PNR_HOOKS=$(abspath $(PNR_HOOKS)) nice $(PNR) -exit -no_init -threads $(TOOL_THREADS)
