@@ -1,7 +1,20 @@
 set sdc_version 2.1
 
+# SPEED GRADE
+# One layout is signed off at 1.06 GHz and at 1.25 GHz, so every reader of
+# this file names the grade in SPEED_GRADE. A missing or unknown grade stops
+# the reader rather than timing the layout at a period nobody chose.
+if {![info exists ::env(SPEED_GRADE)]} {
+    error "pcl_func.sdc: SPEED_GRADE is not set (1060 or 1250)"
+}
+set speed_grade $::env(SPEED_GRADE)
+if {$speed_grade ni {1060 1250}} {
+    error "pcl_func.sdc: SPEED_GRADE is '$speed_grade', not 1060 or 1250"
+}
+
 # CLOCKS
-create_clock -name clk -period 943 [get_ports clk]
+set clk_period [dict get {1060 943 1250 800} $speed_grade]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period 2000 [get_ports hclk]
 set_clock_uncertainty -setup 28 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
@@ -30,17 +43,21 @@ set_timing_derate -early 0.90 -cell_delay $macros
 set_timing_derate -late 1.10 -cell_delay $macros
 
 # CORE PORTS
-# Budgets count from the mean clock arrival at the registers.
+# Budgets count from the mean clock arrival at the registers. The parser and
+# the match-action stage run on the core clock, so the key and result delays
+# keep their share of the period at both grades (40.3% and 45.1%).
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
+set key_delay [dict get {1060 380 1250 322} $speed_grade]
+set result_delay [dict get {1060 425 1250 361} $speed_grade]
 
-set_input_delay {*}$core -max 380 [get_ports key_*]
+set_input_delay {*}$core -max $key_delay [get_ports key_*]
 set_input_delay {*}$core -min 0 [get_ports key_*]
-set_output_delay {*}$core -max 425 [get_ports result_*]
+set_output_delay {*}$core -max $result_delay [get_ports result_*]
 set_output_delay {*}$core -min 0 [get_ports result_*]
 
 # The reset controller drives rst_n on a clock edge, timed like the keys.
-set_input_delay {*}$core -max 380 [get_ports rst_n]
+set_input_delay {*}$core -max $key_delay [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # FABRIC PORTS
@@ -58,13 +75,14 @@ set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 # SCAN PORTS
 # The chains carry nothing in functional mode. A fifth of the period keeps
 # their ports timed without binding the layout.
-set_input_delay {*}$core -max 190 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set scan_delay [dict get {1060 190 1250 160} $speed_grade]
+set_input_delay {*}$core -max $scan_delay [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$fabric -max 400 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -max 400 [get_ports scan_in[4]]
 set_input_delay {*}$fabric -min 0 [get_ports scan_in[4]]
-set_output_delay {*}$core -max 190 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core -max $scan_delay [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$fabric -max 400 [get_ports scan_out[4]]
 set_output_delay {*}$fabric -min 0 [get_ports scan_out[4]]
@@ -72,11 +90,14 @@ set_output_delay {*}$fabric -min 0 [get_ports scan_out[4]]
 # CROSSINGS
 # clk and hclk are unrelated. The command handshake passes two-flop synchronizers
 # with its data held, so each crossing is bounded to one core period, well within
-# the synchronizer's latency, instead of being timed edge to edge.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# the synchronizer's latency, instead of being timed edge to edge. At 1.25 GHz
+# the bound follows the core clock to 800 ps: the held command is read at least
+# two core cycles (1.6 ns) after its request starts to cross.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # No hold check between unrelated clocks; the bound above keeps the setup side.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-# Acknowledge, core busy and core ready go back through hclk synchronizers.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# Acknowledge, core busy and core ready go back through hclk synchronizers. Their
+# bound is one core period at both grades, far inside two hclk cycles (4 ns).
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # No hold check between unrelated clocks; the bound above keeps the setup side.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -1,7 +1,20 @@
 set sdc_version 2.1
 
+# SPEED GRADE
+# One layout is signed off at 1.06 GHz and at 1.25 GHz, so every reader of
+# this file names the grade in SPEED_GRADE. A missing or unknown grade stops
+# the reader rather than timing the layout at a period nobody chose.
+if {![info exists ::env(SPEED_GRADE)]} {
+    error "pcl_search_func.sdc: SPEED_GRADE is not set (1060 or 1250)"
+}
+set speed_grade $::env(SPEED_GRADE)
+if {$speed_grade ni {1060 1250}} {
+    error "pcl_search_func.sdc: SPEED_GRADE is '$speed_grade', not 1060 or 1250"
+}
+
 # CLOCK
-create_clock -name clk -period 943 [get_ports clk]
+set clk_period [dict get {1060 943 1250 800} $speed_grade]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -29,34 +42,59 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # PORT BUDGETS
 # Budgets count from the mean clock arrival at the registers. Every port is
-# registered on its own side, so each hop has 943 - 28 = 915 ps to share.
+# registered on its own side, so each hop has the period less 28 ps to share:
+# 915 ps at 1.06 GHz and 772 ps at 1.25 GHz. The 1.25 GHz budgets are
+# provisional. They keep this end's share of each hop as released, where the
+# released flat figures allow it, and are set again from flat timing once the
+# layouts closed at 800 ps exist. One set serves all four placements.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Labels: encoder output register to this input register over up to 350 um of
-# band. 250 ps at each end and 415 ps of repeated band leave 665 ps outside.
-set_input_delay {*}$outside -max 665 [get_ports label_*]
+# Labels at 1.06 GHz: encoder output register to this input register over up
+# to 350 um of band. 250 ps at each end and 415 ps of repeated band leave
+# 665 ps outside.
+# Labels at 1.25 GHz: they come from a band register stage (edge 10) that
+# stands west or east of the encoder, at most about 150 um away, half the
+# released hop. This end keeps its 250 ps (the release took 204 ps), and of
+# the 522 ps outside the stage's clock to output and about 180 ps of repeated
+# band take about 250 ps.
+set label_delay [dict get {1060 665 1250 522} $speed_grade]
+set_input_delay {*}$outside -max $label_delay [get_ports label_*]
 set_input_delay {*}$outside -min 0 [get_ports label_*]
 
-# Write bus: a band pipeline register at most 250 um away drives it, which
-# takes 460 ps and leaves 455 ps to the command register.
-set_input_delay {*}$outside -max 460 [get_ports wr_*]
+# Write bus at 1.06 GHz: a band pipeline register at most 250 um away drives
+# it, which takes 460 ps and leaves 455 ps to the command register.
+# Write bus at 1.25 GHz: its fourth stage stands in the band beside each
+# search pipeline, under 100 um from these pins, where the released stages
+# drove them from up to 250 um in 210 to 352 ps. This end keeps its 455 ps,
+# and 317 ps are outside.
+set write_delay [dict get {1060 460 1250 317} $speed_grade]
+set_input_delay {*}$outside -max $write_delay [get_ports wr_*]
 set_input_delay {*}$outside -min 0 [get_ports wr_*]
 
-# Matches: this output register to the resolver input register one band hop
-# away, split as for the labels.
-set_output_delay {*}$outside -max 665 [get_ports match_*]
+# Matches at 1.06 GHz: this output register to the resolver input register
+# one band hop away, split as for the labels.
+# Matches at 1.25 GHz: the same hop with no band register, up to 340 um from
+# u_search0. Its released flat figure is 466 ps outside with 174 ps inside,
+# so this end keeps 250 ps and 522 ps are outside, 56 ps over that figure.
+set match_delay [dict get {1060 665 1250 522} $speed_grade]
+set_output_delay {*}$outside -max $match_delay [get_ports match_*]
 set_output_delay {*}$outside -min 0 [get_ports match_*]
 
 # Reset: a reset pipeline stage in the band drives the partition's own reset
 # register. The stage stands west of the encoder (x = 172 um) and drives all
 # five partitions, so the east placement's pin is over 400 um of buffered wire
-# away. Its flat figure is 532 ps, and 560 ps are outside.
-set_input_delay {*}$outside -max 560 [get_ports rst_n]
+# away. At 1.06 GHz its flat figure was 532 ps, and 560 ps are outside.
+# At 1.25 GHz that leaves this end too little, so the reset takes the labels'
+# 522 ps, 51 ps over the released flat figure of 471 ps at u_search3, and
+# this end has 250 ps, where the release took 224 ps.
+set reset_delay [dict get {1060 560 1250 522} $speed_grade]
+set_input_delay {*}$outside -max $reset_delay [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# Scan: chains hop between levels along the band like the labels.
-set_input_delay {*}$outside -max 665 [get_ports {scan_en scan_in[*]}]
+# Scan: chains hop between levels along the band like the labels, with their
+# budget (released flat figures up to 477 ps in and 467 ps out).
+set_input_delay {*}$outside -max $label_delay [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 665 [get_ports scan_out[*]]
+set_output_delay {*}$outside -max $label_delay [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]

@@ -1,5 +1,17 @@
 set sdc_version 2.1
 
+# SPEED GRADE
+# One layout is signed off at 1.06 GHz and at 1.25 GHz, so every reader of
+# this file names the grade in SPEED_GRADE. A missing or unknown grade stops
+# the reader rather than timing the layout at a period nobody chose.
+if {![info exists ::env(SPEED_GRADE)]} {
+    error "pcl_search_shift.sdc: SPEED_GRADE is not set (1060 or 1250)"
+}
+set speed_grade $::env(SPEED_GRADE)
+if {$speed_grade ni {1060 1250}} {
+    error "pcl_search_shift.sdc: SPEED_GRADE is '$speed_grade', not 1060 or 1250"
+}
+
 # CLOCK
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
@@ -35,13 +47,17 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 4900 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
-# Functional ports keep their functional budgets, since the same band logic
-# drives them.
-set_input_delay {*}$outside -max 665 [get_ports label_*]
+# Functional ports keep their functional budgets of the grade, since the
+# same band logic drives them.
+set label_delay [dict get {1060 665 1250 522} $speed_grade]
+set write_delay [dict get {1060 460 1250 317} $speed_grade]
+set match_delay [dict get {1060 665 1250 522} $speed_grade]
+set reset_delay [dict get {1060 560 1250 522} $speed_grade]
+set_input_delay {*}$outside -max $label_delay [get_ports label_*]
 set_input_delay {*}$outside -min 0 [get_ports label_*]
-set_input_delay {*}$outside -max 460 [get_ports wr_*]
+set_input_delay {*}$outside -max $write_delay [get_ports wr_*]
 set_input_delay {*}$outside -min 0 [get_ports wr_*]
-set_output_delay {*}$outside -max 665 [get_ports match_*]
+set_output_delay {*}$outside -max $match_delay [get_ports match_*]
 set_output_delay {*}$outside -min 0 [get_ports match_*]
-set_input_delay {*}$outside -max 560 [get_ports rst_n]
+set_input_delay {*}$outside -max $reset_delay [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]

@@ -1,5 +1,17 @@
 set sdc_version 2.1
 
+# SPEED GRADE
+# One layout is signed off at 1.06 GHz and at 1.25 GHz, so every reader of
+# this file names the grade in SPEED_GRADE. A missing or unknown grade stops
+# the reader rather than timing the layout at a period nobody chose.
+if {![info exists ::env(SPEED_GRADE)]} {
+    error "pcl_shift.sdc: SPEED_GRADE is not set (1060 or 1250)"
+}
+set speed_grade $::env(SPEED_GRADE)
+if {$speed_grade ni {1060 1250}} {
+    error "pcl_shift.sdc: SPEED_GRADE is '$speed_grade', not 1060 or 1250"
+}
+
 # CLOCKS
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name hclk -period 10000 [get_ports hclk]
@@ -45,10 +57,13 @@ set_output_delay {*}$fabric -max 4000 [get_ports scan_out[4]]
 set_output_delay {*}$fabric -min 0 [get_ports scan_out[4]]
 
 # FUNCTIONAL PORTS
-# They keep their functional budgets, since the same neighbours drive them.
-set_input_delay {*}$core -max 380 [get_ports {key_* rst_n}]
+# They keep their functional budgets of the grade, since the same neighbours
+# drive them.
+set key_delay [dict get {1060 380 1250 322} $speed_grade]
+set result_delay [dict get {1060 425 1250 361} $speed_grade]
+set_input_delay {*}$core -max $key_delay [get_ports {key_* rst_n}]
 set_input_delay {*}$core -min 0 [get_ports {key_* rst_n}]
-set_output_delay {*}$core -max 425 [get_ports result_*]
+set_output_delay {*}$core -max $result_delay [get_ports result_*]
 set_output_delay {*}$core -min 0 [get_ports result_*]
 set_input_delay {*}$fabric -max 1100 [get_ports {ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_burst[*] ahb_prot[*] ahb_mastlock ahb_wdata[*] ahb_ready hresetn}]
 set_input_delay {*}$fabric -min 0 [get_ports {ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_burst[*] ahb_prot[*] ahb_mastlock ahb_wdata[*] ahb_ready hresetn}]
@@ -57,11 +72,13 @@ set_output_delay {*}$fabric -min 0 [get_ports {ahb_rdata[*] ahb_readyout ahb_res
 
 # CROSSINGS
 # The tester's two clocks are unrelated, as in functional mode, and the
-# command handshake keeps its bound of one core period.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# command handshake keeps its bound of one functional core period (943 ps at
+# 1.06 GHz, 800 ps at 1.25 GHz).
+set crossing_delay [dict get {1060 943 1250 800} $speed_grade]
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # No hold check between unrelated clocks; the bound above keeps the setup side.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # Acknowledge, core busy and core ready go back through hclk synchronizers.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # No hold check between unrelated clocks; the bound above keeps the setup side.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

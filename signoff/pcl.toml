@@ -10,10 +10,12 @@ gds = "build/flow/pcl/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/pcl_func.sdc"]
+vars = { SPEED_GRADE = "1060" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pcl_shift.sdc"]
+vars = { SPEED_GRADE = "1060" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -9,10 +9,12 @@ gds = "build/flow/pcl_encoder/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/pcl_encoder_func.sdc"]
+vars = { SPEED_GRADE = "1060" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pcl_encoder_shift.sdc"]
+vars = { SPEED_GRADE = "1060" }
 
 [[macro]]
 name = "fakeram_256x64"
