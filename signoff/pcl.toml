@@ -33,16 +33,20 @@ model = ["sim/models/fakeram_256x64.v"]
 name = "fakeram7_256x32"
 model = ["sim/models/fakeram7_256x32.v"]
 
+# Both grades sign off the same partition GDS, so each top names the run of
+# its own grade, whose power it takes for every copy.
 [[macro]]
 name = "pcl_search"
 lef = "build/flow/pcl_search/pcl_search.lef"
 gds = "build/flow/pcl_search/final.gds"
+report = "build/signoff/pcl_search/report.json"
 lib = { slow = "build/flow/pcl_search/pcl_search_slow.lib", fast = "build/flow/pcl_search/pcl_search_fast.lib", typical = "build/flow/pcl_search/pcl_search_typical.lib" }
 
 [[macro]]
 name = "pcl_encoder"
 lef = "build/flow/pcl_encoder/pcl_encoder.lef"
 gds = "build/flow/pcl_encoder/final.gds"
+report = "build/signoff/pcl_encoder/report.json"
 lib = { slow = "build/flow/pcl_encoder/pcl_encoder_slow.lib", fast = "build/flow/pcl_encoder/pcl_encoder_fast.lib", typical = "build/flow/pcl_encoder/pcl_encoder_typical.lib" }
 
 [power]

@@ -1,0 +1,32 @@
+[[timing.port]]
+name = "label_*"
+input_ns = [0.0, 0.522]
+
+[[timing.port]]
+name = "wr_*"
+input_ns = [0.0, 0.317]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.522]
+
+[[timing.port]]
+name = "match_*"
+output_ns = [0.0, 0.522]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.522]
+output_ns = [0.0, 0.522]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.9]
+output_ns = [0.0, 4.9]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

@@ -1,0 +1,49 @@
+include = ["signoff/pcl_search_1250.limits.toml", "signoff/pcl_search_1250.budgets.toml"]
+design = "designs/pcl_search_1250.json"
+
+[files]
+synth = "build/synth/pcl_search/synth.v"
+def = "build/flow/pcl_search/final.def"
+gds = "build/flow/pcl_search/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pcl_search_func.sdc"]
+vars = { SPEED_GRADE = "1250" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pcl_search_shift.sdc"]
+vars = { SPEED_GRADE = "1250" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by placement"
+
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+# The fakeram Liberty gives each macro 3.49 mW at 1.25 GHz (2 x 1.345 pJ a
+# cycle and 0.129 mW of leakage), so 1.23 mW brings each 256x128 to the
+# specification's 4.72 mW.
+macro_mw = { fakeram_256x128 = 1.23 }
+
+# Models for the rest of the top, whose bench tests this block where it stands
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.v"]
