@@ -485,35 +485,99 @@ the top's grid at the middle of its M6 pins. The top's grid is sized for
 that model, which concentrates the encoder's 50 mA on one column, rather
 than for the spread current that the partition's own grid delivers.
 
-The static IR limit of 3% per rail is split as 1.0% inside each partition and
-2.0% at the top, since the drops add. At the typical 0.70 V that is 7 mV and
-14 mV.
+The static IR limit of 3% per rail is shared between the levels, since the
+drops add. At 1.06 GHz it is split as 1.0% inside each partition and 2.0% at
+the top (7 mV and 14 mV at the typical 0.70 V). At 1.25 GHz it is split as
+0.5% and 2.5% (3.5 mV and 17.5 mV), since the top's drop grows with the
+power of the whole strip, while the partitions measured 0.22% and 0.32% at
+1.06 GHz. ``make own-checks`` holds each level's drop to its share at each
+grade, and adds the drops of the worst partition and of the top on each
+rail against the 3%.
 
-The fakeram Liberty gives every macro about 3.0 mW at 1.06 GHz whatever its
-size. The power analysis adds 1.0 mW to each 256x128 and 64x256 through
-``macro_mw`` and nothing to the smaller macros (R12 of the design review):
+The specification counts every macro as read in every cycle: 4 mW for a
+256x128 or 64x256, 2.5 mW for a 256x64 and 1.5 mW for a 256x32 at 1.06 GHz,
+and the same energy per read at 1.25 GHz, which is 4.72, 2.95 and 1.77 mW.
+The fakeram Liberty gives every macro the same power whatever its size:
+1.345 pJ on each edge of its clock pin, 2.69 pJ a cycle, and 128.9 uW of
+leakage. The power check runs the workload at the grade's period, so each
+macro is analysed at:
+
+- 1.06 GHz: 2.69 pJ / 0.943 ns + 0.129 mW = 2.853 + 0.129 = 2.982 mW
+- 1.25 GHz: 2.69 pJ / 0.800 ns + 0.129 mW = 3.363 + 0.129 = 3.491 mW
+
+and a few uW more for the switching of its outputs. ``[power] macro_mw``
+adds the rest of its figure to each 256x128 and 64x256, rounded up to
+10 uW, and nothing to the smaller macros, which the Liberty already puts
+above their figures (R12 of the design review):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - macro
+     - specification (mW)
+     - Liberty (mW)
+     - ``macro_mw`` (mW)
+     - analysed (mW)
+   * - 1.06 GHz
+     - 256x128, 64x256
+     - 4.00
+     - 2.982
+     - 1.02
+     - 4.002
+   * - 1.06 GHz
+     - 256x64, 256x32
+     - 2.50, 1.50
+     - 2.982
+     - 0
+     - 2.982
+   * - 1.25 GHz
+     - 256x128, 64x256
+     - 4.72
+     - 3.491
+     - 1.23
+     - 4.721
+   * - 1.25 GHz
+     - 256x64, 256x32
+     - 2.95, 1.77
+     - 3.491
+     - 0
+     - 3.491
+
+Release 1.1 added 1.0 mW, which left each 256x128 and 64x256 at 3.982 mW,
+0.5% under its 4 mW before the switching of its outputs. By level:
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - macro power, specification (mW)
-     - macro power, analysed (mW)
+     - 1.06 GHz, specification (mW)
+     - 1.06 GHz, analysed (mW)
+     - 1.25 GHz, specification (mW)
+     - 1.25 GHz, analysed (mW)
    * - ``pcl_encoder``
-     - 23 (8 x 2.5, 2 x 1.5)
-     - 30
+     - 23.0 (8 x 2.5, 2 x 1.5)
+     - 29.8
+     - 27.1 (8 x 2.95, 2 x 1.77)
+     - 34.9
    * - ``pcl_search``, each
-     - 20 (5 x 4)
-     - 20
+     - 20.0 (5 x 4)
+     - 20.0
+     - 23.6 (5 x 4.72)
+     - 23.6
    * - ``pcl`` own
-     - 8 (2 x 4)
-     - 8
+     - 8.0 (2 x 4)
+     - 8.0
+     - 9.44 (2 x 4.72)
+     - 9.44
    * - all
-     - 111
-     - 118
+     - 111.0
+     - 117.9
+     - 131.0
+     - 138.8
 
-The encoder is therefore analysed above the specification's figure, which is
-conservative. A 256x128 at 4 mW draws 5.7 mA at 0.70 V.
+The encoder is therefore analysed above the specification's figure at both
+grades, which is conservative. A 256x128 at 4.72 mW draws 6.7 mA at 0.70 V.
 
 Latency and throughput
 ----------------------

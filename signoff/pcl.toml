@@ -53,7 +53,10 @@ lib = { slow = "build/flow/pcl_encoder/pcl_encoder_slow.lib", fast = "build/flow
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
-macro_mw = { fakeram_256x128 = 1.0, fakeram7_64x256 = 1.0 }
+# The fakeram Liberty gives each macro 2.98 mW at 1.06 GHz (2 x 1.345 pJ a
+# cycle and 0.129 mW of leakage), so 1.02 mW brings each 256x128 and 64x256 to
+# the specification's 4 mW; the smaller macros are above theirs.
+macro_mw = { fakeram_256x128 = 1.02, fakeram7_64x256 = 1.02 }
 # Modeled bump array on the M9 straps, six rows with the rails taking
 # turns, 16 um pads, written by flow/top_bumps.py from the top's DEF.
 # VDD: 48 bumps, 240 feed points

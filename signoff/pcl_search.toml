@@ -30,7 +30,10 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched by pla
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
-macro_mw = { fakeram_256x128 = 1.0 }
+# The fakeram Liberty gives each macro 2.98 mW at 1.06 GHz (2 x 1.345 pJ a
+# cycle and 0.129 mW of leakage), so 1.02 mW brings each 256x128 to
+# the specification's 4 mW.
+macro_mw = { fakeram_256x128 = 1.02 }
 
 # Models for the rest of the top, whose bench tests this block where it stands
 [[macro]]
