@@ -228,7 +228,9 @@ own-checks:
 # The whole design timed flat, each mode and corner in a session of its own:
 # every level's netlist linked, each partition's parasitics read on each of
 # its instances. Until every level is routed, the placed netlists are timed
-# with wires estimated from the placement and ideal clocks.
+# with wires estimated from the placement and ideal clocks. Each grade is
+# timed in a work folder of its own with that grade's constraints, and one
+# page gives the budgets and flat figures of both.
 FLAT_WORK ?= $(CHECK_DIR)/flat
 FLAT_SDC_DIR ?= constraints
 FLAT_PARTITION_SDC_DIR ?= constraints
@@ -240,31 +242,41 @@ FLAT_SOURCE = $(if $(filter 1,$(FLAT_ROUTED)),the routed netlists of every level
   the placed netlists of every level with wires estimated from the placement and ideal clocks$(comma) since not every level is routed yet)
 # The kit has one set of extraction rules, so the top's one SPEF serves
 # both corners; the partitions write one for each corner with their views.
-flat_parasitics = $(foreach level,$(LEVELS),$(level) $(if $(filter 0,$(FLAT_ROUTED)),$(FLAT_WORK)/spef/$(level).spef,\
+# corner, work folder
+flat_parasitics = $(foreach level,$(LEVELS),$(level) $(if $(filter 0,$(FLAT_ROUTED)),$(2)/spef/$(level).spef,\
   $(FLOW_DIR)/$(level)/$(if $(filter pcl,$(level)),final.spef,final_$(1).spef)))
+FLAT_GRADE_TARGETS := $(foreach grade,$(GRADES),flat-timing-$(grade))
+.PHONY: $(FLAT_GRADE_TARGETS)
+$(foreach grade,$(GRADES),$(eval flat-timing-$(grade): private SPEED_GRADE := $(grade)))
 
-flat-timing:
-	@rm -rf $(FLAT_WORK) && mkdir -p $(FLAT_WORK)/spef
+$(FLAT_GRADE_TARGETS): flat-timing-%:
+	@rm -rf $(FLAT_WORK)/$* && mkdir -p $(FLAT_WORK)/$*/spef
 	@for level in $(LEVELS); do \
 	  test -f $(FLOW_DIR)/$$level/$(FLAT_STAGE).v || { echo "FAULT flat timing: no netlist $(FLOW_DIR)/$$level/$(FLAT_STAGE).v"; exit 1; }; \
 	done
 	@if [ $(FLAT_ROUTED) = 0 ]; then for level in $(LEVELS); do \
-	  ESTIMATE_DB=$(FLOW_DIR)/$$level/detail_place.odb ESTIMATE_SPEF=$(FLAT_WORK)/spef/$$level.spef \
-	  $(PNR_RUN) scripts/estimate_parasitics.tcl > $(FLAT_WORK)/spef/$$level.log 2>&1 \
-	    || { echo "FAULT flat timing: no wire estimate for $$level"; tail -n 5 $(FLAT_WORK)/spef/$$level.log; exit 1; }; \
+	  ESTIMATE_DB=$(FLOW_DIR)/$$level/detail_place.odb ESTIMATE_SPEF=$(FLAT_WORK)/$*/spef/$$level.spef \
+	  $(PNR_RUN) scripts/estimate_parasitics.tcl > $(FLAT_WORK)/$*/spef/$$level.log 2>&1 \
+	    || { echo "FAULT flat timing: no wire estimate for $$level"; tail -n 5 $(FLAT_WORK)/$*/spef/$$level.log; exit 1; }; \
 	done; fi
 	@for mode in func shift; do \
-	  $(PYTHON) scripts/flat_timing.py groups --mode $$mode --constraints $(FLAT_PARTITION_SDC_DIR) --out $(FLAT_WORK)/groups_$$mode.txt || exit 1; \
+	  $(PYTHON) scripts/flat_timing.py groups --mode $$mode --grade $* --constraints $(FLAT_PARTITION_SDC_DIR) \
+	    --out $(FLAT_WORK)/$*/groups_$$mode.txt || exit 1; \
 	  for corner in slow fast; do \
-	    case $$corner in slow) parasitics="$(call flat_parasitics,slow)";; fast) parasitics="$(call flat_parasitics,fast)";; esac; \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_WORK)/$${mode}_$$corner FLAT_ROUTED=$(FLAT_ROUTED) \
+	    case $$corner in slow) parasitics="$(call flat_parasitics,slow,$(FLAT_WORK)/$*)";; \
+	      fast) parasitics="$(call flat_parasitics,fast,$(FLAT_WORK)/$*)";; esac; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_WORK)/$*/$${mode}_$$corner FLAT_ROUTED=$(FLAT_ROUTED) \
 	    FLAT_NETLISTS="$(foreach level,$(LEVELS),$(FLOW_DIR)/$(level)/$(FLAT_STAGE).v)" FLAT_PARASITICS="$$parasitics" \
-	    FLAT_SDC=$(FLAT_SDC_DIR)/pcl_$$mode.sdc FLAT_GROUPS=$(FLAT_WORK)/groups_$$mode.txt \
-	    $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_WORK)/$${mode}_$$corner.log 2>&1 \
-	      || { echo "FAULT flat timing: the $$mode session at the $$corner corner stopped"; grep -m 5 -E "Error|error" $(FLAT_WORK)/$${mode}_$$corner.log; tail -n 3 $(FLAT_WORK)/$${mode}_$$corner.log; exit 1; }; \
+	    FLAT_SDC=$(FLAT_SDC_DIR)/pcl_$$mode.sdc FLAT_GROUPS=$(FLAT_WORK)/$*/groups_$$mode.txt \
+	    $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_WORK)/$*/$${mode}_$$corner.log 2>&1 \
+	      || { echo "FAULT flat timing: the $$mode session at $* and the $$corner corner stopped"; \
+	           grep -m 5 -E "Error|error" $(FLAT_WORK)/$*/$${mode}_$$corner.log; tail -n 3 $(FLAT_WORK)/$*/$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
-	@$(PYTHON) scripts/flat_timing.py report --work $(FLAT_WORK) --sdc-dir $(FLAT_SDC_DIR) --constraints $(FLAT_PARTITION_SDC_DIR) \
+
+flat-timing: $(FLAT_GRADE_TARGETS)
+	@$(PYTHON) scripts/flat_timing.py report $(foreach grade,$(GRADES),--run $(grade) $(FLAT_WORK)/$(grade)) \
+	  --sdc-dir $(FLAT_SDC_DIR) --constraints $(FLAT_PARTITION_SDC_DIR) \
 	  --source "$(strip $(FLAT_SOURCE))" $(if $(FLAT_PAGE),--page $(FLAT_PAGE))
 
 # EQUIVALENCE OF THE CI FLOW

@@ -97,10 +97,10 @@ else
 fi
 
 # FLAT TIMING
-# The top's functional SDC with the core clock at 300 ps
+# The top's functional SDC with the core clock at 300 ps at both grades
 mkdir -p "$work/flat/sdc"
 cp constraints/pcl_func.sdc constraints/pcl_shift.sdc "$work/flat/sdc/"
-sed -i -E 's/^(create_clock -name clk -period) 943 /\1 300 /' "$work/flat/sdc/pcl_func.sdc"
+sed -i -E 's/^(set clk_period \[dict get \{1060) 943 (1250) 800\}/\1 300 \2 300}/' "$work/flat/sdc/pcl_func.sdc"
 if cmp -s constraints/pcl_func.sdc "$work/flat/sdc/pcl_func.sdc"; then
   echo "FAULT flat_timing: no core clock to change in constraints/pcl_func.sdc"
   failures=$((failures + 1))

@@ -10,6 +10,8 @@ import tomllib
 
 PARTITIONS = {"pcl_search": ["u_search0", "u_search1", "u_search2", "u_search3"], "pcl_encoder": ["u_encoder"]}
 MODES = ("func", "shift")
+# Each grade's name, and the suffix of its configurations and budgets files
+GRADES = {"1060": ("1.06 GHz", ""), "1250": ("1.25 GHz", "_1250")}
 CORNERS = ("slow", "fast")
 INTERFACES = {
     "labels": "labels, encoder to search and top tree",
@@ -19,7 +21,8 @@ INTERFACES = {
     "resets": "core reset into the partitions",
     "scan": "scan chains between levels",
 }
-DELAY = re.compile(r"^\s*set_(input|output)_delay\s+.*?-(max|min)\s+(-?\d+(?:\.\d+)?)\s+.*?\[get_ports\s+(\{[^}]*\}|\S+)\]\s*$")
+DELAY = re.compile(r"^\s*set_(input|output)_delay\s+.*?-(max|min)\s+(-?\d+(?:\.\d+)?|\$\w+)\s+.*?\[get_ports\s+(\{[^}]*\}|\S+)\]\s*$")
+BY_GRADE = re.compile(r"^\s*set\s+(\w+)\s+\[dict get \{([^}]*)\} \$speed_grade\]\s*$")
 
 
 def fault(message):
@@ -36,17 +39,28 @@ def read_text(path):
 
 # PORT GROUPS
 # Each set_input_delay or set_output_delay of a partition's SDC names a
-# group of ports with its -max and -min budget in ps.
-def sdc_groups(level, mode):
+# group of ports with its -max and -min budget in ps: a number, or a
+# variable set earlier from a table by grade.
+def sdc_groups(level, mode, grade):
     groups = {}
+    by_grade = {}
     path = f"{CONSTRAINTS}/{level}_{mode}.sdc"
     for line in read_text(path).splitlines():
+        table = BY_GRADE.match(line)
+        if table:
+            words = table.group(2).split()
+            by_grade[table.group(1)] = dict(zip(words[::2], words[1::2]))
+            continue
         found = DELAY.match(line)
         if not found:
             if re.match(r"^\s*set_(input|output)_delay\b", line):
                 fault(f"cannot read the port delay in {path}: {line.strip()}")
             continue
         direction, side, value, ports = found.groups()
+        if value.startswith("$"):
+            value = by_grade.get(value[1:], {}).get(grade)
+            if not value or not re.fullmatch(r"-?\d+(?:\.\d+)?", value):
+                fault(f"cannot read the port delay at grade {grade} in {path}: {line.strip()}")
         patterns = tuple(ports.strip("{}").split())
         groups.setdefault((direction, patterns), {})[side] = float(value)
     if not groups:
@@ -57,7 +71,7 @@ def sdc_groups(level, mode):
 def write_groups(args):
     lines = []
     for level in PARTITIONS:
-        for direction, patterns in sdc_groups(level, args.mode):
+        for direction, patterns in sdc_groups(level, args.mode, args.grade):
             lines.append(f"{level} {direction} {' '.join(patterns)}")
     pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
 
@@ -113,14 +127,17 @@ def session(work, sdc_dir, mode, corner):
     return folder, arrival, uncertainty
 
 
-def figures(args):
-    """Slacks of every session, and the flat figure of each port group."""
-    results = {"interfaces": {}, "ports": {}}
+def figures(args, grade, work):
+    """Slacks of every session of one grade, and the flat figure of each port group."""
+    results = {"interfaces": {}, "ports": {}, "groups": {}}
     for mode in MODES:
-        groups = {level: sdc_groups(level, mode) for level in PARTITIONS}
+        groups = {level: sdc_groups(level, mode, grade) for level in PARTITIONS}
+        results["groups"][mode] = groups
         for corner in CORNERS:
-            folder, arrival, uncertainty = session(args.work, args.sdc_dir, mode, corner)
+            folder, arrival, uncertainty = session(work, args.sdc_dir, mode, corner)
             period = arrival["period"]
+            if mode == "func":
+                results["period"] = period
             for side in ("max", "min"):
                 check = worst(paths(folder / f"all_{side}.json"))
                 results["interfaces"][(mode, corner, "all", side)] = check and ps(check["slack"])
@@ -157,9 +174,9 @@ def signed(value):
     return "none" if value is None else f"{value:+.1f}"
 
 
-def summary(results, args):
+def summary(results, args, grade):
     failures = []
-    print(f"flat timing: {args.source}")
+    print(f"flat timing at {GRADES[grade][0]}: {args.source}")
     print(f"{'mode':6} {'corner':7} {'paths':42} {'setup (ps)':>11} {'hold (ps)':>10}")
     for mode in MODES:
         for corner in CORNERS:
@@ -171,16 +188,16 @@ def summary(results, args):
                     continue
                 # Setup is judged at the slow corner, hold at both
                 if corner == "slow" and setup is not None and setup < 0:
-                    failures.append(f"setup {setup:+.1f} ps in {mode} at the slow corner")
+                    failures.append(f"setup {setup:+.1f} ps at {GRADES[grade][0]} in {mode} at the slow corner")
                 if hold is not None and hold < 0:
-                    failures.append(f"hold {hold:+.1f} ps in {mode} at the {corner} corner")
+                    failures.append(f"hold {hold:+.1f} ps at {GRADES[grade][0]} in {mode} at the {corner} corner")
     return failures
 
 
 # BUDGET PAGE
-def budget_limits(level, mode, direction, patterns):
+def budget_limits(level, mode, direction, patterns, grade):
     """The budgets file's bound on a group: the first entry matching every port."""
-    path = f"signoff/{level}.budgets.toml"
+    path = f"signoff/{level}{GRADES[grade][1]}.budgets.toml"
     try:
         entries = tomllib.loads(read_text(path)).get("timing", {}).get("port", [])
     except tomllib.TOMLDecodeError as error:
@@ -199,50 +216,20 @@ def cell(value):
     return "none" if value is None else f"{value:.0f}"
 
 
-def write_page(results, args):
-    lines = [
-        "Port budgets",
-        "============",
-        "",
-        "Each partition is hardened alone against its port budgets: the external",
-        "delay of every port, counted from the mean clock arrival at the",
-        "partition's own registers. The partition's SDC sets each budget, within",
-        "the bounds of its budgets file in ``signoff/``. Beside each budget stands",
-        "the flat figure, the external delay that the same port shows when the",
-        "whole design is timed flat with every level's netlist linked. A partition",
-        "closed alone is then as good as the flat design wherever the flat figure",
-        "is within its budget: at most the budget for ``-max`` and at least it",
-        "for ``-min``.",
-        "",
-        "This page is generated by ``make flat-timing`` (``scripts/flat_timing.py``)",
-        "and is rewritten by every run, so it is never edited by hand.",
-        "",
-        "Source of the figures",
-        "---------------------",
-        "",
-    ]
-    lines += textwrap.wrap(f"The figures below are from {args.source}.", 74)
-    lines += [
-        "Setup (``-max``) figures are at the slow corner. Hold (``-min``) figures",
-        "are the worse of the slow and fast corners. The SRAM views are typical",
-        "only, so a figure on a path through a macro is an estimate.",
-        "",
-        "For an input, the flat figure is the arrival at the first pin inside the",
-        "partition, less the partition's mean clock arrival. For an output, it is",
-        "the external delay that would give the partition alone the flat slack of",
-        "the worst path through the port. Figures are in ps.",
-    ]
+def grade_tables(results, grade):
+    """The tables of one grade, a section for each partition."""
+    lines = []
     for level, instances in PARTITIONS.items():
         outside = []
         title = f"``{level}``"
-        lines += ["", title, "-" * len(title), "", ".. list-table::", "   :header-rows: 1", ""]
+        lines += ["", title, "~" * len(title), "", ".. list-table::", "   :header-rows: 1", ""]
         header = ["mode", "ports", "direction", "bounds min / max", "SDC max"]
         header += [f"flat max ``{instance}``" for instance in instances]
         header += ["SDC min", "flat min", "flat setup slack", "flat hold slack", "within budget"]
         lines.append("   * - " + header[0])
         lines += [f"     - {text}" for text in header[1:]]
         for mode in MODES:
-            for (direction, patterns), budget in sdc_groups(level, mode).items():
+            for (direction, patterns), budget in results["groups"][mode][level].items():
                 if mode == "shift" and not all(pattern.startswith("scan_") for pattern in patterns):
                     continue
                 maxima = []
@@ -273,7 +260,7 @@ def write_page(results, args):
                         outside.append(f"``{instance}`` {mode} ``{' '.join(patterns)}``: {value:.0f} ps "
                                        f"against a ``-min`` of {budget['min']:.0f} ps")
                 row = [mode, "``" + " ".join(patterns) + "``", direction,
-                       budget_limits(level, mode, direction, patterns), cell(budget.get("max"))]
+                       budget_limits(level, mode, direction, patterns, grade), cell(budget.get("max"))]
                 row += [cell(value) for value in maxima]
                 row += [cell(budget.get("min")), cell(min(known_min) if known_min else None),
                         cell(min([value for value in setups if value is not None], default=None)),
@@ -286,30 +273,81 @@ def write_page(results, args):
             lines += [f"- {text}" for text in dict.fromkeys(outside)]
         else:
             lines += ["", "Every flat figure is within its budget."]
+    return lines
+
+
+def write_page(by_grade, args):
+    lines = [
+        "Port budgets",
+        "============",
+        "",
+        "Each partition is hardened alone against its port budgets: the external",
+        "delay of every port, counted from the mean clock arrival at the",
+        "partition's own registers. The partition's SDC sets each budget, within",
+        "the bounds of its budgets file in ``signoff/``. Beside each budget stands",
+        "the flat figure, the external delay that the same port shows when the",
+        "whole design is timed flat with every level's netlist linked. A partition",
+        "closed alone is then as good as the flat design wherever the flat figure",
+        "is within its budget: at most the budget for ``-max`` and at least it",
+        "for ``-min``.",
+        "",
+        "One layout serves both speed grades, so the same netlists and parasitics",
+        "are timed once at each grade, with that grade's SDC of every level and",
+        "the budgets of its configurations.",
+        "",
+        "This page is generated by ``make flat-timing`` (``scripts/flat_timing.py``)",
+        "and is rewritten by every run, so it is never edited by hand.",
+        "",
+        "Source of the figures",
+        "---------------------",
+        "",
+    ]
+    lines += textwrap.wrap(f"The figures below are from {args.source}.", 74)
+    lines += [
+        "Setup (``-max``) figures are at the slow corner. Hold (``-min``) figures",
+        "are the worse of the slow and fast corners. The SRAM views are typical",
+        "only, so a figure on a path through a macro is an estimate.",
+        "",
+        "For an input, the flat figure is the arrival at the first pin inside the",
+        "partition, less the partition's mean clock arrival. For an output, it is",
+        "the external delay that would give the partition alone the flat slack of",
+        "the worst path through the port. Figures are in ps.",
+    ]
+    for grade, results in by_grade.items():
+        title = f"{GRADES[grade][0]} grade, clk at {results['period']:.0f} ps"
+        lines += ["", title, "-" * len(title)]
+        lines += grade_tables(results, grade)
     pathlib.Path(args.page).write_text("\n".join(lines) + "\n")
 
 
 def report(args):
-    results = figures(args)
-    failures = summary(results, args)
+    failures = []
+    by_grade = {}
+    for grade, work in args.run:
+        if grade not in GRADES:
+            fault(f"unknown grade {grade}; known are {', '.join(GRADES)}")
+        by_grade[grade] = figures(args, grade, work)
+        failures += summary(by_grade[grade], args, grade)
     if args.page:
-        write_page(results, args)
-        print(f"flat timing: budgets and flat figures written to {args.page}")
+        write_page(by_grade, args)
+        print(f"flat timing: budgets and flat figures of {len(by_grade)} grades written to {args.page}")
     for failure in failures:
         print(f"FAULT flat timing: {failure}")
     if failures:
         sys.exit(1)
-    print("flat timing: setup and hold met in both modes")
+    print(f"flat timing: setup and hold met in both modes at {' and '.join(GRADES[grade][0] for grade in by_grade)}")
 
 
 parser = argparse.ArgumentParser(description="Port groups for flat timing, and its summary and budget page")
 commands = parser.add_subparsers(dest="command", required=True)
 groups = commands.add_parser("groups", help="the partitions' port groups of one mode")
 groups.add_argument("--mode", required=True, choices=MODES)
+groups.add_argument("--grade", required=True, choices=GRADES)
 groups.add_argument("--constraints", default="constraints", help="where the partitions' SDCs are")
 groups.add_argument("--out", required=True)
 summarize = commands.add_parser("report", help="slacks of every session, and the budget page")
-summarize.add_argument("--work", required=True)
+summarize.add_argument("--run", required=True, nargs=2, action="append", metavar=("GRADE", "WORK"),
+                       help="a grade and the work folder of its sessions")
 summarize.add_argument("--sdc-dir", default="constraints", help="where the top's SDCs were read")
 summarize.add_argument("--constraints", default="constraints", help="where the partitions' SDCs are")
 summarize.add_argument("--source", required=True, help="what was timed, for the summary and the page")
