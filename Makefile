@@ -210,19 +210,21 @@ encoder-bench:
 
 # OWN LAYOUT CHECKS
 # The floorplan check and the plain channels on the final DEFs, the SLVT
-# share of each final netlist, and each level's share of the IR drop from
-# its sign-off report. Utilization is held to 54% within the tolerance of
-# flow/strip.tcl (2.0 points).
+# share of each final netlist, and at each grade every level's IR drop from
+# its sign-off report against its share, and the drops of a partition and
+# the top added against the whole limit. Utilization is held to 54% within
+# the tolerance of flow/strip.tcl (2.0 points).
 OWN_FLOW_DIR ?= $(FLOW_DIR)
 OWN_SIGNOFF_DIR ?= build/signoff
 OWN_WORK ?= $(CHECK_DIR)
 SLVT_LIMIT_PERCENT := 35
 CHANNEL_LIMIT_UM := 12
+IR_LIMIT_PERCENT := 3
 
 own-checks:
 	@FLOW_DIR=$(OWN_FLOW_DIR) CHECK_DIR=$(OWN_WORK) CHECK_STAGE=$(CHECK_STAGE) SIGNOFF_DIR=$(OWN_SIGNOFF_DIR) \
-	  LEVELS="$(CHECK_LEVELS)" OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) SLVT_LIMIT=$(SLVT_LIMIT_PERCENT) \
-	  CHANNEL_LIMIT=$(CHANNEL_LIMIT_UM) scripts/own_checks.sh
+	  LEVELS="$(CHECK_LEVELS)" GRADES="$(GRADES)" OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) SLVT_LIMIT=$(SLVT_LIMIT_PERCENT) \
+	  CHANNEL_LIMIT=$(CHANNEL_LIMIT_UM) IR_LIMIT=$(IR_LIMIT_PERCENT) scripts/own_checks.sh
 
 # FLAT TIMING
 # The whole design timed flat, each mode and corner in a session of its own:

@@ -8,6 +8,8 @@ openroad=${OPENROAD:?OPENROAD must name the timer used by the floorplan check}
 python=${PYTHON:-python3}
 slvt_limit=${SLVT_LIMIT:?SLVT_LIMIT must give the largest SLVT share in percent}
 channel_limit=${CHANNEL_LIMIT:?CHANNEL_LIMIT must give the widest plain channel in um}
+ir_limit=${IR_LIMIT:?IR_LIMIT must give the static IR drop of a partition and the top together in percent}
+grades=${GRADES:?GRADES must list the speed grades}
 signoff_dir=${SIGNOFF_DIR:-build/signoff}
 stage=${CHECK_STAGE:-final}
 levels=${LEVELS:-pcl_search pcl_encoder pcl}
@@ -50,8 +52,23 @@ for level in $levels; do
   fi
   "$python" scripts/slvt_share.py --level "$level" --limit "$slvt_limit" "$flow/$level/$stage.v" \
     || faults=$((faults + 1))
-  "$python" scripts/ir_split.py --level "$level" --limits "signoff/$level.limits.toml" \
-    --layout "$flow/$level/$stage.def" "$signoff_dir/$level/report.json" || faults=$((faults + 1))
+done
+
+# IR DROP
+# Both grades judge the same layout, each at its own power and against its
+# own split of the limit. The released grade's configurations carry the
+# level's name alone, the other's end in the grade.
+config() {
+  if [ "$2" = 1060 ]; then echo "$1"; else echo "$1_$2"; fi
+}
+for grade in $grades; do
+  runs=()
+  for level in $levels; do
+    name=$(config "$level" "$grade")
+    runs+=(--level "$name" "signoff/$name.limits.toml" "$flow/$level/$stage.def" "$signoff_dir/$name/report.json")
+  done
+  "$python" scripts/ir_split.py --grade "$grade" --top "$(config pcl "$grade")" --total "$ir_limit" "${runs[@]}" \
+    || faults=$((faults + 1))
 done
 
 echo "own checks: $faults faults"
