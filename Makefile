@@ -191,22 +191,23 @@ fourstate:
 
 # ENCODER BENCH
 # The bench of the encoder alone, four-state in the simulator, at the clock
-# period of the encoder's design file. Sign-off runs the same bench in
-# Verilator as an extra bench of the encoder level.
+# period of each grade's design file of the encoder. Sign-off runs the same
+# bench in Verilator as an extra bench of the encoder level.
 ENCODER_BENCH_RTL ?= rtl
 ENCODER_BENCH_WORK ?= $(CHECK_DIR)/encoder_bench
-ENCODER_PERIOD_NS = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' designs/pcl_encoder.json)
+encoder_period_ns = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+  designs/$(call grade_config,pcl_encoder,$(1)).json)
 
 encoder-bench:
 	@test -d $(KIT_CELL_MODELS) || { echo "encoder-bench: no kit cell models in $(KIT_CELL_MODELS)"; exit 1; }
-	@mkdir -p $(ENCODER_BENCH_WORK)
-	@printf '%s\n' $(patsubst rtl/%,$(ENCODER_BENCH_RTL)/%,$(call design_files,pcl_encoder)) $(SIM_MACRO_MODELS) \
+	@$(foreach grade,$(GRADES),mkdir -p $(ENCODER_BENCH_WORK)/$(grade) && \
+	printf '%s\n' $(patsubst rtl/%,$(ENCODER_BENCH_RTL)/%,$(call design_files,pcl_encoder)) $(SIM_MACRO_MODELS) \
 	  $(wildcard $(KIT_CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v) tb/pcl_encoder_tb.sv \
-	  +test=tables +period_ns=$(ENCODER_PERIOD_NS) > $(ENCODER_BENCH_WORK)/files.f
-	@$(call sim_run,$(ENCODER_BENCH_WORK)/files.f,pcl_encoder_tb) > $(ENCODER_BENCH_WORK)/sim.log 2>&1; \
-	  status=$$?; grep -E "^(run|ERROR|BENCH|FIGURE)" $(ENCODER_BENCH_WORK)/sim.log | head -n 10; \
-	  [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH' $(ENCODER_BENCH_WORK)/sim.log | tail -n 1)" = "BENCH PASS" ] \
-	  || { echo "encoder-bench: fails, see $(ENCODER_BENCH_WORK)/sim.log"; exit 1; }
+	  +test=tables +period_ns=$(call encoder_period_ns,$(grade)) > $(ENCODER_BENCH_WORK)/$(grade)/files.f && \
+	{ $(call sim_run,$(ENCODER_BENCH_WORK)/$(grade)/files.f,pcl_encoder_tb) > $(ENCODER_BENCH_WORK)/$(grade)/sim.log 2>&1; \
+	  status=$$?; grep -E "^(run|ERROR|BENCH|FIGURE)" $(ENCODER_BENCH_WORK)/$(grade)/sim.log | head -n 10; \
+	  [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH' $(ENCODER_BENCH_WORK)/$(grade)/sim.log | tail -n 1)" = "BENCH PASS" ]; } \
+	  || { echo "encoder-bench: fails at $(grade), see $(ENCODER_BENCH_WORK)/$(grade)/sim.log"; exit 1; };)
 
 # OWN LAYOUT CHECKS
 # The floorplan check and the plain channels on the final DEFs, the SLVT
@@ -304,7 +305,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 ROUTED_VIEW_CORNERS := slow fast typical
 SIGNOFF_LOCK := /tmp/pcl_signoff.lock
 QUICK_CHECKS := slack,electrical,clocks
-.PHONY: $(foreach block,$(PARTITIONS),route-$(block) views-$(block) signoff-$(block) signoff-quick-$(block))
+.PHONY: $(foreach block,$(PARTITIONS),route-$(block) views-$(block))
 
 partition_stage_scripts = $(call level_scripts,$(1)) flow/route_reports.tcl $(call functional_sdc,$(1))
 gds_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -356,14 +357,6 @@ route-$(1): $(FLOW_DIR)/$(1)/final.gds
 
 views-$(1): $(call views,$(1)) $(FLOW_DIR)/$(1)/final_slow.spef $(FLOW_DIR)/$(1)/final_fast.spef
 
-# Quick checks between layouts go to a folder of their own; a whole run
-# takes the lock, since only one fits in memory at a time.
-signoff-quick-$(1): route-$(1)
-	signoff run signoff/$(1).toml --only $(QUICK_CHECKS) --out build/signoff/$(1)-quick -j 4
-
-signoff-$(1): route-$(1) views-$(1)
-	flock $(SIGNOFF_LOCK) signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) -j 4
-
 doc/images/$(1)_routed.png: $(FLOW_DIR)/$(1)/final.odb flow/image.tcl
 	@mkdir -p $$(@D)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/$(1)/final.def IMAGE_PNG=$$@ IMAGE_WIDTH=800 \
@@ -387,9 +380,8 @@ TOP_MACROS := fakeram_256x128 fakeram7_64x256
 TOP_BLACK_BOXES := $(TOP_MACROS) fakeram_256x64 fakeram7_256x32
 TOP_SCRIPTS = $(call level_scripts,pcl) flow/top_stage.tcl flow/top_reports.tcl $(call functional_sdc,pcl)
 TOP_VIEWS = $(foreach block,$(PARTITIONS),$(call views,$(block)))
-TOP_SIGNOFF_LOCK := /tmp/pcl_signoff.lock
 HANDOFF_DIR := build/handoff
-.PHONY: route-pcl clock-report handoff signoff-pcl signoff-quick-pcl
+.PHONY: route-pcl clock-report handoff
 
 define top_run
 	LEVEL=pcl STAGE=$(1) RUN_DIR=$(TOP_DIR) THREADS=$(TOP_THREADS) BLOCK_DIR=$(FLOW_DIR) \
@@ -609,14 +601,26 @@ handoff: $(TOP_DIR)/final.gds $(TOP_DIR)/pcl.lef $(TOP_TIMING_VIEWS) $(TOP_CORNE
 	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"
 
 # SIGN-OFF
-# A whole run needs the partitions' own runs to have passed or stand open.
-# It takes the lock, since only one whole run fits in memory at a time;
-# between layouts the quick checks serve.
-signoff-pcl: route-pcl
-	flock $(TOP_SIGNOFF_LOCK) signoff run signoff/pcl.toml $(SIGNOFF_FLAGS) -j 4
+# Each level is signed off at both grades on the same layout, by the
+# configurations pcl_search and pcl_search_1250 and so on, each with a
+# folder of its own under build/signoff. A whole run takes the lock, since
+# only one fits in memory at a time; between layouts the quick checks
+# serve. The top's run needs its partitions' runs of the same grade to
+# have passed or stand open.
+SIGNOFF_CONFIGS := $(foreach level,$(LEVELS),$(foreach grade,$(GRADES),$(call grade_config,$(level),$(grade))))
+.PHONY: $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config) signoff-quick-$(config))
 
-signoff-quick-pcl: route-pcl
-	signoff run signoff/pcl.toml --only slack,electrical,clocks --out build/signoff/pcl-quick -j 4
+# level, grade
+define signoff_rules
+signoff-$(call grade_config,$(1),$(2)): route-$(1) $(if $(filter $(1),$(PARTITIONS)),views-$(1))
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(call grade_config,$(1),$(2)).toml $$(SIGNOFF_FLAGS) \
+	  --out build/signoff/$(call grade_config,$(1),$(2)) -j 4
+
+signoff-quick-$(call grade_config,$(1),$(2)): route-$(1)
+	signoff run signoff/$(call grade_config,$(1),$(2)).toml --only $(QUICK_CHECKS) \
+	  --out build/signoff/$(call grade_config,$(1),$(2))-quick -j 4
+endef
+$(foreach level,$(LEVELS),$(foreach grade,$(GRADES),$(eval $(call signoff_rules,$(level),$(grade)))))
 
 # SRAM PATHS
 # Each routed partition's SRAM clock arrivals, hold buffers and SRAM path
@@ -630,13 +634,14 @@ macro-paths: $(foreach block,$(PARTITIONS),$(FLOW_DIR)/$(block)/final.odb $(FLOW
 	done
 
 # WHOLE SIGN-OFF
-# Every level from its sources to GDS, signed off in order with its verdicts
-# recorded, then the project's own checks. Each step runs even when one
-# before it failed, so that one run reports every miss, and the target fails
-# when any step did.
+# Every level from its sources to GDS once, signed off whole at both grades
+# in order, one run at a time, with its verdicts recorded, then the
+# project's own checks at both grades. Each step runs even when one before
+# it failed, so that one run reports every miss, and the target fails when
+# any step did.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-pcl_search signoff-pcl_encoder signoff-pcl scan-sim fourstate encoder-bench flat-timing own-checks \
-  check-pins-pcl checks-self-test
+SIGNOFF_STEPS := $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config)) scan-sim fourstate encoder-bench flat-timing \
+  own-checks check-pins-pcl checks-self-test
 .PHONY: signoff
 signoff:
 	@status=0; \
