@@ -456,18 +456,22 @@ clock-report: $(TOP_DIR)/final.odb $(TOP_FLAT_INPUTS) flow/clock_report.tcl
 
 # HAND-OFF
 # GDS, abstracts, timing views, netlists, parasitics of every corner that
-# sign-off reads and constraints by mode, for integration, with the pin map,
-# the budgets, the spare list, the checks of the views and constraints, a
-# file list and checksums
+# sign-off reads and constraints by mode and grade, for integration, with
+# the pin map, the budgets of both grades, the spare list, the checks of the
+# views and constraints, a file list and checksums
 TOP_VIEW_CORNERS := slow fast typical
 TOP_TIMING_VIEWS = $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_DIR)/pcl_$(corner).lib)
 TOP_CORNER_SPEFS = $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_DIR)/final_$(corner).spef)
 HANDOFF_MODES := func shift
-HANDOFF_SDC_DIR = $(TOP_DIR)/sdc
-HANDOFF_SDCS = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(level)_$(mode).sdc))
+# The written SDCs of each grade in a folder of their own; the views and the
+# port comparison are of the layout's grade.
+handoff_sdc_dir = $(TOP_DIR)/sdc/$(1)
+HANDOFF_SDC_DIR = $(call handoff_sdc_dir,$(LAYOUT_GRADE))
+handoff_sdcs = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_dir,$(1))/$(level)_$(mode).sdc))
 READ_BACK_CORNERS := slow fast
-READ_BACK_LOGS = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(READ_BACK_CORNERS),\
-  $(HANDOFF_SDC_DIR)/read_back_$(level)_$(mode)_$(corner).txt)))
+read_back_logs = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(READ_BACK_CORNERS),\
+  $(call handoff_sdc_dir,$(1))/read_back_$(level)_$(mode)_$(corner).txt)))
+READ_BACK_REPORTS = $(foreach grade,$(GRADES),$(call handoff_sdc_dir,$(grade))/read_back.txt)
 PORT_WORK = $(TOP_DIR)/ports
 PORT_TOLERANCE_PS := 10
 STA ?= sta
@@ -485,27 +489,30 @@ $(TOP_TIMING_VIEWS) $(TOP_CORNER_SPEFS) &: $(TOP_DIR)/final.odb $(TOP_VIEWS) flo
 
 top-views: $(TOP_TIMING_VIEWS) $(TOP_CORNER_SPEFS)
 
-# Each level's SDC of each mode as the timer writes it from the routed
-# database, every pattern, variable and reference register resolved
-# level, mode, parasitics and views that the session reads
+# Each level's SDC of each mode at each grade as the timer writes it from
+# the routed database, every pattern, variable and reference register
+# resolved. The grade is set for the written file alone (private), so that
+# the layout that it reads is never rebuilt at another grade.
+# level, mode, parasitics and views that the session reads, grade
 define handoff_sdc_rule
-$(HANDOFF_SDC_DIR)/$(1)_$(2).sdc: $(FLOW_DIR)/$(1)/final.odb $(3) constraints/$(1)_$(2).sdc flow/write_sdc.tcl
+$(call handoff_sdc_dir,$(4))/$(1)_$(2).sdc: private SPEED_GRADE := $(4)
+$(call handoff_sdc_dir,$(4))/$(1)_$(2).sdc: $(FLOW_DIR)/$(1)/final.odb $(3) constraints/$(1)_$(2).sdc flow/write_sdc.tcl
 	@mkdir -p $$(@D)
 	LEVEL=$(1) MODE=$(2) BLOCK_DIR=$(FLOW_DIR) SDC_OUT=$$@ \
-	$(PNR_RUN) flow/write_sdc.tcl > $(HANDOFF_SDC_DIR)/$(1)_$(2).log 2>&1 \
-	  || { grep -E "Error|ERROR" $(HANDOFF_SDC_DIR)/$(1)_$(2).log | head -n 20; rm -f $$@; exit 1; }
-	@grep "^write_sdc $(1)" $(HANDOFF_SDC_DIR)/$(1)_$(2).log
+	$$(PNR_RUN) flow/write_sdc.tcl > $$(basename $$@).log 2>&1 \
+	  || { grep -E "Error|ERROR" $$(basename $$@).log | head -n 20; rm -f $$@; exit 1; }
+	@grep "^write_sdc $(1)" $$(basename $$@).log
 endef
-$(foreach block,$(PARTITIONS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(block),$(mode),\
-  $(FLOW_DIR)/$(block)/final_slow.spef $(FLOW_DIR)/$(block)/final_fast.spef))))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,pcl,$(mode),$(TOP_CORNER_SPEFS) $(TOP_VIEWS))))
+$(foreach grade,$(GRADES),$(foreach block,$(PARTITIONS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(block),$(mode),\
+  $(FLOW_DIR)/$(block)/final_slow.spef $(FLOW_DIR)/$(block)/final_fast.spef,$(grade))))))
+$(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,pcl,$(mode),$(TOP_CORNER_SPEFS) $(TOP_VIEWS),$(grade)))))
 
 # Each written SDC read back in a plain timer with the kit's Liberty, the
 # level's netlist and parasitics, and at the top the partitions' views; a
 # message from read_sdc fails it
-# level, mode, corner
+# level, mode, corner, grade
 define read_back_rule
-$(HANDOFF_SDC_DIR)/read_back_$(1)_$(2)_$(3).txt: $(HANDOFF_SDC_DIR)/$(1)_$(2).sdc flow/read_sdc_check.tcl
+$(call handoff_sdc_dir,$(4))/read_back_$(1)_$(2)_$(3).txt: $(call handoff_sdc_dir,$(4))/$(1)_$(2).sdc flow/read_sdc_check.tcl
 	@LEVEL=$(1) CHECK_CORNER=$(3) CHECK_NETLIST=$(FLOW_DIR)/$(1)/final.v CHECK_SDC=$$< \
 	CHECK_SPEF=$(FLOW_DIR)/$(1)/final_$(3).spef \
 	CHECK_VIEWS="$(if $(filter pcl,$(1)),$(foreach block,$(PARTITIONS),$(FLOW_DIR)/$(block)/$(block)_$(3).lib))" \
@@ -513,13 +520,12 @@ $(HANDOFF_SDC_DIR)/read_back_$(1)_$(2)_$(3).txt: $(HANDOFF_SDC_DIR)/$(1)_$(2).sd
 	  status=$$$$?; grep -E "^(FAULT|note|read_sdc_check)" $$(basename $$@).log > $$@.new; cat $$@.new; \
 	  [ $$$$status -eq 0 ] && grep -q "^read_sdc_check $(1) .* 0 faults" $$@.new && mv $$@.new $$@
 endef
-$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(READ_BACK_CORNERS),\
-  $(eval $(call read_back_rule,$(level),$(mode),$(corner))))))
+$(foreach grade,$(GRADES),$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(READ_BACK_CORNERS),\
+  $(eval $(call read_back_rule,$(level),$(mode),$(corner),$(grade)))))))
 
-$(HANDOFF_SDC_DIR)/read_back.txt: $(READ_BACK_LOGS)
-	cat $^ > $@
+$(foreach grade,$(GRADES),$(eval $(call handoff_sdc_dir,$(grade))/read_back.txt: $(call read_back_logs,$(grade)) ; cat $$^ > $$@))
 
-handoff-sdc: $(HANDOFF_SDC_DIR)/read_back.txt
+handoff-sdc: $(READ_BACK_REPORTS)
 
 # The top's views against flat timing at every port, at each corner: the
 # view in a plain timer, the flat design in the router's timer, both with
@@ -548,11 +554,12 @@ $(PORT_WORK)/report.rst: $(TOP_TIMING_VIEWS) $(TOP_CORNER_SPEFS) $(HANDOFF_SDC_D
 
 port-compare: $(PORT_WORK)/report.rst
 
-# The pin map with each pin's clock and budgets, from the routed DEF and
-# the written SDCs
-doc/pinmap.rst $(TOP_DIR)/pinmap.csv &: $(TOP_DIR)/final.def flow/pinmap.py $(HANDOFF_SDC_DIR)/pcl_func.sdc $(HANDOFF_SDC_DIR)/pcl_shift.sdc
+# The pin map with each pin's clock and budgets at each grade, from the
+# routed DEF and the written SDCs
+PINMAP_SDCS = $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_dir,$(grade))/pcl_$(mode).sdc))
+doc/pinmap.rst $(TOP_DIR)/pinmap.csv &: $(TOP_DIR)/final.def flow/pinmap.py $(PINMAP_SDCS)
 	$(PYTHON) flow/pinmap.py $(TOP_DIR)/final.def doc/pinmap.rst --csv $(TOP_DIR)/pinmap.csv \
-	  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_SDC_DIR)/pcl_$(mode).sdc)
+	  $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),--sdc $(mode)_$(grade)=$(call handoff_sdc_dir,$(grade))/pcl_$(mode).sdc))
 
 # The routed top against the frozen edge assignment: the floorplan check
 # with each edge's pin count and layers as well
@@ -580,9 +587,9 @@ handoff-self-test: $(TOP_DIR)/final.odb $(HANDOFF_SDC_DIR)/pcl_search_func.sdc $
 	  PYTHON=$(PYTHON) PNR_RUN="$(PNR_RUN)" flow/test_checks.sh handoff
 
 handoff: $(TOP_DIR)/final.gds $(TOP_DIR)/pcl.lef $(TOP_TIMING_VIEWS) $(TOP_CORNER_SPEFS) $(TOP_VIEWS) $(TOP_FLAT_INPUTS) \
-  $(HANDOFF_SDC_DIR)/read_back.txt $(PORT_WORK)/report.rst doc/pinmap.rst check-pins-pcl $(SPARE_LIST)
+  $(READ_BACK_REPORTS) $(PORT_WORK)/report.rst doc/pinmap.rst check-pins-pcl $(SPARE_LIST)
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(foreach folder,gds lef lib netlist spef sdc reports,$(HANDOFF_DIR)/$(folder))
+	mkdir -p $(foreach folder,gds lef lib netlist spef reports $(foreach grade,$(GRADES),sdc/$(grade)),$(HANDOFF_DIR)/$(folder))
 	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/gds/pcl.gds
 	cp $(TOP_DIR)/pcl.lef $(foreach block,$(PARTITIONS),$(FLOW_DIR)/$(block)/$(block).lef) $(HANDOFF_DIR)/lef/
 	cp $(TOP_TIMING_VIEWS) $(filter %.lib,$(TOP_VIEWS)) $(HANDOFF_DIR)/lib/
@@ -591,8 +598,8 @@ handoff: $(TOP_DIR)/final.gds $(TOP_DIR)/pcl.lef $(TOP_TIMING_VIEWS) $(TOP_CORNE
 	$(foreach corner,$(TOP_VIEW_CORNERS),cp $(TOP_DIR)/final_$(corner).spef $(HANDOFF_DIR)/spef/pcl_$(corner).spef;)
 	$(foreach block,$(PARTITIONS),$(foreach corner,$(TOP_VIEW_CORNERS),\
 	  cp $(FLOW_DIR)/$(block)/final_$(corner).spef $(HANDOFF_DIR)/spef/$(block)_$(corner).spef;))
-	cp $(HANDOFF_SDCS) $(HANDOFF_DIR)/sdc/
-	cp $(HANDOFF_SDC_DIR)/read_back.txt $(HANDOFF_DIR)/reports/sdc_read_back.txt
+	$(foreach grade,$(GRADES),cp $(call handoff_sdcs,$(grade)) $(HANDOFF_DIR)/sdc/$(grade)/;)
+	$(foreach grade,$(GRADES),cp $(call handoff_sdc_dir,$(grade))/read_back.txt $(HANDOFF_DIR)/reports/sdc_read_back_$(grade).txt;)
 	cp $(PORT_WORK)/report.rst $(HANDOFF_DIR)/reports/view_ports.rst
 	grep -E "^(ok|FAULT|check_floorplan)" $(TOP_DIR)/final.check.log > $(HANDOFF_DIR)/reports/pin_check.txt
 	cp doc/pinmap.rst $(TOP_DIR)/pinmap.csv doc/budgets.rst $(SPARE_LIST) $(HANDOFF_DIR)/
