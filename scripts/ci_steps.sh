@@ -33,13 +33,34 @@ signoff_step() {
   [ $status -eq 0 ] && echo "$out" | tail -n 1 | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
 }
 
+# One level's runs at both grades side by side, each into a folder of its
+# own, the 1.25 GHz one on four cores. The first two arguments after the
+# level are the checks of each grade (--only LIST, or empty), the rest are
+# common to both. The step passes when both runs pass.
+both_grades() {
+  local level=$1 checks_1060=$2 checks_1250=$3
+  shift 3
+  signoff_step signoff run "signoff/$level.toml" $checks_1060 "$@" > "build/ci/$level.run.log" 2>&1 &
+  local run_1060=$!
+  signoff_step signoff run "signoff/${level}_1250.toml" $checks_1250 "$@" -j 4 > "build/ci/${level}_1250.run.log" 2>&1 &
+  local run_1250=$!
+  wait $run_1060
+  local status_1060=$?
+  wait $run_1250
+  local status_1250=$?
+  cat "build/ci/$level.run.log" "build/ci/${level}_1250.run.log"
+  [ $status_1060 -eq 0 ] && [ $status_1250 -eq 0 ]
+}
+
 # MODEL
 step model python3 -m pytest -q model/tests
 
-# FUNCTION AT EVERY LEVEL
-step signoff_search signoff_step signoff run signoff/pcl_search.toml --only lock,design,bench
-step signoff_encoder signoff_step signoff run signoff/pcl_encoder.toml --only lock,design,bench
-step signoff_top signoff_step signoff run signoff/pcl.toml --only lock,design,bench,coverage,mutants
+# FUNCTION AT EVERY LEVEL AND GRADE
+# The bench at each grade's period, with coverage and mutants at the top
+# once, since they do not depend on the period.
+step signoff_search both_grades pcl_search "--only lock,design,bench" "--only lock,design,bench"
+step signoff_encoder both_grades pcl_encoder "--only lock,design,bench" "--only lock,design,bench"
+step signoff_top both_grades pcl "--only lock,design,bench,coverage,mutants" "--only lock,design,bench"
 
 # FOUR-STATE RESET CHECK
 step fourstate make fourstate
@@ -49,9 +70,9 @@ step encoder_bench make encoder-bench
 step synthesis make build/synth/pcl_search/synth.v build/synth/pcl_encoder/synth.v build/synth/pcl/synth.v
 step flow_search make ci-flow
 step equivalence_search make ci-equivalence-flow
-step early_search signoff_step signoff run signoff/pcl_search.toml --early build/flow/pcl_search/ci/global_place.def
-step early_encoder signoff_step signoff run signoff/pcl_encoder.toml --early build/synth/pcl_encoder/synth.v
-step early_top signoff_step signoff run signoff/pcl.toml --early build/synth/pcl/synth.v
+step early_search both_grades pcl_search "" "" --early build/flow/pcl_search/ci/global_place.def
+step early_encoder both_grades pcl_encoder "" "" --early build/synth/pcl_encoder/synth.v
+step early_top both_grades pcl "" "" --early build/synth/pcl/synth.v
 step floorplan_check make ci-floorplan-check
 
 echo "$passed passed, $failed failed"
