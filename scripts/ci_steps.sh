@@ -40,15 +40,18 @@ signoff_step() {
 both_grades() {
   local level=$1 checks_1060=$2 checks_1250=$3
   shift 3
-  signoff_step signoff run "signoff/$level.toml" $checks_1060 "$@" > "build/ci/$level.run.log" 2>&1 &
+  local log_1060 log_1250
+  log_1060=$(mktemp -p build/ci) log_1250=$(mktemp -p build/ci)
+  signoff_step signoff run "signoff/$level.toml" $checks_1060 "$@" > "$log_1060" 2>&1 &
   local run_1060=$!
-  signoff_step signoff run "signoff/${level}_1250.toml" $checks_1250 "$@" -j 4 > "build/ci/${level}_1250.run.log" 2>&1 &
+  signoff_step signoff run "signoff/${level}_1250.toml" $checks_1250 "$@" -j 4 > "$log_1250" 2>&1 &
   local run_1250=$!
   wait $run_1060
   local status_1060=$?
   wait $run_1250
   local status_1250=$?
-  cat "build/ci/$level.run.log" "build/ci/${level}_1250.run.log"
+  cat "$log_1060" "$log_1250"
+  rm -f "$log_1060" "$log_1250"
   [ $status_1060 -eq 0 ] && [ $status_1250 -eq 0 ]
 }
 
