@@ -60,7 +60,8 @@ set outside [at_mean_arrival clk]
 # Keys at 1.25 GHz: the key delay is 58 ps shorter, with the same buffers,
 # wire and lead. The released flat figure of 524 ps less those 58 ps is
 # 466 ps; with the same 40 ps kept, 506 ps are outside and 266 ps remain,
-# where the release took 241 ps with its hold chain.
+# where the release took 241 ps with its hold chain. A key register at the
+# top over these pins, if the key path needs one, replaces this budget.
 # At FF the earliest key has arrived 13 ps ahead of the mean clock at both
 # grades, so the hold side counts from 15 ps ahead.
 set key_delay [dict get {1060 600 1250 506} $speed_grade]
