@@ -6,7 +6,10 @@ contents against the macros, area and pins against the floorplan, budgets
 across the partition boundaries and corners, and the hazards of writes and
 resets. Each finding below is shown by a case that breaks the plan. R1 to R13
 came from the first review and R14 to R18 from a second review of the fixed
-plan. The specification and the interface document carry every fix.
+plan. The specification and the interface document carry every fix. S1 and
+S2 came from a review of the plan of the 1.25 GHz grade, and S3 to S8 from a
+review of the specification's new pipeline, worked through from the
+requirements and the specification alone before the RTL followed it.
 
 The last column names the testbench run (see the verification notes), the
 model test or the layout and sign-off run that covers the finding. Every
@@ -194,3 +197,87 @@ check still stands open, the entry says so.
        apart and reports a collision it cannot avoid as overflow. The
        guaranteed capacity for dense pair sets is below 256 pairs.
      - model capacity tests
+   * - S1
+     - Added pipeline stages do not fit the partitions' area. Registering the
+       macro outputs costs about 150 flip-flops for each trie level and about
+       740 in a search pipeline, while the encoder routed at 55.4% (about
+       100 um2 to its 56.0% ceiling) and the search at 54.6%. Two registered
+       trie levels would take the encoder to about 56.1%.
+     - high
+     - Each stage is counted in area as well as cycles. Compares are split
+       instead of registering macro words: the search registers 14 more
+       flip-flops and the encoder 127 (specification, section Registers of
+       the 1.25 GHz pipeline). The encoder may grow into its 6.05 um west
+       channel, with the outline and pins unchanged.
+     - routed utilization of both partitions in the floorplan check; cells
+       and area of each added stage in the run records of the 800 ps
+       layouts (open until they are routed)
+   * - S2
+     - Key registers without hold chains fail hold at FF, and their repair
+       eats the key path's setup margin. The earliest key reaches the
+       encoder 13 ps before its clock at FF.
+     - medium
+     - The key inputs keep a hold chain sized at FF, whose delay at SS counts
+       on the setup side. A top-level key register is added unless the key
+       path closes with about 40 ps of layout margin. On release 1.1's layout
+       at 800 ps the key path kept +65 ps of setup and +42.8 ps of hold on
+       the key fields, so no key register is planned.
+     - flat timing of the key path at SS and FF (runs/speed-grade-first.rst;
+       again on the 800 ps layouts)
+   * - S3
+     - The specification gave only the capture edge for the CLEAR window.
+       A core reset in the middle of CLEAR, after the first claims have
+       zeroed encoder words, would then leave the keys after the reset with
+       a closed window and a half-cleared encoder, so a key could hit a rule
+       that belongs to neither table.
+     - high
+     - Stated: while the core is in reset the window register follows a
+       held CLEAR request, and the window's bus stages and tag-delay bits
+       have no reset (as since R16).
+     - ``clear``, ``core_reset``
+   * - S4
+     - The specification listed the table registers as the only ones
+       without reset, so a fabric reset between a COMMAND write and the
+       core's capture would have zeroed the staged command and written word
+       0 of DA trie level 1.
+     - high
+     - Stated: WDATA0 to WDATA3, COMMAND and the CLEAR flag have no reset,
+       and a fabric reset clears the request only while the core is in
+       reset too.
+     - ``fabric_reset``
+   * - S5
+     - The match hop to the resolver keeps one cycle over about 270 um of
+       band, while the specification says that 300 um of label hop does not
+       fit in 800 ps.
+     - medium
+     - The specification gives the hop's measured figures at 800 ps
+       (+132 ps, against -65.5 ps for the labels) and leaves it to flat
+       timing at both grades on every layout.
+     - flat timing at 800 ps (runs/speed-grade-first.rst; again on the
+       800 ps layouts)
+   * - S6
+     - The core reset reaches every level's third reset flip-flop in one
+       cycle over up to 400 um of band, which the specification did not
+       account for at 800 ps.
+     - medium
+     - Stated where the reset flip-flops stand and that flat timing judges
+       the hop at both grades; every partition's hop kept more than 60 ps at
+       800 ps on release 1.1's layout, and the top's own fan-out missed by
+       1.8 ps, which the new top level fixes.
+     - flat timing at both grades (runs/speed-grade-first.rst; again on the
+       800 ps layouts)
+   * - S7
+     - The area room was given against a 56% ceiling that the specification
+       stated nowhere.
+     - low
+     - Stated: routed utilization stays within 2 points of 54%.
+     - floorplan check
+   * - S8
+     - The specification said that no macro read shares a cycle with an
+       adder, while the trie walk subtracts ``child_lo`` from the next byte
+       in the read cycle.
+     - low
+     - Reworded: the next byte is known before the read, so the subtraction
+       and the span compares stay in the read cycle, and only the addition
+       of the child base moves.
+     - placed timing of the encoder at 800 ps (open until placed)

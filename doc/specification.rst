@@ -437,9 +437,10 @@ output register meets the search pipelines' on edge 19.
 Each compare of a key with the search value is registered as a thermometer
 of seven bits (key ``i`` at or below the value), and the child address is
 formed from it and the child base in the cycle that reads the child, so that
-no macro read and no adder share a cycle. The same holds for the trie walk,
-where the registered child fields of one level form the next level's address
-in the cycle of its read.
+no macro read and no adder share a cycle. In the trie walk the next byte is
+known before the read, so the difference from ``child_lo`` and the span
+compares stay in the read cycle, and only the addition of the child base
+moves to the cycle of the next level's read.
 
 Registers of the 1.25 GHz pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -501,7 +502,12 @@ pipelines, which one period of 800 ps does not cover. They therefore pass one
 band register stage on edge 10 on their way to every search pipeline and to
 the top tree, and the encoder's ``label_valid`` and ``label_slot`` pass it
 too. The matches take one band hop from the search output registers (edge 19)
-to the resolver input register (edge 20), without a band register.
+to the resolver input register (edge 20), without a band register. The
+resolver stands beside the top tree east of the encoder, about 270 um of band
+from ``u_search0``. On the layout of release 1.1 at 800 ps this hop took
+563 ps from the clock to the resolver's input with +132 ps of setup slack,
+against 783 ps and -65.5 ps for the labels, whose far search inputs also
+carry hold buffers. Flat timing at 800 ps judges both hops on every layout.
 
 Table writes
 ------------
@@ -595,16 +601,20 @@ load on ``c``.
 Keys sampled while the CLEAR window is open return ``result_hit`` low. The
 window opens three cycles after the core captures CLEAR (the tag delay sees it
 from edge ``c + 4``), which is at least two cycles before its first claim
-(edge 0 on ``c + 7`` or later), and closes when the command completes. After a
-core reset with a CLEAR held by the fabric, the window is open from the first
-accepted key until the replayed CLEAR completes.
+(edge 0 on ``c + 7`` or later), and closes when the command completes. While
+the core is in reset, the window register follows a CLEAR request that the
+fabric holds, and the window's bus stages and tag-delay bits have no reset.
+So after a core reset with a CLEAR held, the window is open from the first
+accepted key until the replayed CLEAR completes, and after a core reset with
+no CLEAR held it is closed.
 
 Outline and areas
 -----------------
 
 The outline is fixed at RTL freeze from the measured areas. Each partition is
 sized to 54% utilization (cells, taps and macros over the core) at its
-detailed placement, runs the full height above the south band, and the strip
+detailed placement, and its routed utilization stays within 2 points of 54%
+(56% at most). Each runs the full height above the south band, and the strip
 is then closed to five times its height. The figures below are from the
 routed layouts of the frozen RTL at release 1.0 (``make route-pcl`` in the
 clean-checkout run of ``runs/closure.rst``).
@@ -659,8 +669,13 @@ Both resets are active low and synchronous to their own clocks at the pins,
 and are asserted for at least 8 cycles of their clock. At power-up they are
 asserted together and overlap for at least 8 ``hclk`` cycles.
 
-- ``rst_n`` passes three flip-flops (``pcl_reset_pipe``) to every level, so all
-  stages enter and leave reset on the same edge. If ``rst_n`` is first sampled
+- ``rst_n`` passes three flip-flops to every level, so all stages enter and
+  leave reset on the same edge. The first two (``pcl_reset_pipe``) stand in
+  the band west of the encoder. The second drives the third, which is each
+  partition's own reset register and the top's core reset register, over up
+  to 400 um of buffered band in one cycle. Flat timing judges that hop at
+  both grades; on the layout of release 1.1 at 800 ps every partition's hop
+  kept more than 60 ps of setup slack. If ``rst_n`` is first sampled
   high on edge ``n``, the first key accepted is the one sampled on edge
   ``n + 3``. If ``rst_n`` is first sampled low on edge ``m``, every stage is in
   reset from edge ``m + 3``, so a key sampled on edges ``m - 18`` to ``m + 2``
@@ -675,6 +690,9 @@ asserted together and overlap for at least 8 ``hclk`` cycles.
   is more than four ``hclk`` cycles, so the fabric always sees it.
 - A fabric reset alone leaves lookups running. A request raised before it is
   carried out, and STATUS shows busy until the core's busy level has fallen.
+  WDATA0 to WDATA3, COMMAND and the CLEAR flag have no reset, and the request
+  flag is cleared by a fabric reset only while the core is in reset too, so
+  a request that the core has not yet captured is captured unchanged.
   A request held across a fabric reset still counts as held, so WDATA writes
   get ERROR until it completes. With both resets together (any overlap of the
   two) a command in flight is dropped. A CLEAR dropped this way can leave the tables partly cleared
@@ -682,7 +700,9 @@ asserted together and overlap for at least 8 ``hclk`` cycles.
 
 Every flip-flop with a reset uses a synchronous one. Macros and the registers
 that hold table contents (protocol entries, fine port ranges, mode registers,
-the top tree's nodes and the leaf holding registers) have no reset. They keep
+the top tree's nodes and the leaf holding registers) have no reset. Nor have
+the staging registers of the fabric side, the core's command register, and
+the CLEAR-window bit's three bus stages and its place in the tag delay. They keep
 their contents through a core reset, are undefined at power-up and are zeroed
 by CLEAR.
 
