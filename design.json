@@ -20,6 +20,7 @@
     "rtl/pcl_reset_pipe.sv",
     "rtl/pcl_ahb_regs.sv",
     "rtl/pcl_write_path.sv",
+    "rtl/pcl_label_stage.sv",
     "rtl/pcl_tag_delay.sv",
     "rtl/pcl_top_tree.sv",
     "rtl/pcl_resolver.sv",

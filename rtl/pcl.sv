@@ -77,6 +77,22 @@ module pcl (
   logic [11:0]  label_sport;
   logic [3:0]   label_proto;
 
+  // Band label registers, one bank west and one east of the encoder
+  logic         west_valid;
+  logic         west_slot;
+  logic [11:0]  west_dst;
+  logic [11:0]  west_src;
+  logic [11:0]  west_dport;
+  logic [11:0]  west_sport;
+  logic [3:0]   west_proto;
+  logic         east_valid;
+  logic         east_slot;
+  logic [11:0]  east_dst;
+  logic [11:0]  east_src;
+  logic [11:0]  east_dport;
+  logic [11:0]  east_sport;
+  logic [3:0]   east_proto;
+
   // Match buses, search pipelines 0 to 3 then the top tree
   logic [4:0]   match_valid;
   logic [4:0]   match_hit;
@@ -192,6 +208,48 @@ module pcl (
     .wr_clear     (encoder_wr_clear)
   );
 
+  // BAND LABEL REGISTERS
+  // The far search pipelines lie up to 300 um of band from the encoder, so
+  // the labels take one register stage on the way. Each bank stands midway
+  // between the encoder and the loads on its side.
+  pcl_label_stage u_label_west (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .label_valid (label_valid),
+    .label_slot  (label_slot),
+    .label_dst   (label_dst),
+    .label_src   (label_src),
+    .label_dport (label_dport),
+    .label_sport (label_sport),
+    .label_proto (label_proto),
+    .valid_e10   (west_valid),
+    .slot_e10    (west_slot),
+    .dst_e10     (west_dst),
+    .src_e10     (west_src),
+    .dport_e10   (west_dport),
+    .sport_e10   (west_sport),
+    .proto_e10   (west_proto)
+  );
+
+  pcl_label_stage u_label_east (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .label_valid (label_valid),
+    .label_slot  (label_slot),
+    .label_dst   (label_dst),
+    .label_src   (label_src),
+    .label_dport (label_dport),
+    .label_sport (label_sport),
+    .label_proto (label_proto),
+    .valid_e10   (east_valid),
+    .slot_e10    (east_slot),
+    .dst_e10     (east_dst),
+    .src_e10     (east_src),
+    .dport_e10   (east_dport),
+    .sport_e10   (east_sport),
+    .proto_e10   (east_proto)
+  );
+
   // SEARCH PIPELINES
   pcl_search u_search0 (
     .clk           (clk),
@@ -199,13 +257,13 @@ module pcl (
     .scan_en       (scan_en),
     .scan_in       (scan_in[3:0]),
     .scan_out      (scan_search0),
-    .label_valid   (label_valid),
-    .label_slot    (label_slot),
-    .label_dst     (label_dst),
-    .label_src     (label_src),
-    .label_dport   (label_dport),
-    .label_sport   (label_sport),
-    .label_proto   (label_proto),
+    .label_valid   (west_valid),
+    .label_slot    (west_slot),
+    .label_dst     (west_dst),
+    .label_src     (west_src),
+    .label_dport   (west_dport),
+    .label_sport   (west_sport),
+    .label_proto   (west_proto),
     .wr_valid      (search_wr_valid[0]),
     .wr_sel        (search_wr_sel[2:0]),
     .wr_addr       (search_wr_addr[7:0]),
@@ -221,13 +279,13 @@ module pcl (
     .scan_en       (scan_en),
     .scan_in       (scan_search0),
     .scan_out      (scan_search1),
-    .label_valid   (label_valid),
-    .label_slot    (label_slot),
-    .label_dst     (label_dst),
-    .label_src     (label_src),
-    .label_dport   (label_dport),
-    .label_sport   (label_sport),
-    .label_proto   (label_proto),
+    .label_valid   (west_valid),
+    .label_slot    (west_slot),
+    .label_dst     (west_dst),
+    .label_src     (west_src),
+    .label_dport   (west_dport),
+    .label_sport   (west_sport),
+    .label_proto   (west_proto),
     .wr_valid      (search_wr_valid[1]),
     .wr_sel        (search_wr_sel[5:3]),
     .wr_addr       (search_wr_addr[15:8]),
@@ -243,13 +301,13 @@ module pcl (
     .scan_en       (scan_en),
     .scan_in       (scan_encoder),
     .scan_out      (scan_search2),
-    .label_valid   (label_valid),
-    .label_slot    (label_slot),
-    .label_dst     (label_dst),
-    .label_src     (label_src),
-    .label_dport   (label_dport),
-    .label_sport   (label_sport),
-    .label_proto   (label_proto),
+    .label_valid   (east_valid),
+    .label_slot    (east_slot),
+    .label_dst     (east_dst),
+    .label_src     (east_src),
+    .label_dport   (east_dport),
+    .label_sport   (east_sport),
+    .label_proto   (east_proto),
     .wr_valid      (search_wr_valid[2]),
     .wr_sel        (search_wr_sel[8:6]),
     .wr_addr       (search_wr_addr[23:16]),
@@ -265,13 +323,13 @@ module pcl (
     .scan_en       (scan_en),
     .scan_in       (scan_search2),
     .scan_out      (scan_search3),
-    .label_valid   (label_valid),
-    .label_slot    (label_slot),
-    .label_dst     (label_dst),
-    .label_src     (label_src),
-    .label_dport   (label_dport),
-    .label_sport   (label_sport),
-    .label_proto   (label_proto),
+    .label_valid   (east_valid),
+    .label_slot    (east_slot),
+    .label_dst     (east_dst),
+    .label_src     (east_src),
+    .label_dport   (east_dport),
+    .label_sport   (east_sport),
+    .label_proto   (east_proto),
     .wr_valid      (search_wr_valid[3]),
     .wr_sel        (search_wr_sel[11:9]),
     .wr_addr       (search_wr_addr[31:24]),
@@ -286,11 +344,11 @@ module pcl (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .label_valid   (label_valid),
-    .label_slot    (label_slot),
-    .label_dport   (label_dport),
-    .label_sport   (label_sport),
-    .label_proto   (label_proto),
+    .label_valid   (east_valid),
+    .label_slot    (east_slot),
+    .label_dport   (east_dport),
+    .label_sport   (east_sport),
+    .label_proto   (east_proto),
     .claim         (claim),
     .wr_valid      (top_wr_valid),
     .wr_sel        (top_wr_sel),

@@ -1,6 +1,6 @@
 // Carries key_valid, key_tag and the CLEAR-window bit from the key port to the result register.
 module pcl_tag_delay #(
-  parameter int DEPTH = 20              // edges 0 to 19
+  parameter int DEPTH = 21              // edges 0 to 20
 ) (
   input  logic        clk,
   input  logic        rst_n,
