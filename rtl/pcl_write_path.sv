@@ -33,8 +33,8 @@ module pcl_write_path (
   output logic [127:0] top_wr_data
 );
 
-  // The last claim reaches the second return register on edge 12, so the
-  // acknowledge rises on edge 16, after the search leaf write on edge 15.
+  // The last claim reaches the second return register on edge 13, so the
+  // acknowledge rises on edge 17, after the search leaf write on edge 16.
   localparam logic [1:0] DRAIN_CYCLES = 2'd3;
 
   localparam logic [4:0] SELECT_CLEAR = 5'd7;
@@ -92,6 +92,8 @@ module pcl_write_path (
   logic [7:0]   bus_stage3_encoder_address;
   logic [63:0]  bus_stage3_encoder_data;
   logic [3:0]   bus_stage3_search_valid;
+  logic [3:0]   search_stage4_clk;
+  logic [3:0]   bus_stage4_search_valid;
   logic         bus_stage3_top_valid;
   logic [2:0]   bus_stage3_top_select;
   logic [7:0]   bus_stage3_top_address;
@@ -223,8 +225,9 @@ module pcl_write_path (
   assign done = drain_count == 2'd1;
 
   // WRITE BUS STAGE 1
-  // wr_pending trails wr_valid by one cycle at every stage, so it reaches the
-  // encoder after the command registers of every level are loaded.
+  // wr_pending trails wr_valid by one cycle at every stage, so the encoder
+  // makes the first claim after the command registers of every level are
+  // loaded (the search pipelines' one cycle after the encoder's).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bus_stage1_valid   <= 6'd0;
@@ -283,7 +286,8 @@ module pcl_write_path (
   end
 
   // WRITE BUS STAGE 3
-  // One register bank per level, so each can be placed beside its level
+  // One register bank per level. The encoder's and the top tree's stand beside
+  // their level, the search pipelines' on the way to theirs.
   always_ff @(posedge clk) begin
     bus_stage3_window <= bus_stage2_window;
   end
@@ -326,20 +330,29 @@ module pcl_write_path (
   assign encoder_wr_clear   = bus_stage3_encoder_clear;
 
   // Search pipelines
+  // Their bus takes a fourth stage, since they lie farther east and west than
+  // the other levels and no hop may run more than 250 um of band.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       bus_stage3_search_valid <= 4'd0;
-    else
+      bus_stage4_search_valid <= 4'd0;
+    end else begin
       bus_stage3_search_valid <= bus_stage2_valid[4:1];
+      bus_stage4_search_valid <= bus_stage3_search_valid;
+    end
   end
 
-  assign search_wr_valid = bus_stage3_search_valid;
+  assign search_wr_valid = bus_stage4_search_valid;
 
   for (genvar level = 0; level < 4; level++) begin : g_search
     logic [2:0]   bus_stage3_search_select;
     logic [7:0]   bus_stage3_search_address;
     logic [127:0] bus_stage3_search_data;
+    logic [2:0]   bus_stage4_search_select;
+    logic [7:0]   bus_stage4_search_address;
+    logic [127:0] bus_stage4_search_data;
 
+    // Stage 3
     pcl_clock_gate u_search_gate (
       .clk       (clk),
       .enable    (bus_stage2_valid[level+1]),
@@ -353,9 +366,23 @@ module pcl_write_path (
       bus_stage3_search_data    <= bus_stage2_data;
     end
 
-    assign search_wr_sel[3*level +: 3]      = bus_stage3_search_select;
-    assign search_wr_addr[8*level +: 8]     = bus_stage3_search_address;
-    assign search_wr_data[128*level +: 128] = bus_stage3_search_data;
+    // Stage 4
+    pcl_clock_gate u_stage4_gate (
+      .clk       (clk),
+      .enable    (bus_stage3_search_valid[level]),
+      .scan_en   (scan_en),
+      .gated_clk (search_stage4_clk[level])
+    );
+
+    always_ff @(posedge search_stage4_clk[level]) begin
+      bus_stage4_search_select  <= bus_stage3_search_select;
+      bus_stage4_search_address <= bus_stage3_search_address;
+      bus_stage4_search_data    <= bus_stage3_search_data;
+    end
+
+    assign search_wr_sel[3*level +: 3]      = bus_stage4_search_select;
+    assign search_wr_addr[8*level +: 8]     = bus_stage4_search_address;
+    assign search_wr_data[128*level +: 128] = bus_stage4_search_data;
   end
 
   // Top tree
