@@ -342,7 +342,7 @@ module pcl (
   // TOP TREE
   pcl_top_tree u_top_tree (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (partition_rst_n),
     .scan_en       (scan_en),
     .label_valid   (east_valid),
     .label_slot    (east_slot),

@@ -2,13 +2,14 @@
 module pcl_reset_pipe (
   input  logic clk,
   input  logic rst_n,
-  output logic partition_rst_n,    // each partition registers it once more
-  output logic core_rst_n          // top-level core logic
+  output logic partition_rst_n,    // each partition and the top tree register it once more
+  output logic core_rst_n          // the rest of the top-level core logic
 );
 
   logic stage1_rst_n;
 
-  // Partitions add their own flop, so the top takes a third one here
+  // Partitions and the top tree add their own flop, so the rest of the top
+  // takes a third one here
   always_ff @(posedge clk) begin
     stage1_rst_n    <= rst_n;
     partition_rst_n <= stage1_rst_n;

@@ -28,7 +28,18 @@ module pcl_top_tree (
   localparam logic [2:0] SELECT_LEAF  = 3'd4;
   localparam logic [2:0] SELECT_CLEAR = 3'd7;
 
-  // Command
+  logic         unused;
+
+  // RESET
+  // Third flop of the core reset pipeline, kept in the tree as in the
+  // partitions, so that its valid bits see a short reset net.
+  logic reset;
+
+  always_ff @(posedge clk) begin
+    reset <= !rst_n;
+  end
+
+  // COMMAND REGISTER
   logic         command_clk;
   logic [2:0]   command_select;
   logic [5:0]   command_address;
@@ -37,113 +48,8 @@ module pcl_top_tree (
   logic         command_clear;
   logic [7:0]   clear_count;
   logic         claim_taken;
+  logic         slot_e11;
 
-  // Tables
-  logic         root_enable;
-  logic         root_clk;
-  logic [109:0] root;
-  logic [7:0]   node_enable;
-  logic [7:0]   node_clk;
-  logic [109:0] node [8];
-  logic         part0_enable;
-  logic         part1_enable;
-  logic         part0_clk;
-  logic         part1_clk;
-  logic [127:0] part0;
-  logic [127:0] part1;
-
-  // Edge 10, input register
-  logic         in_valid;
-  logic         in_slot;
-  logic [11:0]  in_dport;
-  logic [11:0]  in_sport;
-  logic [3:0]   in_proto;
-
-  // Edge 11, root
-  logic [11:0]  root_value;
-  logic [7:0]   root_child;
-  logic         s11_valid;
-  logic         s11_live;
-  logic [2:0]   s11_node_index;
-  logic         s11_cover_valid;
-  logic [13:0]  s11_cover_id;
-  logic [11:0]  s11_dport;
-  logic [11:0]  s11_sport;
-  logic [3:0]   s11_proto;
-  logic         s11_write_node;
-  logic         s11_write_leaf;
-  logic [7:0]   s11_write_address;
-
-  // Edge 12, node fetch
-  logic         s12_valid;
-  logic         s12_live;
-  logic [109:0] s12_node;
-  logic         s12_cover_valid;
-  logic [13:0]  s12_cover_id;
-  logic [11:0]  s12_dport;
-  logic [11:0]  s12_sport;
-  logic [3:0]   s12_proto;
-  logic         s12_write_leaf;
-  logic [7:0]   s12_write_address;
-
-  // Edge 13, node compare and leaf address
-  logic [11:0]  node_value;
-  logic [7:0]   node_child;
-  logic         node_cover_valid;
-  logic [13:0]  node_cover_id;
-  logic         s13_valid;
-  logic         s13_live;
-  logic         s13_cover_valid;
-  logic [13:0]  s13_cover_id;
-  logic [11:0]  s13_dport;
-  logic [11:0]  s13_sport;
-  logic [3:0]   s13_proto;
-  logic         leaf_write;
-  logic [7:0]   leaf_address;
-
-  // Edge 14, leaf read
-  logic         s14_valid;
-  logic         s14_live;
-  logic         s14_cover_valid;
-  logic [13:0]  s14_cover_id;
-  logic [11:0]  s14_dport;
-  logic [11:0]  s14_sport;
-  logic [3:0]   s14_proto;
-  logic [255:0] leaf_low;
-  logic [127:0] leaf_high;
-  logic [383:0] leaf;
-
-  // Edge 15, slot compare
-  logic [7:0]   slot_hit;
-  logic [7:0]   s15_hit;
-  logic [13:0]  s15_id [8];
-  logic         s15_valid;
-  logic         s15_live;
-  logic         s15_cover_valid;
-  logic [13:0]  s15_cover_id;
-
-  // Edge 16, priority select
-  logic         leaf_hit;
-  logic [13:0]  leaf_id;
-  logic         s16_valid;
-  logic         s16_live;
-  logic         s16_hit;
-  logic [13:0]  s16_id;
-  logic         s16_cover_valid;
-  logic [13:0]  s16_cover_id;
-
-  // Edge 17, cover merge
-  logic         merge_hit;
-  logic [13:0]  merge_id;
-  logic         s17_valid;
-  logic         s17_hit;
-  logic [13:0]  s17_id;
-
-  logic         unused;
-
-  assign unused = ^{wr_addr[7:6], root_child[7:3], node_child[7:6]};
-
-  // COMMAND REGISTER
   pcl_clock_gate u_command_gate (
     .clk       (clk),
     .enable    (wr_valid),
@@ -158,10 +64,10 @@ module pcl_top_tree (
   end
 
   assign command_clear = command_select == SELECT_CLEAR;
-  assign claim_taken   = in_slot & command_pending;
+  assign claim_taken   = slot_e11 & command_pending;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       command_pending <= 1'b0;
       clear_count     <= 8'd0;
     end else if (wr_valid) begin
@@ -176,7 +82,23 @@ module pcl_top_tree (
 
   // TABLE REGISTERS
   // CLEAR arrives with zero data, so the write path itself zeroes the root,
-  // the nodes and the leaf parts as each CLEAR claim passes.
+  // the nodes and the leaf parts as each CLEAR claim passes. Each table is
+  // written on the edge that ends the cycle in which a key reads it, so a
+  // key sees the tables either before or after a claim.
+  logic         root_enable;
+  logic         root_clk;
+  logic [109:0] root;
+  logic         write_node_e12;
+  logic [7:0]   node_enable;
+  logic [7:0]   node_clk;
+  logic [109:0] node [8];
+  logic         part0_enable;
+  logic         part1_enable;
+  logic         part0_clk;
+  logic         part1_clk;
+  logic [127:0] part0;
+  logic [127:0] part1;
+
   assign root_enable  = claim_taken & (command_clear | (command_select == SELECT_ROOT));
   assign part0_enable = claim_taken & (command_clear | (command_select == SELECT_PART0));
   assign part1_enable = claim_taken & (command_clear | (command_select == SELECT_PART1));
@@ -214,7 +136,7 @@ module pcl_top_tree (
   for (genvar index = 0; index < 8; index++) begin : g_node
     logic [109:0] value;
 
-    assign node_enable[index] = s11_write_node & (command_clear | (command_address[2:0] == index[2:0]));
+    assign node_enable[index] = write_node_e12 & (command_clear | (command_address[2:0] == index[2:0]));
 
     pcl_clock_gate u_gate (
       .clk       (clk),
@@ -230,134 +152,227 @@ module pcl_top_tree (
   end
 
   // INPUT REGISTER
+  logic         valid_e11;
+  logic [11:0]  dport_e11;
+  logic [11:0]  sport_e11;
+  logic [3:0]   proto_e11;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_valid <= 1'b0;
-      in_slot  <= 1'b0;
+    if (reset) begin
+      valid_e11 <= 1'b0;
+      slot_e11  <= 1'b0;
     end else begin
-      in_valid <= label_valid;
-      in_slot  <= label_slot;
+      valid_e11 <= label_valid;
+      slot_e11  <= label_slot;
     end
   end
 
   always_ff @(posedge clk) begin
-    in_dport <= label_dport;
-    in_sport <= label_sport;
-    in_proto <= label_proto;
+    dport_e11 <= label_dport;
+    sport_e11 <= label_sport;
+    proto_e11 <= label_proto;
   end
 
-  assign claim = in_slot;
+  assign claim = slot_e11;
 
   // ROOT
+  logic [11:0]  root_value;
+  logic [6:0]   root_at_or_below;
+  logic [2:0]   root_count;
+  logic [7:0]   root_child;
+
   always_comb begin
     case (root[108:107])
-      2'd0:    root_value = {8'd0, in_proto};
-      2'd1:    root_value = in_dport;
-      2'd2:    root_value = in_sport;
+      2'd0:    root_value = {8'd0, proto_e11};
+      2'd1:    root_value = dport_e11;
+      2'd2:    root_value = sport_e11;
       default: root_value = 12'd0;
     endcase
   end
 
-  pcl_node_select u_root_select (
-    .node  (root[106:0]),
-    .value (root_value),
-    .child (root_child)
-  );
+  for (genvar i = 0; i < 7; i++) begin : g_root_key
+    assign root_at_or_below[i] = root[23 + 12*i +: 12] <= root_value;
+  end
+
+  always_comb begin
+    root_count = '0;
+    for (int i = 0; i < 7; i++)
+      root_count = root_count + {2'd0, root_at_or_below[i]};
+  end
+
+  // Each node index less the root's child base is a table value, so the
+  // count meets only a 3-bit compare. A one-hot child keeps the node fetch
+  // to one AND-OR.
+  always_comb begin
+    for (int index = 0; index < 8; index++)
+      root_child[index] = root_count == 3'(3'(index) - root[17:15]);
+  end
+
+  // EDGE 12 REGISTERS
+  logic         valid_e12;
+  logic         write_leaf_e12;
+  logic [7:0]   node_select_e12;
+  logic         live_e12;
+  logic         cover_valid_e12;
+  logic [13:0]  cover_id_e12;
+  logic [11:0]  dport_e12;
+  logic [11:0]  sport_e12;
+  logic [3:0]   proto_e12;
+  logic [7:0]   write_address_e12;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s11_valid      <= 1'b0;
-      s11_write_node <= 1'b0;
-      s11_write_leaf <= 1'b0;
+    if (reset) begin
+      valid_e12      <= 1'b0;
+      write_node_e12 <= 1'b0;
+      write_leaf_e12 <= 1'b0;
     end else begin
-      s11_valid      <= in_valid;
-      s11_write_node <= claim_taken & (command_clear | (command_select == SELECT_NODE));
-      s11_write_leaf <= claim_taken & (command_clear | (command_select == SELECT_LEAF));
+      valid_e12      <= valid_e11;
+      write_node_e12 <= claim_taken & (command_clear | (command_select == SELECT_NODE));
+      write_leaf_e12 <= claim_taken & (command_clear | (command_select == SELECT_LEAF));
     end
   end
 
   always_ff @(posedge clk) begin
-    s11_live          <= root[109];
-    s11_node_index    <= root_child[2:0];
-    s11_cover_valid   <= root[14];
-    s11_cover_id      <= root[13:0];
-    s11_dport         <= in_dport;
-    s11_sport         <= in_sport;
-    s11_proto         <= in_proto;
-    s11_write_address <= command_clear ? clear_count : {2'd0, command_address[5:0]};
+    node_select_e12   <= root_child;
+    live_e12          <= root[109];
+    cover_valid_e12   <= root[14];
+    cover_id_e12      <= root[13:0];
+    dport_e12         <= dport_e11;
+    sport_e12         <= sport_e11;
+    proto_e12         <= proto_e11;
+    write_address_e12 <= command_clear ? clear_count : {2'd0, command_address};
   end
 
   // NODE FETCH
+  logic [109:0] node_fetch;
+
+  always_comb begin
+    node_fetch = '0;
+    for (int index = 0; index < 8; index++)
+      node_fetch = node_fetch | (node[index] & {110{node_select_e12[index]}});
+  end
+
+  // EDGE 13 REGISTERS
+  // A leaf index is taken mod 64, so the top two bits of the child base are
+  // not kept.
+  logic         valid_e13;
+  logic         write_leaf_e13;
+  logic         live_e13;
+  logic [1:0]   node_field_e13;
+  logic [83:0]  node_keys_e13;
+  logic [5:0]   node_base_e13;
+  logic         node_cover_valid_e13;
+  logic [13:0]  node_cover_id_e13;
+  logic         cover_valid_e13;
+  logic [13:0]  cover_id_e13;
+  logic [11:0]  dport_e13;
+  logic [11:0]  sport_e13;
+  logic [3:0]   proto_e13;
+  logic [7:0]   write_address_e13;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s12_valid      <= 1'b0;
-      s12_write_leaf <= 1'b0;
+    if (reset) begin
+      valid_e13      <= 1'b0;
+      write_leaf_e13 <= 1'b0;
     end else begin
-      s12_valid      <= s11_valid;
-      s12_write_leaf <= s11_write_leaf;
+      valid_e13      <= valid_e12;
+      write_leaf_e13 <= write_leaf_e12;
     end
   end
 
   always_ff @(posedge clk) begin
-    s12_live          <= s11_live;
-    s12_node          <= node[s11_node_index];
-    s12_cover_valid   <= s11_cover_valid;
-    s12_cover_id      <= s11_cover_id;
-    s12_dport         <= s11_dport;
-    s12_sport         <= s11_sport;
-    s12_proto         <= s11_proto;
-    s12_write_address <= s11_write_address;
+    live_e13             <= live_e12 & node_fetch[109];
+    node_field_e13       <= node_fetch[108:107];
+    node_keys_e13        <= node_fetch[106:23];
+    node_base_e13        <= node_fetch[20:15];
+    node_cover_valid_e13 <= node_fetch[14];
+    node_cover_id_e13    <= node_fetch[13:0];
+    cover_valid_e13      <= cover_valid_e12;
+    cover_id_e13         <= cover_id_e12;
+    dport_e13            <= dport_e12;
+    sport_e13            <= sport_e12;
+    proto_e13            <= proto_e12;
+    write_address_e13    <= write_address_e12;
   end
 
   // NODE COMPARE
+  logic [11:0]  node_value;
+  logic [6:0]   node_at_or_below;
+
   always_comb begin
-    case (s12_node[108:107])
-      2'd0:    node_value = {8'd0, s12_proto};
-      2'd1:    node_value = s12_dport;
-      2'd2:    node_value = s12_sport;
+    case (node_field_e13)
+      2'd0:    node_value = {8'd0, proto_e13};
+      2'd1:    node_value = dport_e13;
+      2'd2:    node_value = sport_e13;
       default: node_value = 12'd0;
     endcase
   end
 
-  pcl_node_select u_node_select (
-    .node  (s12_node[106:0]),
-    .value (node_value),
-    .child (node_child)
-  );
+  for (genvar i = 0; i < 7; i++) begin : g_node_key
+    assign node_at_or_below[i] = node_keys_e13[12*i +: 12] <= node_value;
+  end
 
-  assign node_cover_valid = s12_node[14];
-  assign node_cover_id    = s12_node[13:0];
+  // EDGE 14 REGISTERS
+  // A leaf write claim loads its address as the child base with no key
+  // counted, so the leaf address below serves reads and writes alike.
+  logic         valid_e14;
+  logic         leaf_write_e14;
+  logic [6:0]   at_or_below_e14;
+  logic [7:0]   child_base_e14;
+  logic         live_e14;
+  logic         cover_valid_e14;
+  logic [13:0]  cover_id_e14;
+  logic [11:0]  dport_e14;
+  logic [11:0]  sport_e14;
+  logic [3:0]   proto_e14;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s13_valid  <= 1'b0;
-      leaf_write <= 1'b0;
+    if (reset) begin
+      valid_e14      <= 1'b0;
+      leaf_write_e14 <= 1'b0;
     end else begin
-      s13_valid  <= s12_valid;
-      leaf_write <= s12_write_leaf;
+      valid_e14      <= valid_e13;
+      leaf_write_e14 <= write_leaf_e13;
     end
   end
 
   always_ff @(posedge clk) begin
-    s13_live <= s12_live & s12_node[109];
-    if (s12_cover_valid && (!node_cover_valid || (s12_cover_id <= node_cover_id))) begin
-      s13_cover_valid <= 1'b1;
-      s13_cover_id    <= s12_cover_id;
+    at_or_below_e14 <= write_leaf_e13 ? 7'd0 : node_at_or_below;
+    child_base_e14  <= write_leaf_e13 ? write_address_e13 : {2'd0, node_base_e13};
+    live_e14        <= live_e13;
+    if (cover_valid_e13 && (!node_cover_valid_e13 || (cover_id_e13 <= node_cover_id_e13))) begin
+      cover_valid_e14 <= 1'b1;
+      cover_id_e14    <= cover_id_e13;
     end else begin
-      s13_cover_valid <= node_cover_valid;
-      s13_cover_id    <= node_cover_id;
+      cover_valid_e14 <= node_cover_valid_e13;
+      cover_id_e14    <= node_cover_id_e13;
     end
-    s13_dport    <= s12_dport;
-    s13_sport    <= s12_sport;
-    s13_proto    <= s12_proto;
-    leaf_address <= s12_write_leaf ? s12_write_address : {2'd0, node_child[5:0]};
+    dport_e14 <= dport_e13;
+    sport_e14 <= sport_e13;
+    proto_e14 <= proto_e13;
   end
 
   // LEAF READ
-  // A claim carries no key, so the macros take the write in its read cycle
+  // The keys are counted rather than decoded as a thermometer, so that any
+  // node word gives the child that the table format defines. A claim carries
+  // no key, so the macros take the write in its read cycle.
+  logic [2:0]   leaf_count;
+  logic [7:0]   leaf_address;
+  logic [255:0] leaf_low;
+  logic [127:0] leaf_high;
+  logic [383:0] leaf;
+
+  always_comb begin
+    leaf_count = '0;
+    for (int i = 0; i < 7; i++)
+      leaf_count = leaf_count + {2'd0, at_or_below_e14[i]};
+  end
+
+  assign leaf_address = {child_base_e14[7:6], child_base_e14[5:0] + {3'd0, leaf_count}};
+
   pcl_sram_64x256 u_leaf_low (
     .clk   (clk),
-    .we    (leaf_write),
+    .we    (leaf_write_e14),
     .addr  (leaf_address[5:0]),
     .wdata ({part1, part0}),
     .rdata (leaf_low)
@@ -365,7 +380,7 @@ module pcl_top_tree (
 
   pcl_sram_256x128 u_leaf_high (
     .clk   (clk),
-    .we    (leaf_write),
+    .we    (leaf_write_e14),
     .addr  (leaf_address),
     .wdata (command_data),
     .rdata (leaf_high)
@@ -373,23 +388,40 @@ module pcl_top_tree (
 
   assign leaf = {leaf_high, leaf_low};
 
+  assign unused = ^{wr_addr[7:6], root[22:18], node_fetch[22:21]};
+
+  // EDGE 15 REGISTERS
+  logic         valid_e15;
+  logic         live_e15;
+  logic         cover_valid_e15;
+  logic [13:0]  cover_id_e15;
+  logic [11:0]  dport_e15;
+  logic [11:0]  sport_e15;
+  logic [3:0]   proto_e15;
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      s14_valid <= 1'b0;
+    if (reset)
+      valid_e15 <= 1'b0;
     else
-      s14_valid <= s13_valid;
+      valid_e15 <= valid_e14;
   end
 
   always_ff @(posedge clk) begin
-    s14_live        <= s13_live;
-    s14_cover_valid <= s13_cover_valid;
-    s14_cover_id    <= s13_cover_id;
-    s14_dport       <= s13_dport;
-    s14_sport       <= s13_sport;
-    s14_proto       <= s13_proto;
+    live_e15        <= live_e14;
+    cover_valid_e15 <= cover_valid_e14;
+    cover_id_e15    <= cover_id_e14;
+    dport_e15       <= dport_e14;
+    sport_e15       <= sport_e14;
+    proto_e15       <= proto_e14;
   end
 
-  // SLOT COMPARE
+  // SLOT COMPARES
+  // Nothing but the slot itself and the labels enters the compare, so the
+  // macros' outputs meet a shallow cone. Validity and liveness of the walk
+  // are merged two edges later.
+  logic [7:0]   slot_hit;
+  logic [13:0]  slot_id_e16 [8];
+
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot
     logic [47:0] entry;
     logic        dport_match;
@@ -402,108 +434,135 @@ module pcl_top_tree (
 
     pcl_prefix_match #(.WIDTH(12)) u_dport (
       .code  (entry[32:20]),
-      .label (s14_dport),
+      .label (dport_e15),
       .match (dport_match)
     );
 
     pcl_prefix_match #(.WIDTH(12)) u_sport (
       .code  (entry[19:7]),
-      .label (s14_sport),
+      .label (sport_e15),
       .match (sport_match)
     );
 
     pcl_prefix_match #(.WIDTH(4)) u_proto (
       .code  (entry[6:2]),
-      .label (s14_proto),
+      .label (proto_e15),
       .match (proto_match)
     );
 
     assign slot_hit[slot] = entry[47] & dport_match & sport_match & proto_match;
 
     always_ff @(posedge clk)
-      s15_id[slot] <= entry[46:33];
+      slot_id_e16[slot] <= entry[46:33];
   end
 
+  // EDGE 16 REGISTERS
+  logic         valid_e16;
+  logic [7:0]   slot_hit_e16;
+  logic         live_e16;
+  logic         cover_valid_e16;
+  logic [13:0]  cover_id_e16;
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      s15_valid <= 1'b0;
+    if (reset)
+      valid_e16 <= 1'b0;
     else
-      s15_valid <= s14_valid;
+      valid_e16 <= valid_e15;
   end
 
   always_ff @(posedge clk) begin
-    s15_hit         <= slot_hit;
-    s15_live        <= s14_live;
-    s15_cover_valid <= s14_cover_valid;
-    s15_cover_id    <= s14_cover_id;
+    slot_hit_e16    <= slot_hit;
+    live_e16        <= live_e15;
+    cover_valid_e16 <= cover_valid_e15;
+    cover_id_e16    <= cover_id_e15;
   end
 
   // PRIORITY SELECT
   // Slots are stored in ascending ID order, so the lowest hitting slot wins
+  logic         leaf_hit;
+  logic [13:0]  leaf_id;
+
   always_comb begin
     leaf_hit = 1'b0;
     leaf_id  = 14'd0;
     for (int slot = 7; slot >= 0; slot--) begin
-      if (s15_hit[slot]) begin
+      if (slot_hit_e16[slot]) begin
         leaf_hit = 1'b1;
-        leaf_id  = s15_id[slot];
+        leaf_id  = slot_id_e16[slot];
       end
     end
   end
 
+  // EDGE 17 REGISTERS
+  logic         valid_e17;
+  logic         live_e17;
+  logic         leaf_hit_e17;
+  logic [13:0]  leaf_id_e17;
+  logic         cover_valid_e17;
+  logic [13:0]  cover_id_e17;
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      s16_valid <= 1'b0;
+    if (reset)
+      valid_e17 <= 1'b0;
     else
-      s16_valid <= s15_valid;
+      valid_e17 <= valid_e16;
   end
 
   always_ff @(posedge clk) begin
-    s16_live        <= s15_live;
-    s16_hit         <= leaf_hit;
-    s16_id          <= leaf_id;
-    s16_cover_valid <= s15_cover_valid;
-    s16_cover_id    <= s15_cover_id;
+    live_e17        <= live_e16;
+    leaf_hit_e17    <= leaf_hit;
+    leaf_id_e17     <= leaf_id;
+    cover_valid_e17 <= cover_valid_e16;
+    cover_id_e17    <= cover_id_e16;
   end
 
   // COVER MERGE
+  logic         merge_hit;
+  logic [13:0]  merge_id;
+
   always_comb begin
     merge_hit = 1'b0;
     merge_id  = 14'd0;
-    if (s16_valid && s16_live) begin
-      if (s16_hit && (!s16_cover_valid || (s16_id <= s16_cover_id))) begin
+    if (valid_e17 && live_e17) begin
+      if (leaf_hit_e17 && (!cover_valid_e17 || (leaf_id_e17 <= cover_id_e17))) begin
         merge_hit = 1'b1;
-        merge_id  = s16_id;
-      end else if (s16_cover_valid) begin
+        merge_id  = leaf_id_e17;
+      end else if (cover_valid_e17) begin
         merge_hit = 1'b1;
-        merge_id  = s16_cover_id;
+        merge_id  = cover_id_e17;
       end
     end
   end
 
+  // EDGE 18 REGISTERS
+  logic         valid_e18;
+  logic         hit_e18;
+  logic [13:0]  id_e18;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s17_valid <= 1'b0;
-      s17_hit   <= 1'b0;
-      s17_id    <= 14'd0;
+    if (reset) begin
+      valid_e18 <= 1'b0;
+      hit_e18   <= 1'b0;
+      id_e18    <= 14'd0;
     end else begin
-      s17_valid <= s16_valid;
-      s17_hit   <= merge_hit;
-      s17_id    <= merge_id;
+      valid_e18 <= valid_e17;
+      hit_e18   <= merge_hit;
+      id_e18    <= merge_id;
     end
   end
 
   // OUTPUT REGISTER
-  // One extra register so the answer meets the search pipelines on edge 18
+  // One register more than the walk needs, so the answer meets the search
+  // pipelines on edge 19
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       match_valid   <= 1'b0;
       match_hit     <= 1'b0;
       match_rule_id <= 14'd0;
     end else begin
-      match_valid   <= s17_valid;
-      match_hit     <= s17_hit;
-      match_rule_id <= s17_id;
+      match_valid   <= valid_e18;
+      match_hit     <= hit_e18;
+      match_rule_id <= id_e18;
     end
   end
 
