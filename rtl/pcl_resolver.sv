@@ -17,44 +17,57 @@ module pcl_resolver (
   output logic [15:0] result_tag
 );
 
-  logic [4:0]  in_valid;
-  logic [4:0]  in_hit;
-  logic [13:0] in_id [5];
-  logic [4:0]  hit;
-  logic [4:0]  win;
-  logic        any_hit;
-  logic [13:0] best_id;
-
   // INPUT REGISTERS
+  // Each rule ID is registered twice, once for the pairwise compares and once
+  // for the merge, so that no copy drives more loads than one use needs.
+  logic [4:0]  valid_e20;
+  logic [4:0]  hit_e20;
+  logic [13:0] compare_id_e20 [5];
+  logic [13:0] select_id_e20 [5];
+
   always_ff @(posedge clk) begin
     if (!rst_n)
-      in_valid <= 5'd0;
+      valid_e20 <= 5'd0;
     else
-      in_valid <= match_valid;
+      valid_e20 <= match_valid;
   end
 
   always_ff @(posedge clk) begin
-    in_hit <= match_hit;
-    for (int answer = 0; answer < 5; answer++)
-      in_id[answer] <= match_rule_id[14*answer +: 14];
+    hit_e20 <= match_hit;
+    for (int answer = 0; answer < 5; answer++) begin
+      compare_id_e20[answer] <= match_rule_id[14*answer +: 14];
+      select_id_e20[answer]  <= match_rule_id[14*answer +: 14];
+    end
   end
 
   // SMALLEST HITTING ID
-  // Every pair is compared at once to keep the merge to one compare deep;
-  // equal IDs go to the lower answer so exactly one answer wins.
-  assign hit = in_valid & in_hit;
+  // Every pair is compared once and at once, to keep the merge to one compare
+  // deep. Equal IDs go to the lower answer so exactly one answer wins. Keys
+  // sampled while the CLEAR window was open count no hit, which leaves the ID
+  // at zero with no gate after the merge.
+  logic [4:0]  hit;
+  logic [4:0]  at_or_below [5];    // [lower][higher] answer, lower ID at or below
+  logic [4:0]  win;
+  logic [13:0] best_id;
+
+  assign hit = valid_e20 & hit_e20 & {5{~delayed_window}};
+
+  always_comb begin
+    for (int lower = 0; lower < 5; lower++) begin
+      at_or_below[lower] = 5'd0;
+      for (int higher = lower + 1; higher < 5; higher++)
+        at_or_below[lower][higher] = compare_id_e20[lower] <= compare_id_e20[higher];
+    end
+  end
 
   always_comb begin
     for (int answer = 0; answer < 5; answer++) begin
       win[answer] = hit[answer];
       for (int other = 0; other < 5; other++) begin
-        if (other < answer) begin
-          if (hit[other] && (in_id[other] <= in_id[answer]))
-            win[answer] = 1'b0;
-        end else if (other > answer) begin
-          if (hit[other] && (in_id[other] < in_id[answer]))
-            win[answer] = 1'b0;
-        end
+        if (other < answer && hit[other] && at_or_below[other][answer])
+          win[answer] = 1'b0;
+        if (other > answer && hit[other] && !at_or_below[answer][other])
+          win[answer] = 1'b0;
       end
     end
   end
@@ -62,13 +75,10 @@ module pcl_resolver (
   always_comb begin
     best_id = 14'd0;
     for (int answer = 0; answer < 5; answer++)
-      best_id = best_id | (win[answer] ? in_id[answer] : 14'd0);
+      best_id = best_id | (win[answer] ? select_id_e20[answer] : 14'd0);
   end
 
-  assign any_hit = |hit;
-
   // RESULT REGISTER
-  // Keys sampled while the CLEAR window was open report a miss
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_valid   <= 1'b0;
@@ -76,8 +86,8 @@ module pcl_resolver (
       result_rule_id <= 14'd0;
     end else begin
       result_valid   <= delayed_valid;
-      result_hit     <= any_hit & ~delayed_window;
-      result_rule_id <= (any_hit & ~delayed_window) ? best_id : 14'd0;
+      result_hit     <= |hit;
+      result_rule_id <= best_id;
     end
   end
 
