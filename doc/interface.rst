@@ -70,13 +70,15 @@ Top-level ports
      - bits 3:0 ``clk``, bit 4 ``hclk``
      - west
 
-Keys are sampled on every rising edge of ``clk``, with 380 ps of input delay.
+Keys are sampled on every rising edge of ``clk``, with 380 ps of input delay
+at the 1.06 GHz grade (943 ps) and 322 ps at the 1.25 GHz grade (800 ps).
 There is no backpressure. A key with ``key_valid`` high gives exactly one
-result 20 cycles later, with ``result_valid`` high and ``result_tag`` equal to
+result 21 cycles later at either grade, with ``result_valid`` high and ``result_tag`` equal to
 its ``key_tag``. ``result_rule_id`` is the matching rule with the smallest ID
 and ``result_hit`` is high when there is one. With ``result_hit`` low,
 ``result_rule_id`` is 0, and while ``result_valid`` is low, ``result_hit``,
-``result_rule_id`` and ``result_tag`` are 0. Results have 425 ps of output delay.
+``result_rule_id`` and ``result_tag`` are 0. Results have 425 ps of output delay
+at the 1.06 GHz grade and 361 ps at the 1.25 GHz grade.
 
 The AHB-Lite port is a slave for single 32-bit transfers (``ahb_size`` 2). Burst
 and protection signals are ignored. A write to COMMAND or CONTROL takes one

@@ -488,6 +488,10 @@ about 100 um2 in the encoder):
        thermometer and child base (13 bits for the leaf address's 6), and
        ``pcl_tag_delay`` one stage longer (18 bits)
      - +30
+   * - ``pcl``
+     - resolver: each input rule ID registered twice on edge 20, one copy
+       for the pairwise compares and one for the merge (70 bits)
+     - +70
 
 The encoder's added flip-flops take about 46 um2 of its 100 um2 and the
 search's about 5 um2 of its 222 um2, before the cells that synthesis at
@@ -672,8 +676,8 @@ asserted together and overlap for at least 8 ``hclk`` cycles.
 - ``rst_n`` passes three flip-flops to every level, so all stages enter and
   leave reset on the same edge. The first two (``pcl_reset_pipe``) stand in
   the band west of the encoder. The second drives the third, which is each
-  partition's own reset register and the top's core reset register, over up
-  to 400 um of buffered band in one cycle. Flat timing judges that hop at
+  partition's own reset register, the top tree's and the top's core reset
+  register, over up to 400 um of buffered band in one cycle. Flat timing judges that hop at
   both grades; on the layout of release 1.1 at 800 ps every partition's hop
   kept more than 60 ps of setup slack. If ``rst_n`` is first sampled
   high on edge ``n``, the first key accepted is the one sampled on edge
