@@ -5,25 +5,25 @@ module pcl_leaf_stage #(
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
-  input  logic         valid_e14,
-  input  logic         found_e14,
-  input  logic         write_claim_e14,
-  input  logic [7:0]   leaf_addr_e14,
-  input  logic         root_cover_valid_e14,
-  input  logic [13:0]  root_cover_id_e14,
-  input  logic         node_cover_valid_e14,
-  input  logic [13:0]  node_cover_id_e14,
-  input  logic [11:0]  dport_e14,
-  input  logic [11:0]  sport_e14,
-  input  logic [3:0]   proto_e14,
+  input  logic         valid_e15,
+  input  logic         found_e15,
+  input  logic         write_claim_e15,
+  input  logic [7:0]   leaf_addr_e15,
+  input  logic         root_cover_valid_e15,
+  input  logic [13:0]  root_cover_id_e15,
+  input  logic         node_cover_valid_e15,
+  input  logic [13:0]  node_cover_id_e15,
+  input  logic [11:0]  dport_e15,
+  input  logic [11:0]  sport_e15,
+  input  logic [3:0]   proto_e15,
   input  logic [2:0]   command_sel,
   input  logic [7:0]   command_addr,
   input  logic [127:0] command_data,
-  output logic         valid_e17,
-  output logic         leaf_hit_e17,
-  output logic [13:0]  leaf_id_e17,
-  output logic         cover_valid_e17,
-  output logic [13:0]  cover_id_e17
+  output logic         valid_e18,
+  output logic         leaf_hit_e18,
+  output logic [13:0]  leaf_id_e18,
+  output logic         cover_valid_e18,
+  output logic [13:0]  cover_id_e18
 );
 
   localparam int SLOT_BITS = 48;
@@ -33,17 +33,17 @@ module pcl_leaf_stage #(
   localparam logic [2:0] SELECT_LEAF  = 3'd5;
   localparam logic [2:0] SELECT_CLEAR = 3'd7;
 
-  // WRITES ON EDGE 15
+  // WRITES ON EDGE 16
   logic       clear_claim;
   logic       part0_load;
   logic       part1_load;
   logic       leaf_write;
   logic [7:0] clear_count;
 
-  assign clear_claim = write_claim_e14 && command_sel == SELECT_CLEAR;
-  assign part0_load  = clear_claim || (write_claim_e14 && command_sel == SELECT_PART0);
-  assign part1_load  = clear_claim || (write_claim_e14 && command_sel == SELECT_PART1);
-  assign leaf_write  = clear_claim || (write_claim_e14 && command_sel == SELECT_LEAF);
+  assign clear_claim = write_claim_e15 && command_sel == SELECT_CLEAR;
+  assign part0_load  = clear_claim || (write_claim_e15 && command_sel == SELECT_PART0);
+  assign part1_load  = clear_claim || (write_claim_e15 && command_sel == SELECT_PART1);
+  assign leaf_write  = clear_claim || (write_claim_e15 && command_sel == SELECT_LEAF);
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -96,10 +96,10 @@ module pcl_leaf_stage #(
   always_comb begin
     if (clear_claim)
       leaf_addr = clear_count;
-    else if (write_claim_e14)
+    else if (write_claim_e15)
       leaf_addr = command_addr;
     else
-      leaf_addr = leaf_addr_e14;
+      leaf_addr = leaf_addr_e15;
   end
 
   pcl_sram_256x128 u_sram3 (
@@ -126,32 +126,32 @@ module pcl_leaf_stage #(
     .rdata (leaf_word[383:256])
   );
 
-  // EDGE 15 REGISTERS
-  logic        valid_e15;
-  logic        found_e15;
-  logic        cover_valid_e15;
-  logic [13:0] cover_id_e15;
-  logic [11:0] dport_e15;
-  logic [11:0] sport_e15;
-  logic [3:0]  proto_e15;
+  // EDGE 16 REGISTERS
+  logic        valid_e16;
+  logic        found_e16;
+  logic        cover_valid_e16;
+  logic [13:0] cover_id_e16;
+  logic [11:0] dport_e16;
+  logic [11:0] sport_e16;
+  logic [3:0]  proto_e16;
   logic        root_first;
 
-  assign root_first = root_cover_valid_e14 && (!node_cover_valid_e14 || root_cover_id_e14 < node_cover_id_e14);
+  assign root_first = root_cover_valid_e15 && (!node_cover_valid_e15 || root_cover_id_e15 < node_cover_id_e15);
 
   always_ff @(posedge clk) begin
     if (reset)
-      valid_e15 <= 1'b0;
+      valid_e16 <= 1'b0;
     else
-      valid_e15 <= valid_e14;
+      valid_e16 <= valid_e15;
   end
 
   always_ff @(posedge clk) begin
-    found_e15       <= found_e14;
-    cover_valid_e15 <= root_cover_valid_e14 || node_cover_valid_e14;
-    cover_id_e15    <= root_first ? root_cover_id_e14 : node_cover_id_e14;
-    dport_e15       <= dport_e14;
-    sport_e15       <= sport_e14;
-    proto_e15       <= proto_e14;
+    found_e16       <= found_e15;
+    cover_valid_e16 <= root_cover_valid_e15 || node_cover_valid_e15;
+    cover_id_e16    <= root_first ? root_cover_id_e15 : node_cover_id_e15;
+    dport_e16       <= dport_e15;
+    sport_e16       <= sport_e15;
+    proto_e16       <= proto_e15;
   end
 
   // SLOT COMPARES
@@ -170,7 +170,7 @@ module pcl_leaf_stage #(
       .WIDTH (12)
     ) u_dport_match (
       .code  (slot[32:20]),
-      .label (dport_e15),
+      .label (dport_e16),
       .match (dport_match)
     );
 
@@ -178,7 +178,7 @@ module pcl_leaf_stage #(
       .WIDTH (12)
     ) u_sport_match (
       .code  (slot[19:7]),
-      .label (sport_e15),
+      .label (sport_e16),
       .match (sport_match)
     );
 
@@ -186,7 +186,7 @@ module pcl_leaf_stage #(
       .WIDTH (4)
     ) u_proto_match (
       .code  (slot[6:2]),
-      .label (proto_e15),
+      .label (proto_e16),
       .match (proto_match)
     );
 
@@ -194,25 +194,25 @@ module pcl_leaf_stage #(
     assign slot_id[j]    = slot[46:33];
   end
 
-  // EDGE 16 REGISTERS
-  logic                      valid_e16;
-  logic [RULES_PER_LEAF-1:0] slot_hit_e16;
-  logic [13:0]               slot_id_e16 [RULES_PER_LEAF];
-  logic                      cover_valid_e16;
-  logic [13:0]               cover_id_e16;
+  // EDGE 17 REGISTERS
+  logic                      valid_e17;
+  logic [RULES_PER_LEAF-1:0] slot_hit_e17;
+  logic [13:0]               slot_id_e17 [RULES_PER_LEAF];
+  logic                      cover_valid_e17;
+  logic [13:0]               cover_id_e17;
 
   always_ff @(posedge clk) begin
     if (reset)
-      valid_e16 <= 1'b0;
+      valid_e17 <= 1'b0;
     else
-      valid_e16 <= valid_e15;
+      valid_e17 <= valid_e16;
   end
 
   always_ff @(posedge clk) begin
-    slot_hit_e16    <= found_e15 ? slot_match : '0;
-    slot_id_e16     <= slot_id;
-    cover_valid_e16 <= found_e15 && cover_valid_e15;
-    cover_id_e16    <= cover_id_e15;
+    slot_hit_e17    <= found_e16 ? slot_match : '0;
+    slot_id_e17     <= slot_id;
+    cover_valid_e17 <= found_e16 && cover_valid_e16;
+    cover_id_e17    <= cover_id_e16;
   end
 
   // PRIORITY SELECT
@@ -224,26 +224,26 @@ module pcl_leaf_stage #(
     leaf_hit = 1'b0;
     leaf_id  = '0;
     for (int j = RULES_PER_LEAF - 1; j >= 0; j--) begin
-      if (slot_hit_e16[j]) begin
+      if (slot_hit_e17[j]) begin
         leaf_hit = 1'b1;
-        leaf_id  = slot_id_e16[j];
+        leaf_id  = slot_id_e17[j];
       end
     end
   end
 
-  // EDGE 17 REGISTERS
+  // EDGE 18 REGISTERS
   always_ff @(posedge clk) begin
     if (reset)
-      valid_e17 <= 1'b0;
+      valid_e18 <= 1'b0;
     else
-      valid_e17 <= valid_e16;
+      valid_e18 <= valid_e17;
   end
 
   always_ff @(posedge clk) begin
-    leaf_hit_e17    <= leaf_hit;
-    leaf_id_e17     <= leaf_id;
-    cover_valid_e17 <= cover_valid_e16;
-    cover_id_e17    <= cover_id_e16;
+    leaf_hit_e18    <= leaf_hit;
+    leaf_id_e18     <= leaf_id;
+    cover_valid_e18 <= cover_valid_e17;
+    cover_id_e18    <= cover_id_e17;
   end
 
 endmodule

@@ -2,39 +2,39 @@
 module pcl_node_stage (
   input  logic         clk,
   input  logic         reset,
-  input  logic         valid_e12,
-  input  logic         found_e12,
-  input  logic         write_claim_e12,
-  input  logic [7:0]   node_addr_e12,
-  input  logic         root_cover_valid_e12,
-  input  logic [13:0]  root_cover_id_e12,
-  input  logic [11:0]  dport_e12,
-  input  logic [11:0]  sport_e12,
-  input  logic [3:0]   proto_e12,
+  input  logic         valid_e13,
+  input  logic         found_e13,
+  input  logic         write_claim_e13,
+  input  logic [7:0]   node_addr_e13,
+  input  logic         root_cover_valid_e13,
+  input  logic [13:0]  root_cover_id_e13,
+  input  logic [11:0]  dport_e13,
+  input  logic [11:0]  sport_e13,
+  input  logic [3:0]   proto_e13,
   input  logic [2:0]   command_sel,
   input  logic [7:0]   command_addr,
   input  logic [127:0] command_data,
-  output logic         valid_e14,
-  output logic         found_e14,
-  output logic         write_claim_e14,
-  output logic [7:0]   leaf_addr_e14,
-  output logic         root_cover_valid_e14,
-  output logic [13:0]  root_cover_id_e14,
-  output logic         node_cover_valid_e14,
-  output logic [13:0]  node_cover_id_e14,
-  output logic [11:0]  dport_e14,
-  output logic [11:0]  sport_e14,
-  output logic [3:0]   proto_e14
+  output logic         valid_e15,
+  output logic         found_e15,
+  output logic         write_claim_e15,
+  output logic [7:0]   leaf_addr_e15,
+  output logic         root_cover_valid_e15,
+  output logic [13:0]  root_cover_id_e15,
+  output logic         node_cover_valid_e15,
+  output logic [13:0]  node_cover_id_e15,
+  output logic [11:0]  dport_e15,
+  output logic [11:0]  sport_e15,
+  output logic [3:0]   proto_e15
 );
 
   localparam logic [2:0] SELECT_NODE  = 3'd2;
   localparam logic [2:0] SELECT_CLEAR = 3'd7;
 
-  // WRITES ON EDGE 13
+  // WRITES ON EDGE 14
   logic       clear_claim;
   logic [7:0] clear_count;
 
-  assign clear_claim = write_claim_e12 && command_sel == SELECT_CLEAR;
+  assign clear_claim = write_claim_e13 && command_sel == SELECT_CLEAR;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -49,16 +49,16 @@ module pcl_node_stage (
   logic [127:0] sram2_wdata;
   logic [127:0] node_word;
 
-  assign sram2_we    = clear_claim || (write_claim_e12 && command_sel == SELECT_NODE);
+  assign sram2_we    = clear_claim || (write_claim_e13 && command_sel == SELECT_NODE);
   assign sram2_wdata = clear_claim ? 128'd0 : command_data;
 
   always_comb begin
     if (clear_claim)
       sram2_addr = clear_count;
-    else if (write_claim_e12)
+    else if (write_claim_e13)
       sram2_addr = command_addr;
     else
-      sram2_addr = node_addr_e12;
+      sram2_addr = node_addr_e13;
   end
 
   pcl_sram_256x128 u_sram2 (
@@ -69,55 +69,16 @@ module pcl_node_stage (
     .rdata (node_word)
   );
 
-  // EDGE 13 REGISTERS
-  logic        valid_e13;
-  logic        write_claim_e13;
-  logic        found_e13;
-  logic        root_cover_valid_e13;
-  logic [13:0] root_cover_id_e13;
-  logic [11:0] dport_e13;
-  logic [11:0] sport_e13;
-  logic [3:0]  proto_e13;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      valid_e13       <= 1'b0;
-      write_claim_e13 <= 1'b0;
-    end else begin
-      valid_e13       <= valid_e12;
-      write_claim_e13 <= write_claim_e12;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    found_e13            <= found_e12;
-    root_cover_valid_e13 <= root_cover_valid_e12;
-    root_cover_id_e13    <= root_cover_id_e12;
-    dport_e13            <= dport_e12;
-    sport_e13            <= sport_e12;
-    proto_e13            <= proto_e12;
-  end
-
-  // NODE SELECT
-  logic [11:0] node_value;
-  logic [7:0]  node_child;
-
-  always_comb begin
-    case (node_word[108:107])
-      2'd0:    node_value = {8'd0, proto_e13};
-      2'd1:    node_value = dport_e13;
-      2'd2:    node_value = sport_e13;
-      default: node_value = 12'd0;
-    endcase
-  end
-
-  pcl_node_select u_node_select (
-    .node  (node_word[106:0]),
-    .value (node_value),
-    .child (node_child)
-  );
-
   // EDGE 14 REGISTERS
+  logic        valid_e14;
+  logic        write_claim_e14;
+  logic        found_e14;
+  logic        root_cover_valid_e14;
+  logic [13:0] root_cover_id_e14;
+  logic [11:0] dport_e14;
+  logic [11:0] sport_e14;
+  logic [3:0]  proto_e14;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       valid_e14       <= 1'b0;
@@ -129,15 +90,54 @@ module pcl_node_stage (
   end
 
   always_ff @(posedge clk) begin
-    found_e14            <= found_e13 && node_word[109];
-    leaf_addr_e14        <= node_child;
+    found_e14            <= found_e13;
     root_cover_valid_e14 <= root_cover_valid_e13;
     root_cover_id_e14    <= root_cover_id_e13;
-    node_cover_valid_e14 <= node_word[14];
-    node_cover_id_e14    <= node_word[13:0];
     dport_e14            <= dport_e13;
     sport_e14            <= sport_e13;
     proto_e14            <= proto_e13;
+  end
+
+  // NODE SELECT
+  logic [11:0] node_value;
+  logic [7:0]  node_child;
+
+  always_comb begin
+    case (node_word[108:107])
+      2'd0:    node_value = {8'd0, proto_e14};
+      2'd1:    node_value = dport_e14;
+      2'd2:    node_value = sport_e14;
+      default: node_value = 12'd0;
+    endcase
+  end
+
+  pcl_node_select u_node_select (
+    .node  (node_word[106:0]),
+    .value (node_value),
+    .child (node_child)
+  );
+
+  // EDGE 15 REGISTERS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid_e15       <= 1'b0;
+      write_claim_e15 <= 1'b0;
+    end else begin
+      valid_e15       <= valid_e14;
+      write_claim_e15 <= write_claim_e14;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    found_e15            <= found_e14 && node_word[109];
+    leaf_addr_e15        <= node_child;
+    root_cover_valid_e15 <= root_cover_valid_e14;
+    root_cover_id_e15    <= root_cover_id_e14;
+    node_cover_valid_e15 <= node_word[14];
+    node_cover_id_e15    <= node_word[13:0];
+    dport_e15            <= dport_e14;
+    sport_e15            <= sport_e14;
+    proto_e15            <= proto_e14;
   end
 
 endmodule
