@@ -30,6 +30,8 @@
       "rtl/pcl_sram_64x256.sv",
       "rtl/pcl_prefix_match.sv",
       "rtl/pcl_node_select.sv",
+      "rtl/pcl_key_compare.sv",
+      "rtl/pcl_child_address.sv",
       "rtl/pcl_pair_stage.sv",
       "rtl/pcl_node_stage.sv",
       "rtl/pcl_leaf_stage.sv",

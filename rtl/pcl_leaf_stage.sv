@@ -8,7 +8,8 @@ module pcl_leaf_stage #(
   input  logic         valid_e15,
   input  logic         found_e15,
   input  logic         write_claim_e15,
-  input  logic [7:0]   leaf_addr_e15,
+  input  logic [6:0]   node_at_or_below_e15,
+  input  logic [7:0]   node_child_base_e15,
   input  logic         root_cover_valid_e15,
   input  logic [13:0]  root_cover_id_e15,
   input  logic         node_cover_valid_e15,
@@ -80,6 +81,15 @@ module pcl_leaf_stage #(
     part1 <= clear_claim ? 128'd0 : command_data;
   end
 
+  // NODE CHILD
+  logic [7:0] node_child;
+
+  pcl_child_address u_node_child (
+    .child_base  (node_child_base_e15),
+    .at_or_below (node_at_or_below_e15),
+    .child       (node_child)
+  );
+
   // LEAF MACROS
   // The three macros are written in one slot, so a lookup sees either the
   // old leaf or the new one.
@@ -99,7 +109,7 @@ module pcl_leaf_stage #(
     else if (write_claim_e15)
       leaf_addr = command_addr;
     else
-      leaf_addr = leaf_addr_e15;
+      leaf_addr = node_child;
   end
 
   pcl_sram_256x128 u_sram3 (

@@ -1,11 +1,12 @@
-// Level-2 node lookup in macro 2 with the node select that gives the leaf address.
+// Level-2 node lookup in macro 2 at the root's child, with the node's key compares.
 module pcl_node_stage (
   input  logic         clk,
   input  logic         reset,
   input  logic         valid_e13,
   input  logic         found_e13,
   input  logic         write_claim_e13,
-  input  logic [7:0]   node_addr_e13,
+  input  logic [6:0]   root_at_or_below_e13,
+  input  logic [7:0]   root_child_base_e13,
   input  logic         root_cover_valid_e13,
   input  logic [13:0]  root_cover_id_e13,
   input  logic [11:0]  dport_e13,
@@ -17,7 +18,8 @@ module pcl_node_stage (
   output logic         valid_e15,
   output logic         found_e15,
   output logic         write_claim_e15,
-  output logic [7:0]   leaf_addr_e15,
+  output logic [6:0]   node_at_or_below_e15, // node key i at or below the search value
+  output logic [7:0]   node_child_base_e15,
   output logic         root_cover_valid_e15,
   output logic [13:0]  root_cover_id_e15,
   output logic         node_cover_valid_e15,
@@ -43,6 +45,15 @@ module pcl_node_stage (
       clear_count <= clear_count + 8'd1;
   end
 
+  // ROOT CHILD
+  logic [7:0] root_child;
+
+  pcl_child_address u_root_child (
+    .child_base  (root_child_base_e13),
+    .at_or_below (root_at_or_below_e13),
+    .child       (root_child)
+  );
+
   // MACRO 2
   logic         sram2_we;
   logic [7:0]   sram2_addr;
@@ -58,7 +69,7 @@ module pcl_node_stage (
     else if (write_claim_e13)
       sram2_addr = command_addr;
     else
-      sram2_addr = node_addr_e13;
+      sram2_addr = root_child;
   end
 
   pcl_sram_256x128 u_sram2 (
@@ -98,9 +109,9 @@ module pcl_node_stage (
     proto_e14            <= proto_e13;
   end
 
-  // NODE SELECT
+  // NODE KEY COMPARES
   logic [11:0] node_value;
-  logic [7:0]  node_child;
+  logic [6:0]  node_at_or_below;
 
   always_comb begin
     case (node_word[108:107])
@@ -111,10 +122,10 @@ module pcl_node_stage (
     endcase
   end
 
-  pcl_node_select u_node_select (
-    .node  (node_word[106:0]),
-    .value (node_value),
-    .child (node_child)
+  pcl_key_compare u_node_compare (
+    .keys        (node_word[106:23]),
+    .value       (node_value),
+    .at_or_below (node_at_or_below)
   );
 
   // EDGE 15 REGISTERS
@@ -130,7 +141,8 @@ module pcl_node_stage (
 
   always_ff @(posedge clk) begin
     found_e15            <= found_e14 && node_word[109];
-    leaf_addr_e15        <= node_child;
+    node_at_or_below_e15 <= node_at_or_below;
+    node_child_base_e15  <= node_word[22:15];
     root_cover_valid_e15 <= root_cover_valid_e14;
     root_cover_id_e15    <= root_cover_id_e14;
     node_cover_valid_e15 <= node_word[14];

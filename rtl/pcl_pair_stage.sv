@@ -1,4 +1,4 @@
-// Address-pair lookup in macro 1 with the tag check and the root node select.
+// Address-pair lookup in macro 1 with the tag check and the root's key compares.
 module pcl_pair_stage (
   input  logic         clk,
   input  logic         reset,
@@ -16,7 +16,8 @@ module pcl_pair_stage (
   output logic         valid_e13,
   output logic         found_e13,            // pair word valid and tag equal
   output logic         write_claim_e13,
-  output logic [7:0]   node_addr_e13,
+  output logic [6:0]   root_at_or_below_e13, // root key i at or below the search value
+  output logic [7:0]   root_child_base_e13,
   output logic         root_cover_valid_e13,
   output logic [13:0]  root_cover_id_e13,
   output logic [11:0]  dport_e13,
@@ -124,9 +125,9 @@ module pcl_pair_stage (
 
   assign pair_found = pair_word[125] && pair_word[124:113] == dst_e12 && pair_word[112:109] == src_high_e12;
 
-  // ROOT NODE SELECT
+  // ROOT KEY COMPARES
   logic [11:0] root_value;
-  logic [7:0]  root_child;
+  logic [6:0]  root_at_or_below;
 
   always_comb begin
     case (pair_word[108:107])
@@ -137,10 +138,10 @@ module pcl_pair_stage (
     endcase
   end
 
-  pcl_node_select u_root_select (
-    .node  (pair_word[106:0]),
-    .value (root_value),
-    .child (root_child)
+  pcl_key_compare u_root_compare (
+    .keys        (pair_word[106:23]),
+    .value       (root_value),
+    .at_or_below (root_at_or_below)
   );
 
   // EDGE 13 REGISTERS
@@ -156,7 +157,8 @@ module pcl_pair_stage (
 
   always_ff @(posedge clk) begin
     found_e13            <= pair_found;
-    node_addr_e13        <= root_child;
+    root_at_or_below_e13 <= root_at_or_below;
+    root_child_base_e13  <= pair_word[22:15];
     root_cover_valid_e13 <= pair_word[14];
     root_cover_id_e13    <= pair_word[13:0];
     dport_e13            <= dport_e12;

@@ -114,7 +114,8 @@ module pcl_search #(
   logic        valid_e13;
   logic        found_e13;
   logic        write_claim_e13;
-  logic [7:0]  node_addr_e13;
+  logic [6:0]  root_at_or_below_e13;
+  logic [7:0]  root_child_base_e13;
   logic        root_cover_valid_e13;
   logic [13:0] root_cover_id_e13;
   logic [11:0] dport_e13;
@@ -138,7 +139,8 @@ module pcl_search #(
     .valid_e13            (valid_e13),
     .found_e13            (found_e13),
     .write_claim_e13      (write_claim_e13),
-    .node_addr_e13        (node_addr_e13),
+    .root_at_or_below_e13 (root_at_or_below_e13),
+    .root_child_base_e13  (root_child_base_e13),
     .root_cover_valid_e13 (root_cover_valid_e13),
     .root_cover_id_e13    (root_cover_id_e13),
     .dport_e13            (dport_e13),
@@ -150,7 +152,8 @@ module pcl_search #(
   logic        valid_e15;
   logic        found_e15;
   logic        write_claim_e15;
-  logic [7:0]  leaf_addr_e15;
+  logic [6:0]  node_at_or_below_e15;
+  logic [7:0]  node_child_base_e15;
   logic        root_cover_valid_e15;
   logic [13:0] root_cover_id_e15;
   logic        node_cover_valid_e15;
@@ -165,7 +168,8 @@ module pcl_search #(
     .valid_e13            (valid_e13),
     .found_e13            (found_e13),
     .write_claim_e13      (write_claim_e13),
-    .node_addr_e13        (node_addr_e13),
+    .root_at_or_below_e13 (root_at_or_below_e13),
+    .root_child_base_e13  (root_child_base_e13),
     .root_cover_valid_e13 (root_cover_valid_e13),
     .root_cover_id_e13    (root_cover_id_e13),
     .dport_e13            (dport_e13),
@@ -177,7 +181,8 @@ module pcl_search #(
     .valid_e15            (valid_e15),
     .found_e15            (found_e15),
     .write_claim_e15      (write_claim_e15),
-    .leaf_addr_e15        (leaf_addr_e15),
+    .node_at_or_below_e15 (node_at_or_below_e15),
+    .node_child_base_e15  (node_child_base_e15),
     .root_cover_valid_e15 (root_cover_valid_e15),
     .root_cover_id_e15    (root_cover_id_e15),
     .node_cover_valid_e15 (node_cover_valid_e15),
@@ -203,7 +208,8 @@ module pcl_search #(
     .valid_e15            (valid_e15),
     .found_e15            (found_e15),
     .write_claim_e15      (write_claim_e15),
-    .leaf_addr_e15        (leaf_addr_e15),
+    .node_at_or_below_e15 (node_at_or_below_e15),
+    .node_child_base_e15  (node_child_base_e15),
     .root_cover_valid_e15 (root_cover_valid_e15),
     .root_cover_id_e15    (root_cover_id_e15),
     .node_cover_valid_e15 (node_cover_valid_e15),
