@@ -206,6 +206,7 @@ module pcl_leaf_stage #(
 
   // EDGE 17 REGISTERS
   logic                      valid_e17;
+  logic                      found_e17;
   logic [RULES_PER_LEAF-1:0] slot_hit_e17;
   logic [13:0]               slot_id_e17 [RULES_PER_LEAF];
   logic                      cover_valid_e17;
@@ -219,7 +220,8 @@ module pcl_leaf_stage #(
   end
 
   always_ff @(posedge clk) begin
-    slot_hit_e17    <= found_e16 ? slot_match : '0;
+    found_e17       <= found_e16;
+    slot_hit_e17    <= slot_match;
     slot_id_e17     <= slot_id;
     cover_valid_e17 <= found_e16 && cover_valid_e16;
     cover_id_e17    <= cover_id_e16;
@@ -227,6 +229,8 @@ module pcl_leaf_stage #(
 
   // PRIORITY SELECT
   // Slots are stored in ascending ID order, so the lowest hitting slot wins.
+  // A miss on the walk is applied here rather than to the slot hits, to keep
+  // it out of the compares that follow the leaf read.
   logic        leaf_hit;
   logic [13:0] leaf_id;
 
@@ -250,7 +254,7 @@ module pcl_leaf_stage #(
   end
 
   always_ff @(posedge clk) begin
-    leaf_hit_e18    <= leaf_hit;
+    leaf_hit_e18    <= found_e17 && leaf_hit;
     leaf_id_e18     <= leaf_id;
     cover_valid_e18 <= cover_valid_e17;
     cover_id_e18    <= cover_id_e17;

@@ -15,7 +15,9 @@ module pcl_prefix_match #(
     assign care[i] = |code[i:0];
   end
 
+  // A code of 0 matches nothing, and it is the one code with no care bit and
+  // no top bit, so the check shares the care terms.
   assign differ = (label ^ code[WIDTH:1]) & care;
-  assign match  = (code != '0) && (differ == '0);
+  assign match  = (care[WIDTH-1] || code[WIDTH]) && !(|differ);
 
 endmodule
