@@ -459,9 +459,10 @@ about 100 um2 in the encoder):
      - change
      - flip-flops
    * - ``pcl_search``
-     - root and node compares registered as a thermometer of seven bits and
-       the child base (15 bits) in place of the child address (8 bits), twice
-     - +14 (about 5 um2)
+     - root and node compares registered as seven key bits and the child
+       base (15 bits) in place of the child address (8 bits), twice, and the
+       walk's miss registered apart from the slot compares
+     - +15 (about 5 um2)
    * - ``pcl_encoder``
      - trie levels 1 to 3 of both fields: child base, the next byte less
        ``child_lo`` and the span bit (17 bits) in place of the next address
@@ -494,7 +495,7 @@ about 100 um2 in the encoder):
      - +70
 
 The encoder's added flip-flops take about 46 um2 of its 100 um2 and the
-search's about 5 um2 of its 222 um2, before the cells that synthesis at
+search's about 5.5 um2 of its 222 um2, before the cells that synthesis at
 800 ps sizes up. The top has no utilization ceiling, and its cell count stays
 well inside its limit.
 
