@@ -79,8 +79,6 @@ module pcl_trie_walk (
   logic [3:0][11:0] label_in;
   logic [3:0]       word_hit;
   logic [3:0][11:0] label_out;
-  logic [2:0]       alive_out;
-  logic [2:0][7:0]  child_address;
 
   assign alive_in[0] = 1'b1;
   assign label_in[0] = '0;
@@ -90,33 +88,48 @@ module pcl_trie_walk (
     assign label_out[level] = (word_hit[level] & word[level][62]) ? word[level][61:50] : label_in[level];
   end
 
-  // Child span and address
+  // Child span and fields
+  logic [2:0]      alive_out;
+  logic [2:0][7:0] child_base_out;
+  logic [2:0][7:0] child_offset_out;
+
   for (genvar level = 0; level < 3; level++) begin : g_child
     logic [7:0] child_base;
     logic [7:0] child_lo;
     logic [7:0] child_hi;
     logic       in_span;
+    logic       borrow_low;
+    logic [3:0] offset_low;
+    logic [3:0] offset_high;
 
-    assign child_base           = word[level][48:41];
-    assign child_lo             = word[level][40:33];
-    assign child_hi             = word[level][32:25];
-    assign in_span              = (next_byte[level] >= child_lo) & (next_byte[level] <= child_hi);
-    assign alive_out[level]     = word_hit[level] & word[level][49] & in_span;
-    assign child_address[level] = child_base + next_byte[level] - child_lo;
+    assign child_base       = word[level][48:41];
+    assign child_lo         = word[level][40:33];
+    assign child_hi         = word[level][32:25];
+    assign in_span          = (next_byte[level] >= child_lo) & (next_byte[level] <= child_hi);
+    assign alive_out[level] = word_hit[level] & word[level][49] & in_span;
+
+    // The next byte less child_lo is taken by nibbles, and the low nibble's borrow is taken from
+    // the base's high nibble instead, so that no carry runs through eight bits after the macro read.
+    assign {borrow_low, offset_low} = {1'b0, next_byte[level][3:0]} - {1'b0, child_lo[3:0]};
+    assign offset_high              = next_byte[level][7:4] - child_lo[7:4];
+    assign child_offset_out[level]  = {offset_high, offset_low};
+    assign child_base_out[level]    = borrow_low ? {child_base[7:4] - 4'd1, child_base[3:0]} : child_base;
   end
 
   // WALK REGISTERS
 
   logic [2:0]       alive_even;   // edges 2, 4, 6
   logic [2:0][11:0] label_even;
-  logic [2:0][7:0]  next_address;
+  logic [2:0][7:0]  child_base_even;
+  logic [2:0][7:0]  child_offset_even;
   logic [2:0]       alive_odd;    // edges 3, 5, 7
   logic [2:0][11:0] label_odd;
 
   always_ff @(posedge clk) begin
-    alive_even   <= alive_out;
-    label_even   <= label_out[2:0];
-    next_address <= child_address;
+    alive_even        <= alive_out;
+    label_even        <= label_out[2:0];
+    child_base_even   <= child_base_out;
+    child_offset_even <= child_offset_out;
   end
 
   always_ff @(posedge clk) begin
@@ -124,9 +137,13 @@ module pcl_trie_walk (
     label_odd <= label_even;
   end
 
-  assign read_address[3:1] = next_address;
-  assign alive_in[3:1]     = alive_odd;
-  assign label_in[3:1]     = label_odd;
+  // Child addresses, formed in the cycle of their read
+  for (genvar level = 0; level < 3; level++) begin : g_child_address
+    assign read_address[level + 1] = child_base_even[level] + child_offset_even[level];
+  end
+
+  assign alive_in[3:1] = alive_odd;
+  assign label_in[3:1] = label_odd;
 
   always_ff @(posedge clk) begin
     label <= label_out[3];
