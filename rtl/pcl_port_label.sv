@@ -12,7 +12,7 @@ module pcl_port_label (
 );
 
   localparam int ENTRIES = 32;
-  localparam int DELAY   = 6;           // edges 3 to 8
+  localparam int DELAY   = 5;           // edges 4 to 8
 
   // COARSE TABLE
 
@@ -87,38 +87,64 @@ module pcl_port_label (
     end
   end
 
-  // LABEL SELECT (EDGE 2)
+  // FINE MATCH BY HALVES (EDGE 2)
 
   logic [ENTRIES-1:0] match;
 
   assign match = (high_above_lo | (high_at_lo & low_from_lo)) & (high_below_hi | (high_at_hi & low_to_hi));
 
-  // Priority tree in heap order, leaves in entry order, so the lower-numbered side wins at every node
-  localparam int NODES = 2 * ENTRIES - 1;
+  // Each half of the table has a priority tree in heap order, leaves in entry order, so the
+  // lower-numbered side wins at every node. Each half registers its winner's label on edge 2, not
+  // its matches alone: a fine write lands on edge 2 of the key one cycle ahead of its slot, so a
+  // label read on edge 3 would give that key the new label with the old bounds.
+  localparam int HALF  = ENTRIES / 2;
+  localparam int NODES = 2 * HALF - 1;
 
-  logic [NODES-1:0]       node_found;
-  logic [NODES-1:0][11:0] node_label;
+  logic [1:0][NODES-1:0]       node_found;
+  logic [1:0][NODES-1:0][11:0] node_label;
 
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      node_found[ENTRIES - 1 + i] = match[i];
-      node_label[ENTRIES - 1 + i] = entry_label[i];
-    end
-    for (int n = ENTRIES - 2; n >= 0; n--) begin
-      node_found[n] = node_found[2 * n + 1] | node_found[2 * n + 2];
-      node_label[n] = node_found[2 * n + 1] ? node_label[2 * n + 1] : node_label[2 * n + 2];
+    for (int h = 0; h < 2; h++) begin
+      for (int i = 0; i < HALF; i++) begin
+        node_found[h][HALF - 1 + i] = match[HALF * h + i];
+        node_label[h][HALF - 1 + i] = entry_label[HALF * h + i];
+      end
+      for (int n = HALF - 2; n >= 0; n--) begin
+        node_found[h][n] = node_found[h][2 * n + 1] | node_found[h][2 * n + 2];
+        node_label[h][n] = node_found[h][2 * n + 1] ? node_label[h][2 * n + 1] : node_label[h][2 * n + 2];
+      end
     end
   end
 
+  logic [1:0]       fine_found_e2;
+  logic [1:0][11:0] fine_label_e2;
+  logic             coarse_valid_e2;
+  logic             coarse_fine_e2;
+  logic [11:0]      coarse_label_e2;
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      fine_found_e2[h] <= node_found[h][0];
+      fine_label_e2[h] <= node_label[h][0];
+    end
+    coarse_valid_e2 <= coarse_word[31];
+    coarse_fine_e2  <= coarse_word[30];
+    coarse_label_e2 <= coarse_word[11:0];
+  end
+
+  // LABEL SELECT (EDGE 3)
+
   logic        use_fine;
+  logic [11:0] fine_label;
   logic [11:0] selected_label;
   logic [11:0] port_label;
 
-  assign use_fine       = coarse_word[30] & node_found[0];
-  assign selected_label = use_fine ? node_label[0] : coarse_word[11:0];
+  assign use_fine       = coarse_fine_e2 & (fine_found_e2[0] | fine_found_e2[1]);
+  assign fine_label     = fine_found_e2[0] ? fine_label_e2[0] : fine_label_e2[1];
+  assign selected_label = use_fine ? fine_label : coarse_label_e2;
 
   always_ff @(posedge clk) begin
-    port_label <= coarse_word[31] ? selected_label : '0;
+    port_label <= coarse_valid_e2 ? selected_label : '0;
   end
 
   // DELAY TO EDGE 8
