@@ -11,7 +11,7 @@ module pcl_proto_label (
 );
 
   localparam int ENTRIES = 15;
-  localparam int DELAY   = 7;           // edges 2 to 8
+  localparam int DELAY   = 6;           // edges 3 to 8
 
   // ENTRIES
 
@@ -46,18 +46,22 @@ module pcl_proto_label (
     assign entry_label[i] = stored_label;
   end
 
-  // COMPARE AND SELECT (EDGE 1)
+  // COMPARE (EDGE 1)
 
-  logic [ENTRIES-1:0] match;
+  logic [ENTRIES-1:0] match_e1;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++)
+      match_e1[i] <= entry_valid[i] & (protocol == entry_value[i]);
+  end
+
+  // LABEL SELECT (EDGE 2)
+
   logic [ENTRIES-1:0] lowest_match;
   logic [3:0]         selected_label;
   logic [3:0]         protocol_label;
 
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_match
-    assign match[i] = entry_valid[i] & (protocol == entry_value[i]);
-  end
-
-  assign lowest_match = match & (~match + ENTRIES'(1));
+  assign lowest_match = match_e1 & (~match_e1 + ENTRIES'(1));
 
   always_comb begin
     selected_label = '0;
