@@ -9,7 +9,8 @@ came from the first review and R14 to R18 from a second review of the fixed
 plan. The specification and the interface document carry every fix. S1 and
 S2 came from a review of the plan of the 1.25 GHz grade, and S3 to S8 from a
 review of the specification's new pipeline, worked through from the
-requirements and the specification alone before the RTL followed it.
+requirements and the specification alone before the RTL followed it. S9 was
+found when the RTL first followed the new pipeline.
 
 The last column names the testbench run (see the verification notes), the
 model test or the layout and sign-off run that covers the finding. Every
@@ -281,3 +282,15 @@ check still stands open, the entry says so.
        and the span compares stay in the read cycle, and only the addition
        of the child base moves.
      - placed timing of the encoder at 800 ps (open until placed)
+   * - S9
+     - The new pipeline registered the 32 fine-range matches on edge 2 and
+       read the entries' labels on edge 3. A fine-table write lands on edge
+       1 of its slot, which is edge 2 of the key ahead of it, so that key
+       took its bounds from the old table and its label from the new one:
+       the testbench's ``writes`` gave rule 500 where 490 was expected.
+     - high
+     - Each half of the fine table registers its lowest-numbered match
+       together with that entry's label on edge 2, so every key reads bounds
+       and labels before the write; edge 3 only chooses between the halves
+       and the coarse label (specification, section Pipeline and latency).
+     - ``writes``

@@ -382,8 +382,9 @@ key. A write slot is claimed on that edge when ``key_valid`` is low.
        byte; protocol entries compared
    * - 2
      - encoder
-     - trie level 1 word's label taken and its child fields registered; fine
-       ranges matched; protocol label selected
+     - trie level 1 word's label taken and its child fields registered; in
+       each half of the fine table, whether a range holds the port and the
+       label of the lowest-numbered one; protocol label selected
    * - 3, 5, 7
      - encoder
      - trie levels 2 to 4 read, each at the child address formed in the same
@@ -442,6 +443,13 @@ known before the read, so the difference from ``child_lo`` and the span
 compares stay in the read cycle, and only the addition of the child base
 moves to the cycle of the next level's read.
 
+The fine port ranges are registers that a write changes on edge 1 of its
+slot, which is edge 2 of the key just ahead of the slot. A key must take
+each entry's bounds and label from the same table, so it reads both before
+its edge 2: the bounds are compared on edge 1, each half of the table
+registers its lowest-numbered match with that entry's label on edge 2, and
+edge 3 only chooses between the halves and the coarse label.
+
 Registers of the 1.25 GHz pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -464,15 +472,17 @@ about 100 um2 in the encoder):
        walk's miss registered apart from the slot compares
      - +15 (about 5 um2)
    * - ``pcl_encoder``
-     - trie levels 1 to 3 of both fields: child base, the next byte less
-       ``child_lo`` and the span bit (17 bits) in place of the next address
-       and the span bit (9 bits)
+     - trie levels 1 to 3 of both fields: the next byte less ``child_lo``
+       in two 4-bit halves, the child base less the low half's borrow, and
+       the span bit (17 bits) in place of the next address and the span bit
+       (9 bits)
      - +48 (about 17 um2)
    * - ``pcl_encoder``
-     - each port field: the 32 fine matches and the coarse word's ``valid``,
-       ``fine`` and label (46 bits) registered on edge 2, and one register
+     - each port field: for each half of the fine table a match bit and the
+       label of its lowest-numbered match, and the coarse word's ``valid``,
+       ``fine`` and label (40 bits) registered on edge 2, and one register
        fewer in the label's delay line (12 bits)
-     - +68 (about 25 um2)
+     - +56 (about 20 um2)
    * - ``pcl_encoder``
      - protocol: the 15 entry compares registered on edge 1, and one register
        fewer in the label's delay line (4 bits)
@@ -494,7 +504,7 @@ about 100 um2 in the encoder):
        for the pairwise compares and one for the merge (70 bits)
      - +70
 
-The encoder's added flip-flops take about 46 um2 of its 100 um2 and the
+The encoder's added flip-flops take about 42 um2 of its 100 um2 and the
 search's about 5.5 um2 of its 222 um2, before the cells that synthesis at
 800 ps sizes up. The top has no utilization ceiling, and its cell count stays
 well inside its limit.
