@@ -30,6 +30,8 @@
       "rtl/pcl_sram_64x256.sv",
       "rtl/pcl_prefix_match.sv",
       "rtl/pcl_node_select.sv",
+      "rtl/pcl_key_compare.sv",
+      "rtl/pcl_child_address.sv",
       "rtl/pcl_pair_stage.sv",
       "rtl/pcl_node_stage.sv",
       "rtl/pcl_leaf_stage.sv",
@@ -37,6 +39,7 @@
       "rtl/pcl_reset_pipe.sv",
       "rtl/pcl_ahb_regs.sv",
       "rtl/pcl_write_path.sv",
+      "rtl/pcl_label_stage.sv",
       "rtl/pcl_tag_delay.sv",
       "rtl/pcl_top_tree.sv",
       "rtl/pcl_resolver.sv",

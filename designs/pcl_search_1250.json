@@ -5,7 +5,8 @@
     "rtl/pcl_clock_gate.sv",
     "rtl/pcl_sync.sv",
     "rtl/pcl_prefix_match.sv",
-    "rtl/pcl_node_select.sv",
+    "rtl/pcl_key_compare.sv",
+    "rtl/pcl_child_address.sv",
     "rtl/pcl_pair_stage.sv",
     "rtl/pcl_node_stage.sv",
     "rtl/pcl_leaf_stage.sv",
@@ -30,6 +31,7 @@
       "rtl/pcl_sram_256x64.sv",
       "rtl/pcl_sram_256x32.sv",
       "rtl/pcl_sram_64x256.sv",
+      "rtl/pcl_node_select.sv",
       "rtl/pcl_trie_walk.sv",
       "rtl/pcl_port_label.sv",
       "rtl/pcl_proto_label.sv",
@@ -37,6 +39,7 @@
       "rtl/pcl_reset_pipe.sv",
       "rtl/pcl_ahb_regs.sv",
       "rtl/pcl_write_path.sv",
+      "rtl/pcl_label_stage.sv",
       "rtl/pcl_tag_delay.sv",
       "rtl/pcl_top_tree.sv",
       "rtl/pcl_resolver.sv",
