@@ -300,7 +300,7 @@ checks-self-test: $(CI_DIR)/global_place.odb
 # Each partition goes on from its detailed placement: scan stitching, clock
 # tree, routing and fill, then the GDS, its views and sign-off. Every stage
 # reads the one before it and is redone only when its inputs change.
-ROUTE_THREADS := 8
+ROUTE_THREADS := 7
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 ROUTED_VIEW_CORNERS := slow fast typical
 SIGNOFF_LOCK := /tmp/pcl_signoff.lock
