@@ -413,7 +413,8 @@ $(TOP_DIR)/%_latency.txt: $(FLOW_DIR)/%/final.odb $(FLOW_DIR)/%/final_slow.spef 
 $(eval $(call top_stage_rule,scan,detail_place,flow/top_scan.tcl,scan,))
 $(eval $(call top_stage_rule,clock,scan,flow/top_clock.tcl,clock,$(TOP_LATENCY)))
 $(eval $(call top_stage_rule,route,clock,,route,))
-$(eval $(call top_stage_rule,finish,route,,final,))
+$(eval $(call top_stage_rule,eco,route,flow/eco_hold.tcl,eco,))
+$(eval $(call top_stage_rule,finish,eco,,final,))
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/pcl.lef: $(TOP_DIR)/final.odb
 

@@ -290,16 +290,18 @@ say ""
 # capture side's mean arrival less the launch side's; the widest pair is
 # the latest capture against the earliest launch.
 set hops {}
+lappend hops "labels to the band stages" [get_pins u_encoder/label_*] u_encoder [get_pins u_encoder/label_*] pcl
 foreach instance {u_search0 u_search1 u_search2 u_search3} {
-  lappend hops "labels to $instance" [get_pins u_encoder/label_*] u_encoder [get_pins $instance/label_*] $instance
+  lappend hops "band stage to $instance" [get_pins $instance/label_*] pcl [get_pins $instance/label_*] $instance
 }
-lappend hops "labels to top tree" [get_pins u_encoder/label_*] u_encoder [get_pins u_encoder/label_*] pcl
+lappend hops "band stage to top tree" {} {u_label_east.*} {} {u_top_tree.*_e11*}
 foreach instance {u_search0 u_search1 u_search2 u_search3} {
   lappend hops "matches from $instance" [get_pins $instance/match_*] $instance [get_pins $instance/match_*] pcl
 }
 lappend hops "write bus command to stage 1" {} {u_write_path.command_*} {} {u_write_path.bus_stage1_*}
 lappend hops "write bus stage 1 to 2" {} {u_write_path.bus_stage1_*} {} {u_write_path.bus_stage2_*}
 lappend hops "write bus stage 2 to 3" {} {u_write_path.bus_stage2_*} {} {u_write_path.*bus_stage3_*}
+lappend hops "write bus stage 3 to 4" {} {u_write_path.*bus_stage3_search_*} {} {u_write_path.*bus_stage4_*}
 foreach instance {u_search0 u_search1 u_encoder u_search2 u_search3} {
   lappend hops "write bus to $instance" [get_pins $instance/wr_*] pcl [get_pins $instance/wr_*] $instance
 }

@@ -13,7 +13,7 @@ switch $stage {
   scan {
     source flow/top_scan.tcl
   }
-  clock - route - finish {
+  clock - route - eco - finish {
     source flow/$level/$stage.tcl
   }
   default {

@@ -14,6 +14,7 @@ import sys
 
 # (class, startpoint pattern, endpoint pattern), first match wins.
 CLASSES = [
+    ("scan links", r".", r"/SI$"),
     ("table writes inside a level",
      r"^u_(search\d|encoder)/(command_|stage_write|stage_clear|clear_count|u_(pair|node|leaf)\.(part\d|clear_))", r"."),
     ("search SRAM read into the next stage",
@@ -33,6 +34,7 @@ CLASSES = [
      r"^u_search\d/match_", r"^u_resolver"),
     ("resolver merge", r"^u_resolver", r"^u_resolver"),
     ("top tree", r"^u_top_tree", r"^u_(top_tree|resolver)"),
+    ("fabric side (AHB-Lite and hclk)", r"^(ahb_|hresetn|u_ahb_regs)", r"."),
     ("key port", r"^key_", r"."),
     ("result port", r".", r"^result_"),
     ("table-write bus", r"^u_write_path", r"."),

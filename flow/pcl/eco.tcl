@@ -1,4 +1,53 @@
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+source flow/top_reports.tcl
+source flow/eco_hold.tcl
+
+# ROUTED PARASITICS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $run_dir/eco_route.spef
+foreach corner [dict keys $corner_libraries] {
+  read_spef -corner $corner $run_dir/eco_route.spef
+}
+
 # ECO EDITS
-# Edits to this level's routed database stand here, each with its reason.
-# There are none.
+set removed [surplus_hold_buffers 0.0 $hold_margin]
+puts "eco: [llength $removed] hold buffers out"
+if {[llength $removed]} {
+  set joined {}
+  foreach name $removed {
+    lappend joined [[[[block] findInst $name] findITerm A] getNet] getName]
+  }
+  global_route -start_incremental
+  remove_buffers {*}$removed
+  # Each net that a buffer joined is routed again from scratch
+  foreach name [lsort -unique $joined] {
+    set net [[block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $run_dir/reports/eco.drc.rpt -verbose 1
+  set violations 0
+  if {[file exists $run_dir/reports/eco.drc.rpt]} {
+    set drc [open $run_dir/reports/eco.drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+    close $drc
+  }
+  puts "eco: $violations violations after detailed routing"
+  if {$violations} {
+    flow_fail "eco: $violations violations after detailed routing"
+  }
+}
+
+# ROUTED TIMING AFTER THE EDITS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $run_dir/eco.spef
+foreach corner [dict keys $corner_libraries] {
+  read_spef -corner $corner $run_dir/eco.spef
+}
+routed_timing_report eco
+
+check_supplies
 save_stage eco

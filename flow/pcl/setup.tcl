@@ -11,7 +11,7 @@ set top_routing_layer M7
 # LAYOUT STAGES
 # The top's chains are stitched on its detailed placement, ahead of the
 # clock tree, by flow/top_stage.tcl.
-set stage_order {floorplan pdn global_place detail_place scan clock route finish}
+set stage_order {floorplan pdn global_place detail_place scan clock route eco finish}
 set hold_margin 15
 set shift_hold_margin 5
 set route_adjustment 0.25

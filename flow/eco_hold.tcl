@@ -1,0 +1,61 @@
+# HOLD BUFFERS ON SETUP MISSES
+# Hold repair before the tree and routing can leave a chain of hold
+# buffers in front of a register whose hold, on the routed layout, no longer
+# needs it, while its setup misses. Such buffers are taken out, nearest the
+# register first, while the register's worst hold over both corners keeps
+# the flow's hold margin. A buffer's share of the hold path is its delay
+# with the wire into it, so the estimate holds once the shorter net is
+# routed again.
+
+proc path_point_arrivals {path} {
+  set points {}
+  foreach point [get_property $path points] {
+    lappend points [list [get_full_name [get_property $point pin]] [get_property $point arrival]]
+  }
+  return $points
+}
+
+proc surplus_hold_buffers {setup_limit hold_margin} {
+  set chosen {}
+  set ends [find_timing_paths -path_delay max -corner ss -group_path_count 10000 \
+    -endpoint_path_count 1 -slack_max $setup_limit]
+  foreach setup_path $ends {
+    set end [get_property $setup_path endpoint]
+    set hold_path [lindex [find_timing_paths -path_delay min -to $end -group_path_count 1] 0]
+    if {$hold_path eq ""} {
+      continue
+    }
+    set hold [get_property $hold_path slack]
+    set previous ""
+    set buffers {}
+    foreach point [path_point_arrivals $hold_path] {
+      lassign $point pin arrival
+      if {[regexp {^(.*)/Y$} $pin -> name] && [string match hold* $name] && $previous ne ""} {
+        set inst [[block] findInst $name]
+        if {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+          lappend buffers [list $name [expr {$arrival - [lindex $previous 1]}]]
+        }
+      }
+      # The arrival before a buffer's input pin counts the wire into it
+      if {![regexp {/A$} $pin]} {
+        set previous $point
+      }
+    }
+    set taken 0
+    foreach entry [lreverse $buffers] {
+      lassign $entry name delay
+      if {$name in $chosen} {
+        continue
+      }
+      if {$hold - $delay < $hold_margin} {
+        break
+      }
+      set hold [expr {$hold - $delay}]
+      lappend chosen $name
+      incr taken
+    }
+    puts [format "eco: %s setup %.1f ps, %d of %d hold buffers out, hold about %.1f ps" \
+      [get_full_name $end] [get_property $setup_path slack] $taken [llength $buffers] $hold]
+  }
+  return $chosen
+}
