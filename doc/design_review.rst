@@ -141,9 +141,10 @@ check still stands open, the entry says so.
        its size. Adding power cannot bring the smaller macros down to the
        specification's 2.5 mW and 1.5 mW.
      - medium
-     - ``macro_mw`` adds 1.0 mW to each 256x128 and 64x256 and nothing to the
-       smaller macros. The encoder's macros are analysed at about 30 mW
-       against 23 mW, which is conservative.
+     - ``macro_mw`` adds 1.02 mW at 1.06 GHz (1.23 mW at 1.25 GHz) to each
+       256x128 and 64x256, which brings them to 4.0 mW (4.72 mW), and
+       nothing to the smaller macros. The encoder's macros are analysed at
+       about 30 mW against 23 mW at 1.06 GHz, which is conservative.
      - power and IR runs at every level
    * - R13
      - The result registers are more than 400 um from the clock pin. With

@@ -63,7 +63,8 @@ have no timing view, so a timer links them as empty boxes with a warning.
 The written SDCs read in a plain timer with the kit's Liberty, the hand-off
 netlist and parasitics, and need neither this project's scripts nor the
 sign-off installation. Each was read back in ``sta`` at the slow and fast
-corners with no message (``reports/sdc_read_back.txt``). In ``shift`` a
+corners with no message, at each grade (``reports/sdc_read_back_1060.txt``
+and ``reports/sdc_read_back_1250.txt``). In ``shift`` a
 plain timer passes no clock through a clock gate whose test enable is held
 high, so the registers behind the gates show as unconstrained there (7,233
 endpoints at the top). Sign-off times them.

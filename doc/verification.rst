@@ -92,11 +92,14 @@ to fail on a bad input (``make checks-self-test``):
   resets and checks that no control output is unknown afterwards.
 - ``make flat-timing`` times every level's routed netlist flat with each
   partition's parasitics on each of its instances, in both modes at SS and
-  FF, and writes the port budgets with the flat figure beside each.
+  FF and at both grades (943 ps and 800 ps), and writes the port budgets of
+  each grade with the flat figure beside each.
 - ``make own-checks`` holds the final layouts to the partition utilization,
   the channel widths, the pin edges, the 5:1 outline, the SLVT share and the
-  IR split (1.0% per partition, 2.0% at the top) read from each level's
-  sign-off report.
+  IR split read from each level's sign-off report at each grade (1.0% per
+  partition and 2.0% at the top at 1.06 GHz, 0.5% and 2.5% at 1.25 GHz).
+  The top's drop and the worst partition's drop on each rail add to at most
+  3%.
 - ``make check-pins-pcl`` holds the routed top's pins to the frozen edge
   assignment, each edge's pin count and each pin's layer. Its bad input
   (a pin moved to another edge) is in ``make handoff-self-test``.
