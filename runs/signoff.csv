@@ -34,20 +34,37 @@ pcl_encoder,setup_slack_ns,0.038764
 pcl_encoder,synth_cells,10872
 pcl_encoder,timed_endpoints,19328
 pcl_encoder,wire_length_um,116575
-pcl_search,bench_cycles,66242
-pcl_search,bench_latency_cycles,20
+pcl_search,bench_cycles,66243
+pcl_search,bench_latency_cycles,21
 pcl_search,bench_lookups_per_us,1060.4
-pcl_search,bench_window_end_ns,62461
+pcl_search,bench_window_end_ns,62462
 pcl_search,bench_window_start_ns,58580
-pcl_search,cell_area_um2,712.204
+pcl_search,cell_area_um2,696.18
 pcl_search,core_area_um2,14303.1
 pcl_search,die_area_um2,14824.8
 pcl_search,excepted_endpoints,0
 pcl_search,exceptions,2
-pcl_search,hold_slack_ns,0.004088
+pcl_search,hold_slack_ns,0.005206
 pcl_search,period_ns,0.943
-pcl_search,power_mw,21.8644
-pcl_search,setup_slack_ns,0.02858
-pcl_search,synth_cells,3451
-pcl_search,timed_endpoints,5656
-pcl_search,wire_length_um,69535.3
+pcl_search,power_mw,21.9747
+pcl_search,setup_slack_ns,0.036997
+pcl_search,synth_cells,3471
+pcl_search,timed_endpoints,5716
+pcl_search,wire_length_um,69883.7
+pcl_search_1250,bench_cycles,77289
+pcl_search_1250,bench_latency_cycles,21
+pcl_search_1250,bench_lookups_per_us,1250
+pcl_search_1250,bench_window_end_ns,61827
+pcl_search_1250,bench_window_start_ns,58534
+pcl_search_1250,cell_area_um2,696.18
+pcl_search_1250,core_area_um2,14303.1
+pcl_search_1250,die_area_um2,14824.8
+pcl_search_1250,excepted_endpoints,0
+pcl_search_1250,exceptions,2
+pcl_search_1250,hold_slack_ns,0.005206
+pcl_search_1250,period_ns,0.8
+pcl_search_1250,power_mw,25.9228
+pcl_search_1250,setup_slack_ns,0.034721
+pcl_search_1250,synth_cells,3471
+pcl_search_1250,timed_endpoints,5716
+pcl_search_1250,wire_length_um,69883.7

@@ -42,7 +42,10 @@ set clk_registers [all_registers -clock clk -cells]
 set port_hold_buffers 0
 set port_hold_worst Inf
 foreach pin [get_fanout -from $hold_ports -endpoints_only] {
-  if {[$pin instance] ni $clk_registers || ![string match */D [get_full_name $pin]]} {
+  # Register inputs, and the enables of clock gates, which key_valid drives
+  # in the tag delay
+  set gate_enable [expr {[string match */ENA [get_full_name $pin]] && [string match ICG* [get_property [$pin instance] ref_name]]}]
+  if {!$gate_enable && ([$pin instance] ni $clk_registers || ![string match */D [get_full_name $pin]])} {
     continue
   }
   set register [[block] findInst [get_full_name [$pin instance]]]
@@ -59,7 +62,7 @@ foreach pin [get_fanout -from $hold_ports -endpoints_only] {
       set inserted [[block] findInst [get_full_name $buffer]]
       set input [[$inserted findITerm A] getNet]
       set output [[$inserted findITerm Y] getNet]
-      set load [$register findITerm D]
+      set load [$register findITerm [expr {$gate_enable ? "ENA" : "D"}]]
       $load disconnect
       $load connect $input
       odb::dbInst_destroy $inserted
