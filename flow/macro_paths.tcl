@@ -53,6 +53,49 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "macro paths: $level hold buffers $hold_buffers"
 
+# HOLD BUFFERS BY SINK
+# Each chain of hold buffers is followed to the pins that it feeds, and the
+# buffers are counted by the register or macro pin at its end, bit indices
+# taken out, so that a rise can be traced to the inputs that took it.
+proc hold_sinks {inst} {
+  set sinks {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set load_inst [$load getInst]
+      if {[string match hold* [$load_inst getName]]} {
+        lappend sinks {*}[hold_sinks $load_inst]
+      } else {
+        lappend sinks "[$load_inst getName]/[[$load getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+set by_sink [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match hold* [$inst getName]]} {
+    continue
+  }
+  set classes {}
+  foreach sink [hold_sinks $inst] {
+    regsub -all {\\?\[[0-9]+\\?\]} $sink {[*]} class
+    regsub {\$_[A-Z_0-9]+_} $class {} class
+    lappend classes $class
+  }
+  foreach class [lsort -unique $classes] {
+    dict incr by_sink $class
+  }
+}
+foreach {class count} [lsort -stride 2 -index 1 -integer -decreasing $by_sink] {
+  puts [format "macro paths: %s hold buffers ahead of %s %d" $level $class $count]
+}
+
 # CLOCK ARRIVALS
 set macros [get_cells -filter "ref_name =~ fakeram*" *]
 foreach corner {ss ff} {
