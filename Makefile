@@ -303,7 +303,6 @@ checks-self-test: $(CI_DIR)/global_place.odb
 ROUTE_THREADS := 7
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 ROUTED_VIEW_CORNERS := slow fast typical
-SIGNOFF_LOCK := /tmp/pcl_signoff.lock
 QUICK_CHECKS := slack,electrical,clocks
 .PHONY: $(foreach block,$(PARTITIONS),route-$(block) views-$(block))
 
@@ -611,8 +610,7 @@ handoff: $(TOP_DIR)/final.gds $(TOP_DIR)/pcl.lef $(TOP_TIMING_VIEWS) $(TOP_CORNE
 # SIGN-OFF
 # Each level is signed off at both grades on the same layout, by the
 # configurations pcl_search and pcl_search_1250 and so on, each with a
-# folder of its own under build/signoff. A whole run takes the lock, since
-# only one fits in memory at a time; between layouts the quick checks
+# folder of its own under build/signoff. Between layouts the quick checks
 # serve. The top's run needs its partitions' runs of the same grade to
 # have passed or stand open.
 SIGNOFF_CONFIGS := $(foreach level,$(LEVELS),$(foreach grade,$(GRADES),$(call grade_config,$(level),$(grade))))
@@ -621,7 +619,7 @@ SIGNOFF_CONFIGS := $(foreach level,$(LEVELS),$(foreach grade,$(GRADES),$(call gr
 # level, grade
 define signoff_rules
 signoff-$(call grade_config,$(1),$(2)): route-$(1) $(if $(filter $(1),$(PARTITIONS)),views-$(1))
-	flock $(SIGNOFF_LOCK) signoff run signoff/$(call grade_config,$(1),$(2)).toml $$(SIGNOFF_FLAGS) \
+	signoff run signoff/$(call grade_config,$(1),$(2)).toml $$(SIGNOFF_FLAGS) \
 	  --out build/signoff/$(call grade_config,$(1),$(2)) -j 4
 
 signoff-quick-$(call grade_config,$(1),$(2)): route-$(1)
@@ -643,13 +641,17 @@ macro-paths: $(foreach block,$(PARTITIONS),$(FLOW_DIR)/$(block)/final.odb $(FLOW
 
 # WHOLE SIGN-OFF
 # Every level from its sources to GDS once, signed off whole at both grades
-# in order, one run at a time, with its verdicts recorded, then the
-# project's own checks at both grades. Each step runs even when one before
-# it failed, so that one run reports every miss, and the target fails when
-# any step did.
+# with its verdicts recorded, then the project's own checks at both grades.
+# The four partition runs go side by side (about 3 GB each), then the two
+# top runs, since a top's run reads its partitions' reports. Each step runs
+# even when one before it failed, so that one run reports every miss, and
+# the target fails when any step did.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config)) scan-sim fourstate encoder-bench flat-timing \
-  own-checks check-pins-pcl checks-self-test
+PARTITION_CONFIGS := $(foreach level,$(PARTITIONS),$(foreach grade,$(GRADES),$(call grade_config,$(level),$(grade))))
+TOP_CONFIGS := $(foreach grade,$(GRADES),$(call grade_config,pcl,$(grade)))
+SIGNOFF_STEPS := "-j 2 route-pcl" "-k -j 4 $(foreach config,$(PARTITION_CONFIGS),signoff-$(config))" \
+  "-k -j 2 $(foreach config,$(TOP_CONFIGS),signoff-$(config))" \
+  scan-sim fourstate encoder-bench flat-timing own-checks check-pins-pcl checks-self-test
 .PHONY: signoff
 signoff:
 	@status=0; \
