@@ -207,13 +207,14 @@ check still stands open, the entry says so.
        trie levels would take the encoder to about 56.1%.
      - high
      - Each stage is counted in area as well as cycles. Compares are split
-       instead of registering macro words: the search registers 14 more
-       flip-flops and the encoder 127 (specification, section Registers of
+       instead of registering macro words: the search registers 15 more
+       flip-flops and the encoder 115 (specification, section Registers of
        the 1.25 GHz pipeline). The encoder may grow into its 6.05 um west
        channel, with the outline and pins unchanged.
-     - routed utilization of both partitions in the floorplan check; cells
-       and area of each added stage in the run records of the 800 ps
-       layouts (open until they are routed)
+     - routed utilization of both partitions in the floorplan check; the
+       first 800 ps layouts routed the search at 54.5% and the encoder at
+       55.8% without using the west channel, with the cells and area of
+       each added stage in runs/speed-grade-layout.rst
    * - S2
      - Key registers without hold chains fail hold at FF, and their repair
        eats the key path's setup margin. The earliest key reaches the
@@ -224,8 +225,10 @@ check still stands open, the entry says so.
        path closes with about 40 ps of layout margin. On release 1.1's layout
        at 800 ps the key path kept +65 ps of setup and +42.8 ps of hold on
        the key fields, so no key register is planned.
-     - flat timing of the key path at SS and FF (runs/speed-grade-first.rst;
-       again on the 800 ps layouts)
+     - flat timing of the key path at SS and FF: on release 1.1's layout
+       at 800 ps (runs/speed-grade-first.rst), and on the first 800 ps
+       layouts +68.0 ps of setup and +38.7 ps of hold at FF, so no key
+       register was added (runs/speed-grade-layout.rst)
    * - S3
      - The specification gave only the capture edge for the CLEAR window.
        A core reset in the middle of CLEAR, after the first claims have

@@ -268,9 +268,12 @@ of ``pcl_tag_delay``) sit on one balanced branch, and the result registers on
 another, each set within 30 ps of its mean arrival. The port delays then
 leave:
 
-- 943 - 380 - 28 = 535 ps from a key pin to its register, less setup
-- 943 - 425 - 28 = 490 ps from a result register to its pin, including
-  clock-to-output.
+- 943 - 380 - 28 = 535 ps at 1.06 GHz and 800 - 322 - 28 = 450 ps at
+  1.25 GHz from a key pin to its register, less setup
+- 943 - 425 - 28 = 490 ps and 800 - 361 - 28 = 411 ps from a result
+  register to its pin, including clock-to-output.
+
+The layout is closed at 800 ps, so the 1.25 GHz figures bind.
 
 Port budgets of both partitions follow from the placed band hops and are
 checked against flat timing.
@@ -582,15 +585,19 @@ grades, which is conservative. A 256x128 at 4.72 mW draws 6.7 mA at 0.70 V.
 Latency and throughput
 ----------------------
 
-The pipeline takes 20 of the specification's 29 cycles: 9 in the encoder, one
-band hop for labels, 8 in the search pipelines, one band hop for matches and
-one for the merge. The 9 spare cycles pay for pipeline registers on band hops,
-or for extra compare stages, if placement shows that they are needed. Each one
-adds a cycle to every class and a stage to ``pcl_tag_delay``, and changes the
-latency that the specification states.
+The pipeline takes 21 of the specification's 29 cycles at both grades: 9 in
+the encoder, two for the label hop (the band label registers on edge 10), 8
+in the search pipelines, one band hop for matches and one for the merge.
+Release 1.1 took 20; the band label stage is the one cycle that 800 ps
+added, and the other paths that it broke were split inside their cycles.
+The 8 spare cycles pay for further pipeline registers, each adding a cycle
+to every class and a stage to ``pcl_tag_delay`` and changing the latency
+that the specification states.
 
-One key is classified every cycle, 1,060 lookups per us at 1.06 GHz. A
-minimum-size 400GbE frame takes 84 bytes on the line (64 bytes, preamble and
-inter-frame gap), or 672 bits, and the line carries at most 400 / 672 = 595
-million packets a second. The margin is 1.78, and at full line rate 44% of the
-cycles carry no key and are free for write slots.
+One key is classified every cycle, 1,060 lookups per us at 1.06 GHz and
+1,250 at 1.25 GHz. A minimum-size Ethernet frame takes 84 bytes on the line
+(64 bytes, preamble and inter-frame gap), or 672 bits. A 400GbE line carries
+at most 400 / 672 = 595 million packets a second, a margin of 1.78 at
+1.06 GHz, and an 800GbE line 1,190.5 million, a margin of 1.05 at 1.25 GHz.
+At full line rate 44% and 5% of the cycles carry no key and are free for
+write slots.
