@@ -52,3 +52,7 @@ release-1.1-bars,b9ad29a,pcl_encoder,signoff,38.8,0,8.5,0,0,,signoff run --relea
 release-1.1-bars,b9ad29a,pcl,signoff,107.3,0,10.3,0,0,,signoff run --release in checkout D: SIGNOFF PASS 30 checks (69 min)
 drc-seeds,b9ad29a,pcl_search,drc,,,,,0,,signoff --only drc seeds 6 to 9 in checkout C: 0 violations each; with the default draw and seeds 1 to 5: 92 of 156 windows read; 4 unchecked windows hold cells
 drc-seeds,b9ad29a,pcl_encoder,drc,,,,,0,,signoff --only drc seeds 6 to 9 in checkout C: 0 violations each; with the default draw and seeds 1 to 5: 89 of 182 windows read; 18 unchecked windows hold cells
+speed-grade-layout,e000c57,pcl_search,final,22.1,0,5.5,0,0,,first 800 ps layout (clean checkout; make route-pcl); flow extraction; 4578 cells; SLVT 2.2%; utilization 54.5%; 295 hold buffers (176 ahead of wr_data_e11); SRAMs 27.6 to 30.7 ps ahead of the registers at FF
+speed-grade-layout,e000c57,pcl_encoder,final,3.7,0,4.3,0,0,,first 800 ps layout; flow extraction; 13630 cells; SLVT 0.7%; utilization 55.8%; 679 hold buffers; west channel unused
+speed-grade-layout,e000c57,pcl,eco,26.5,0,8.1,261,0,,first 800 ps layout; global route -5.8 ps; ECO took out 34 hold buffers; 16938 cells; SLVT 11.6%; utilization 83.8%; 261 gcell edges over the adjusted capacity and none short of tracks
+speed-grade-layout,e000c57,pcl,flat,22.1,0,7.9,,,,flat timing at 800 ps of the routed levels (make flat-timing): met in both modes at both grades; keys into the encoder +68.0 ps setup and +38.7 ps hold at FF; every flat figure within its budget
