@@ -61,40 +61,47 @@ proc in_channel {box} {
 }
 
 # PINS
-# Each key field port is placed straight above the encoder pin on its net,
-# so the wire between them is one short M5 segment. The rest go by region.
+# Every pin keeps the shape, layer and position of release 1.1, so that the
+# chip's routing to the block is unchanged. The shapes are drawn as they
+# were, since place_pin rounds their widths. The key field pins stood
+# straight above the encoder's key pins there, and the offset that the
+# encoder's new pins leave is reported.
+source flow/pcl/pins.tcl
+set placed 0
+foreach pin $released_pins {
+  lassign $pin name layer x_min y_min x_max y_max
+  set bterm [[block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "released pin $name is not a port of the top"
+  }
+  foreach old [$bterm getBPins] {
+    odb::dbBPin_destroy $old
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+    {*}[lmap value [list $x_min $y_min $x_max $y_max] {ord::microns_to_dbu $value}]
+  $bpin setPlacementStatus FIRM
+  incr placed
+}
+if {$placed != [llength [get_ports *]]} {
+  error "pins: $placed released pins for [llength [get_ports *]] ports"
+}
+puts "pins: $placed pins at their released positions"
+
 set encoder [[block] findInst u_encoder]
-set aligned 0
+set worst 0.0
 foreach port [get_ports {key_dst_addr* key_src_addr* key_dst_port* key_src_port* key_protocol*}] {
-  set name [get_full_name $port]
-  set net [[[block] findBTerm $name] getNet]
-  set target ""
-  foreach iterm [$net getITerms] {
+  set bterm [[block] findBTerm [get_full_name $port]]
+  foreach iterm [[$bterm getNet] getITerms] {
     if {[$iterm getInst] eq $encoder} {
-      set target $iterm
+      set box [$iterm getBBox]
+      set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+      set offset [expr {abs([microns [expr {([$box xMin] + [$box xMax]) / 2}]] - [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]])}]
+      set worst [expr {max($worst, $offset)}]
     }
   }
-  if {$target eq ""} {
-    error "key port $name does not reach the encoder directly"
-  }
-  set box [$target getBBox]
-  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  place_pin -pin_name $name -layer M5 -location [list $x $strip_height] -force_to_die_boundary
-  incr aligned
 }
-puts "pins: $aligned key pins above the encoder"
-
-# clk enters at the band, where its trunk runs east to the middle of the
-# strip; the tree is built from there.
-place_pin -pin_name clk -layer M4 -location [list 0 [expr {$core_bottom + $band_height / 2}]] \
-  -force_to_die_boundary
-
-set_io_pin_constraint -pin_names [get_ports {key_valid key_tag*}] \
-  -region top:${column_left}-${column_right}
-set_io_pin_constraint -pin_names [get_ports result_*] \
-  -region bottom:${column_left}-${column_right}
-set_io_pin_constraint -pin_names [get_ports {ahb_* hclk rst_n hresetn scan_*}] -region left:*
-place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+puts [format "pins: key pins within %.3f um of the encoder's key pins along the edge" $worst]
 
 # TAPS AND SCAN
 # Row pieces that tapcell leaves in the channels go, with their taps.
