@@ -563,8 +563,9 @@ doc/pinmap.rst $(TOP_DIR)/pinmap.csv &: $(TOP_DIR)/final.def flow/pinmap.py $(PI
 
 # The routed top against the frozen edge assignment: the floorplan check
 # with each edge's pin count and layers as well
+PINS_DEF ?= $(TOP_DIR)/final.def
 check-pins-pcl: $(TOP_DIR)/final.odb
-	@CHECK_ROUTED=1 $(call check_floorplan,pcl,$(TOP_DIR)/final.def)
+	@CHECK_ROUTED=1 $(call check_floorplan,pcl,$(PINS_DEF))
 
 # Every spare cell of every level, from the routed databases. Each spare
 # must still be unused and kept out of repair, and each cluster must hold

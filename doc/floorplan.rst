@@ -159,6 +159,11 @@ Pins
 ----
 
 North and south pins are on M5 and west pins on M4 and M6, four tracks apart.
+From release 2.0 on, every pin keeps the shape, layer and position that it had
+in release 1.1, so the chip's routing to the block does not change with the
+layout. The floorplan draws them from a table written from that release's
+routed DEF (``flow/pcl/pins.tcl``, by ``flow/pin_table.py``), and
+``make check-pins-pcl`` fails on a routed top whose pins differ from it.
 Every switching input of the top passes through a buffer of the top beside its
 pin. For the 104 key field pins these buffers stand in two rows of the top
 along the north edge, right over the encoder's key pins, which the encoder's

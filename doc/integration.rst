@@ -113,7 +113,7 @@ pin moved to another edge (``make handoff-self-test``).
      - M4 and M6
      - y 0.732 to 73.884
 
-Pin positions along an edge are those of this layout. The pin map gives
+Every pin keeps the shape, layer and position of release 1.1. The pin map gives
 each pin's position, clock and budgets.
 
 Power

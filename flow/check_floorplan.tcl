@@ -352,6 +352,35 @@ if {$level eq "pcl" && [info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)
   if {!$off_layer && !$wrong_count} {
     passed "routed pins: [join [lmap {edge rule} $frozen {expr {[lindex $rule 0] ? "[lindex $rule 0] $edge" : [continue]}}] {, }], every pin on its frozen layer"
   }
+
+  # Each pin's shape and layer against the released table
+  source flow/pcl/pins.tcl
+  set moved 0
+  foreach pin $released_pins {
+    lassign $pin name layer x_min y_min x_max y_max
+    set bterm [$block findBTerm $name]
+    set shapes {}
+    if {$bterm ne "NULL"} {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend shapes [list [[$box getTechLayer] getName] \
+            {*}[lmap dbu [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [expr {double($dbu) / [$block getDbUnitsPerMicron]}]}]]
+        }
+      }
+    }
+    set released [list $layer {*}[lmap value [list $x_min $y_min $x_max $y_max] {format %.3f $value}]]
+    if {$shapes ne [list $released]} {
+      incr moved
+      if {$moved <= 5} {
+        fault "released pins: $name is [expr {[llength $shapes] ? [join $shapes {, }] : {missing}}], released as $released"
+      }
+    }
+  }
+  if {$moved} {
+    fault "released pins: $moved of [llength $released_pins] pins differ from release 1.1"
+  } else {
+    passed "released pins: all [llength $released_pins] signal pins at their release 1.1 shape, layer and position"
+  }
 }
 
 # ROUTING LAYERS

@@ -148,16 +148,18 @@ lines += [
     "",
     "The edge and layer of every pin are frozen. They are the assignment of",
     "*Floorplan and clocking* (section Pins) and of *Murrelet-PCL interface*",
-    "(section Top-level ports), unchanged since RTL freeze.",
+    "(section Top-level ports), unchanged since RTL freeze. From release 2.0",
+    "on, every pin also keeps the shape, layer and position of release 1.1.",
     "``make check-pins-pcl`` fails on a routed top with any pin off its edge,",
-    "column or layer, or an edge with more or fewer pins. Positions along an",
-    "edge are those of this routed layout.",
+    "column or layer, an edge with more or fewer pins, or a pin that differs",
+    "from its released shape.",
     "",
 ]
 if modes:
     lines += [
         "A budget is the external delay of the port in ps, ``-max`` / ``-min``, in",
-        "the modes " + " and ".join(f"``{mode}``" for mode in modes) + ". It counts from the mean",
+        "the modes " + ", ".join(f"``{mode}``" for mode in modes[:-1]) + f" and ``{modes[-1]}``" + ", each suffix naming",
+        "a speed grade (1060 for 1.06 GHz, 1250 for 1.25 GHz). A budget counts from the mean",
         "arrival of the port's clock at the top's own registers, not from the clock",
         "pin, so the chip's clock must reach ``clk`` and ``hclk`` early by the",
         "block's insertion delay (*Integration notes*, section Clocks). A pin with two",

@@ -150,6 +150,26 @@ done
 rm "$work/own/signoff/pcl/report.json"
 expect_fault own_ir_missing "FAULT ir pcl: no sign-off report" own_check
 
+# RELEASED TOP PINS
+# The routed top with key_valid 1 um east of its released position
+if [ -f "$flow/pcl/final.def" ]; then
+  mkdir -p "$work/pins"
+  "$python" - "$flow/pcl/final.def" "$work/pins/final.def" <<'MOVE'
+import re, sys
+text = open(sys.argv[1]).read()
+start = text.index("\n    - key_valid + NET")
+end = text.index(";", start)
+pin = re.sub(r"\+ (PLACED|FIXED) \( (-?\d+) ", lambda m: f"+ {m.group(1)} ( {int(m.group(2)) + 1000} ", text[start:end], count=1)
+open(sys.argv[2], "w").write(text[:start] + pin + text[end:])
+MOVE
+  expect_fault released_pins "FAULT released pins: key_valid" \
+    $make_command -s check-pins-pcl FLOW_DIR="$flow" PINS_DEF="$work/pins/final.def"
+else
+  tests=$((tests + 1))
+  echo "FAULT released_pins: no routed top in $flow to move a pin of"
+  failures=$((failures + 1))
+fi
+
 # EQUIVALENCE OF THE CI FLOW
 # The CI netlist with one AND gate made an OR gate
 mkdir -p "$work/equivalence"
