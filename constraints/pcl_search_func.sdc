@@ -43,10 +43,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # PORT BUDGETS
 # Budgets count from the mean clock arrival at the registers. Every port is
 # registered on its own side, so each hop has the period less 28 ps to share:
-# 915 ps at 1.06 GHz and 772 ps at 1.25 GHz. The 1.25 GHz budgets are
-# provisional. They keep this end's share of each hop as released, where the
-# released flat figures allow it, and are set again from flat timing once the
-# layouts closed at 800 ps exist. One set serves all four placements.
+# 915 ps at 1.06 GHz and 772 ps at 1.25 GHz. The 1.25 GHz budgets keep this
+# end's share of each hop as released where the flat figures of the 800 ps
+# layouts allow it, and the write bus's is set from those figures. One set
+# serves all four placements.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -65,10 +65,11 @@ set_input_delay {*}$outside -min 0 [get_ports label_*]
 # Write bus at 1.06 GHz: a band pipeline register at most 250 um away drives
 # it, which takes 460 ps and leaves 455 ps to the command register.
 # Write bus at 1.25 GHz: its fourth stage stands in the band beside each
-# search pipeline, under 100 um from these pins, where the released stages
-# drove them from up to 250 um in 210 to 352 ps. This end keeps its 455 ps,
-# and 317 ps are outside.
-set write_delay [dict get {1060 460 1250 317} $speed_grade]
+# search pipeline, under 100 um from these pins. Its flat figures on the
+# 800 ps layouts reach 326 ps at u_search3, where a stage flip-flop drives
+# the pin through two repair buffers. 360 ps are outside, over 30 ps above
+# that figure, which leaves this end 412 ps for an input register at the pin.
+set write_delay [dict get {1060 460 1250 360} $speed_grade]
 set_input_delay {*}$outside -max $write_delay [get_ports wr_*]
 set_input_delay {*}$outside -min 0 [get_ports wr_*]
 

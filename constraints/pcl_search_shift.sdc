@@ -50,7 +50,7 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 # Functional ports keep their functional budgets of the grade, since the
 # same band logic drives them.
 set label_delay [dict get {1060 665 1250 522} $speed_grade]
-set write_delay [dict get {1060 460 1250 317} $speed_grade]
+set write_delay [dict get {1060 460 1250 360} $speed_grade]
 set match_delay [dict get {1060 665 1250 522} $speed_grade]
 set reset_delay [dict get {1060 560 1250 522} $speed_grade]
 set_input_delay {*}$outside -max $label_delay [get_ports label_*]

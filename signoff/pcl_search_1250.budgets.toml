@@ -4,7 +4,7 @@ input_ns = [0.0, 0.522]
 
 [[timing.port]]
 name = "wr_*"
-input_ns = [0.0, 0.317]
+input_ns = [0.0, 0.36]
 
 [[timing.port]]
 name = "rst_n"
