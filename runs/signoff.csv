@@ -17,23 +17,40 @@ pcl,setup_slack_ns,0.107306
 pcl,synth_cells,8479
 pcl,timed_endpoints,18260
 pcl,wire_length_um,230153
-pcl_encoder,bench_cycles,66242
-pcl_encoder,bench_latency_cycles,20
+pcl_encoder,bench_cycles,66243
+pcl_encoder,bench_latency_cycles,21
 pcl_encoder,bench_lookups_per_us,1060.4
-pcl_encoder,bench_window_end_ns,62461
+pcl_encoder,bench_window_end_ns,62462
 pcl_encoder,bench_window_start_ns,58580
-pcl_encoder,cell_area_um2,2605.49
+pcl_encoder,cell_area_um2,2666.51
 pcl_encoder,core_area_um2,16238.9
 pcl_encoder,die_area_um2,16794.2
 pcl_encoder,excepted_endpoints,0
 pcl_encoder,exceptions,2
-pcl_encoder,hold_slack_ns,0.008516
+pcl_encoder,hold_slack_ns,0.003861
 pcl_encoder,period_ns,0.943
-pcl_encoder,power_mw,35.1513
-pcl_encoder,setup_slack_ns,0.038764
-pcl_encoder,synth_cells,10872
-pcl_encoder,timed_endpoints,19328
-pcl_encoder,wire_length_um,116575
+pcl_encoder,power_mw,35.6077
+pcl_encoder,setup_slack_ns,0.019968
+pcl_encoder,synth_cells,10888
+pcl_encoder,timed_endpoints,19788
+pcl_encoder,wire_length_um,118097
+pcl_encoder_1250,bench_cycles,77289
+pcl_encoder_1250,bench_latency_cycles,21
+pcl_encoder_1250,bench_lookups_per_us,1250
+pcl_encoder_1250,bench_window_end_ns,61827
+pcl_encoder_1250,bench_window_start_ns,58534
+pcl_encoder_1250,cell_area_um2,2666.51
+pcl_encoder_1250,core_area_um2,16238.9
+pcl_encoder_1250,die_area_um2,16794.2
+pcl_encoder_1250,excepted_endpoints,0
+pcl_encoder_1250,exceptions,2
+pcl_encoder_1250,hold_slack_ns,0.003861
+pcl_encoder_1250,period_ns,0.8
+pcl_encoder_1250,power_mw,41.7354
+pcl_encoder_1250,setup_slack_ns,0.00778
+pcl_encoder_1250,synth_cells,10888
+pcl_encoder_1250,timed_endpoints,19788
+pcl_encoder_1250,wire_length_um,118097
 pcl_search,bench_cycles,66243
 pcl_search,bench_latency_cycles,21
 pcl_search,bench_lookups_per_us,1060.4
