@@ -3,11 +3,12 @@ First layouts of the 21-cycle pipeline at 800 ps
 
 The RTL of the 1.25 GHz pipeline (specification, sections Pipeline and
 latency and Registers of the 1.25 GHz pipeline) was synthesized and laid
-out at every level with the layout grade at 1.25 GHz, and this first
-routed pass closed at 800 ps without a second one. The paths of
-runs/speed-grade-first.rst were fixed in the RTL, so the layout needed no
-new floorplan: the outline, the partitions' cores and every pin stayed as
-released.
+out at every level with the layout grade at 1.25 GHz. The first routed
+pass closed at 800 ps. The paths of runs/speed-grade-first.rst were fixed
+in the RTL, so the layout needed no new floorplan, and the outline and the
+partitions' cores stayed as released. A second pass put the top's pins
+back at their released positions and set the search's write-bus budget
+from flat timing (section Second pass).
 
 What was run
 ------------
@@ -227,11 +228,99 @@ in the band with at least +77.0 ps of flat setup, and the port hold
 buffers at the top cover the early partitions. The spread was not
 reduced in this pass.
 
+Second pass: released pins and the write-bus budget
+---------------------------------------------------
+
+The first pass let the top's pin placer choose positions along each edge,
+as every earlier release had done. Against release 1.1's routed top that
+reordered the north, south and west edges and swapped M4 and M6 on 230 of
+the 262 signal pins, while every pin kept its edge and the layers that its
+edge allows. The top now draws every pin at its release 1.1 shape, layer
+and position (commit 632b7ea), and ``make check-pins-pcl`` fails on any
+difference (commit c1498f9). The key field pins then stand up to 18.2 um
+along the edge from the encoder's new key pins.
+
+With the top placed again, the write bus reached ``u_search3`` 325 ps
+after its registers' mean, over the provisional 317 ps budget of the
+search's ``wr_*`` inputs at 1.25 GHz. The stage flip-flop there drives the
+pin through two repair buffers:
+
+::
+
+    u_write_path.g_search[3].bus_stage4_search_data[102]$_DFF_P_/QN   SDFHx1    737.7
+    rebuffer2128/Y                                                      BUFx2     809.4
+    load_slew4798/Y                                                     BUFx2     875.0
+    _10923_/Y                                                           INVx1     901.6
+    u_search3/input1107/A                                                         901.7
+
+The budget was set again from the flat figures (commit 11ef81d): 360 ps,
+over 30 ps above the latest of the four placements. The search was laid
+out again against it, and the top after it. Both pass their flow checks
+and flat timing, and every flat figure lies within its budget at both
+grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - final setup (ps)
+     - final hold at FF (ps)
+     - routed cells
+     - hold buffers
+     - routed utilization
+   * - ``pcl_search``, first pass
+     - +22.1
+     - +5.5
+     - 4,578
+     - 295
+     - 54.5%
+   * - ``pcl_search``, second pass
+     - +46.7
+     - +6.2
+     - 4,837
+     - 561
+     - 54.6%
+   * - ``pcl``, first pass
+     - +26.5
+     - +8.1
+     - 16,938
+     - 2,688
+     - 83.8%
+   * - ``pcl``, second pass
+     - +25.5
+     - +5.8
+     - 18,506
+     - 4,389
+     - 83.9%
+
+::
+
+    flat timing at 1.25 GHz: the routed netlists of every level with their extracted parasitics and propagated clocks
+    func   slow    worst of all                                     +25.2      +29.1
+    func   slow    keys into the encoder                            +83.0      +74.1
+    func   fast    worst of all                                    +228.2       +6.1
+    func   fast    keys into the encoder                           +228.2      +45.5
+    flat timing: setup and hold met in both modes at 1.06 GHz and 1.25 GHz
+
+The new search layout took 266 more hold buffers, and the hold-buffer
+trace names the cause. Its tree put the SRAM clocks only 17.7 to 21.6 ps
+ahead of the registers at FF (28 to 31 ps in the first pass), so the leaf
+SRAMs' write data again took 221 buffers, as at release 1.1. The SRAM
+clock plan hangs each macro two tree levels above its leaf, and the lead
+that this gives moves with the tree by about 10 ps from one placement to
+the next. At the top, the buffers grew from 2,688 to 4,389, 850 of them on
+the scan links between the top tree's node registers (302 in the first
+pass) and 205 at the write data of its leaf SRAM.
+
 What was not done
 -----------------
 
-- The search's ``-min`` budgets, and with them the 176 ``wr_data`` hold
-  buffers, were not changed.
+- The search's ``-min`` budgets, and with them the ``wr_data`` hold
+  buffers (176 in the first pass, 226 in the second), were not changed.
+- The SRAM clock plan was not made to aim at a delay, so the SRAMs' lead at
+  FF, and with it about 220 hold buffers at their write data, moves with
+  each layout. The top's scan links between node registers were not
+  reordered.
 - The top's clock spread over the partitions (115 ps at SS) was not
   balanced further.
 - The top's global route ends with 261 gcell edges over the adjusted
