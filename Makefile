@@ -151,7 +151,7 @@ CHECK_STAGE ?= final
 CHECK_LEVELS ?= $(LEVELS)
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_MACRO_MODELS := $(sort $(wildcard sim/models/*.v))
-.PHONY: scan-sim fourstate encoder-bench flat-timing own-checks ci-equivalence-flow checks-self-test
+.PHONY: scan-sim fourstate encoder-bench search-bench flat-timing own-checks ci-equivalence-flow checks-self-test
 
 # SCAN SHIFT
 # Patterns through every chain of each level's netlist in shift mode, checked
@@ -208,6 +208,35 @@ encoder-bench:
 	  status=$$?; grep -E "^(run|ERROR|BENCH|FIGURE)" $(ENCODER_BENCH_WORK)/$(grade)/sim.log | head -n 10; \
 	  [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH' $(ENCODER_BENCH_WORK)/$(grade)/sim.log | tail -n 1)" = "BENCH PASS" ]; } \
 	  || { echo "encoder-bench: fails at $(grade), see $(ENCODER_BENCH_WORK)/$(grade)/sim.log"; exit 1; };)
+
+# OWN BENCHES
+# Benches of our own beside the locked testbench, four-state in the simulator
+# at the clock period of each grade's design file of their level, one run a
+# test. Sign-off runs the same benches in Verilator as extra benches of their
+# level. Arguments: target, level, top module, bench file, tests, RTL folder,
+# work folder.
+level_period_ns = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+  $(if $(filter pcl,$(1)),$(if $(filter 1060,$(2)),design.json,design_1250.json),designs/$(call grade_config,$(1),$(2)).json))
+
+define own_bench
+	@test -d $(KIT_CELL_MODELS) || { echo "$(1): no kit cell models in $(KIT_CELL_MODELS)"; exit 1; }
+	@$(foreach grade,$(GRADES),$(foreach test,$(5),mkdir -p $(7)/$(grade)/$(test) && \
+	printf '%s\n' $(patsubst rtl/%,$(6)/%,$(call design_files,$(2))) $(SIM_MACRO_MODELS) \
+	  $(wildcard $(KIT_CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v) $(4) \
+	  +test=$(test) +period_ns=$(call level_period_ns,$(2),$(grade)) > $(7)/$(grade)/$(test)/files.f && \
+	{ $(call sim_run,$(7)/$(grade)/$(test)/files.f,$(3)) > $(7)/$(grade)/$(test)/sim.log 2>&1; \
+	  status=$$?; grep -E "^(run|ERROR|BENCH|FIGURE)" $(7)/$(grade)/$(test)/sim.log | head -n 10; \
+	  [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH' $(7)/$(grade)/$(test)/sim.log | tail -n 1)" = "BENCH PASS" ]; } \
+	  || { echo "$(1): $(test) fails at $(grade), see $(7)/$(grade)/$(test)/sim.log"; exit 1; };))
+endef
+
+# One search pipeline through its partition ports
+SEARCH_BENCH_RTL ?= rtl
+SEARCH_BENCH_WORK ?= $(CHECK_DIR)/search_bench
+SEARCH_BENCH_TESTS := dropped_part node_fields
+
+search-bench:
+	$(call own_bench,search-bench,pcl_search,pcl_search_tb,tests/bench/pcl_search_tb.sv,$(SEARCH_BENCH_TESTS),$(SEARCH_BENCH_RTL),$(SEARCH_BENCH_WORK))
 
 # OWN LAYOUT CHECKS
 # The floorplan check and the plain channels on the final DEFs, the SLVT
@@ -648,7 +677,7 @@ macro-paths: $(foreach block,$(PARTITIONS),$(FLOW_DIR)/$(block)/final.odb $(FLOW
 # it failed, so that one run reports every miss, and the target fails when
 # any step did.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config)) scan-sim fourstate encoder-bench flat-timing \
+SIGNOFF_STEPS := $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config)) scan-sim fourstate encoder-bench search-bench flat-timing \
   own-checks check-pins-pcl checks-self-test
 .PHONY: signoff
 signoff:

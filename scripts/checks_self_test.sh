@@ -96,6 +96,22 @@ else
     $make_command -s encoder-bench ENCODER_BENCH_RTL="$work/encoder_bench/rtl" ENCODER_BENCH_WORK="$work/encoder_bench/run"
 fi
 
+# SEARCH BENCH
+# The search pipeline with leaf part 0 loaded whenever the command register
+# holds a part-0 command, not at its claim; no input of the top's own bench
+# told it from the design
+mkdir -p "$work/search_bench/rtl"
+cp rtl/*.sv "$work/search_bench/rtl/"
+sed -i -E 's/\|\| \(write_claim_e15 && command_sel == SELECT_PART0\)/|| (command_sel == SELECT_PART0)/' \
+  "$work/search_bench/rtl/pcl_leaf_stage.sv"
+if [ "$(diff rtl/pcl_leaf_stage.sv "$work/search_bench/rtl/pcl_leaf_stage.sv" | grep -c '^>')" != 1 ]; then
+  echo "FAULT search_bench: not exactly one part-0 load to change in rtl/pcl_leaf_stage.sv"
+  failures=$((failures + 1))
+else
+  expect_fault search_bench "BENCH FAIL leaf rewritten by parts 1 and 2 alone" \
+    $make_command -s search-bench SEARCH_BENCH_RTL="$work/search_bench/rtl" SEARCH_BENCH_WORK="$work/search_bench/run"
+fi
+
 # FLAT TIMING
 # The top's functional SDC with the core clock at 300 ps at both grades
 mkdir -p "$work/flat/sdc"

@@ -65,9 +65,10 @@ step signoff_search both_grades pcl_search "--only lock,design,bench" "--only lo
 step signoff_encoder both_grades pcl_encoder "--only lock,design,bench" "--only lock,design,bench"
 step signoff_top both_grades pcl "--only lock,design,bench,coverage,mutants" "--only lock,design,bench"
 
-# FOUR-STATE RESET CHECK
+# FOUR-STATE RESET CHECK AND OWN BENCHES
 step fourstate make fourstate
 step encoder_bench make encoder-bench
+step search_bench make search-bench
 
 # FLOW THROUGH GLOBAL PLACEMENT, EQUIVALENCE, EARLY CHECKS
 step synthesis make build/synth/pcl_search/synth.v build/synth/pcl_encoder/synth.v build/synth/pcl/synth.v
