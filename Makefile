@@ -151,7 +151,7 @@ CHECK_STAGE ?= final
 CHECK_LEVELS ?= $(LEVELS)
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_MACRO_MODELS := $(sort $(wildcard sim/models/*.v))
-.PHONY: scan-sim fourstate encoder-bench search-bench flat-timing own-checks ci-equivalence-flow checks-self-test
+.PHONY: scan-sim fourstate encoder-bench search-bench table-bench flat-timing own-checks ci-equivalence-flow checks-self-test
 
 # SCAN SHIFT
 # Patterns through every chain of each level's netlist in shift mode, checked
@@ -237,6 +237,14 @@ SEARCH_BENCH_TESTS := dropped_part node_fields
 
 search-bench:
 	$(call own_bench,search-bench,pcl_search,pcl_search_tb,tests/bench/pcl_search_tb.sv,$(SEARCH_BENCH_TESTS),$(SEARCH_BENCH_RTL),$(SEARCH_BENCH_WORK))
+
+# The top through its ports
+TABLE_BENCH_RTL ?= rtl
+TABLE_BENCH_WORK ?= $(CHECK_DIR)/table_bench
+TABLE_BENCH_TESTS := slot_codes
+
+table-bench:
+	$(call own_bench,table-bench,pcl,pcl_table_tb,tests/bench/pcl_table_tb.sv,$(TABLE_BENCH_TESTS),$(TABLE_BENCH_RTL),$(TABLE_BENCH_WORK))
 
 # OWN LAYOUT CHECKS
 # The floorplan check and the plain channels on the final DEFs, the SLVT
@@ -677,7 +685,7 @@ macro-paths: $(foreach block,$(PARTITIONS),$(FLOW_DIR)/$(block)/final.odb $(FLOW
 # it failed, so that one run reports every miss, and the target fails when
 # any step did.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config)) scan-sim fourstate encoder-bench search-bench flat-timing \
+SIGNOFF_STEPS := $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config)) scan-sim fourstate encoder-bench search-bench table-bench flat-timing \
   own-checks check-pins-pcl checks-self-test
 .PHONY: signoff
 signoff:

@@ -112,6 +112,21 @@ else
     $make_command -s search-bench SEARCH_BENCH_RTL="$work/search_bench/rtl" SEARCH_BENCH_WORK="$work/search_bench/run"
 fi
 
+# TABLE BENCH
+# Every prefix code with its label bit ignored where the code's last 1 is
+# that bit, as a care term that leaves out one code bit would do
+mkdir -p "$work/table_bench/rtl"
+cp rtl/*.sv "$work/table_bench/rtl/"
+sed -i -E 's/^( *)assign care\[i\] = \|code\[i:0\];$/\1assign care[i] = |code[i:0] \&\& code[i:0] != (1 << i);/' \
+  "$work/table_bench/rtl/pcl_prefix_match.sv"
+if [ "$(diff rtl/pcl_prefix_match.sv "$work/table_bench/rtl/pcl_prefix_match.sv" | grep -c '^>')" != 1 ]; then
+  echo "FAULT table_bench: not exactly one care term to change in rtl/pcl_prefix_match.sv"
+  failures=$((failures + 1))
+else
+  expect_fault table_bench "BENCH FAIL level 1, codes from bit" \
+    $make_command -s table-bench TABLE_BENCH_RTL="$work/table_bench/rtl" TABLE_BENCH_WORK="$work/table_bench/run"
+fi
+
 # FLAT TIMING
 # The top's functional SDC with the core clock at 300 ps at both grades
 mkdir -p "$work/flat/sdc"

@@ -69,6 +69,7 @@ step signoff_top both_grades pcl "--only lock,design,bench,coverage,mutants" "--
 step fourstate make fourstate
 step encoder_bench make encoder-bench
 step search_bench make search-bench
+step table_bench make table-bench
 
 # FLOW THROUGH GLOBAL PLACEMENT, EQUIVALENCE, EARLY CHECKS
 step synthesis make build/synth/pcl_search/synth.v build/synth/pcl_encoder/synth.v build/synth/pcl/synth.v

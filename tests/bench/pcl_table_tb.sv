@@ -1,0 +1,457 @@
+`timescale 1ns/1ps
+
+// Bench of the top level through its ports, for table contents that the
+// locked testbench does not reach. It is written from the specification
+// (Labels, Prefix codes, Search pipeline tables, Top tree, Table writes) and
+// the interface document. No check assumes the pipeline's depth: results are
+// taken in key order as result_valid returns.
+module pcl_table_tb;
+
+  // RUN SETTINGS
+  string test_name = "slot_codes";
+  real   period_ns = 0.943;
+  real   hclk_period_ns = 2.0;
+  int    error_count = 0;
+
+  // CLOCKS AND PORTS
+  logic        clk = 1'b0;
+  logic        hclk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        hresetn = 1'b0;
+
+  logic        key_valid = 1'b0;
+  logic [15:0] key_tag = '0;
+  logic [31:0] key_dst_addr = '0;
+  logic [31:0] key_src_addr = '0;
+  logic [15:0] key_dst_port = '0;
+  logic [15:0] key_src_port = '0;
+  logic [7:0]  key_protocol = '0;
+
+  logic        result_valid;
+  logic        result_hit;
+  logic [13:0] result_rule_id;
+  logic [15:0] result_tag;
+
+  logic        ahb_sel = 1'b0;
+  logic [11:0] ahb_addr = '0;
+  logic [1:0]  ahb_trans = 2'b00;
+  logic        ahb_write = 1'b0;
+  logic [2:0]  ahb_size = 3'd2;
+  logic [2:0]  ahb_burst = 3'd0;
+  logic [3:0]  ahb_prot = 4'b0011;
+  logic        ahb_mastlock = 1'b0;
+  logic [31:0] ahb_wdata = '0;
+  logic        ahb_ready;
+  logic [31:0] ahb_rdata;
+  logic        ahb_readyout;
+  logic        ahb_resp;
+
+  logic        scan_en = 1'b0;
+  logic [4:0]  scan_in = '0;
+  logic [4:0]  scan_out;
+
+  // One slave on the bus, so its own HREADYOUT is the bus HREADY.
+  assign ahb_ready = ahb_readyout;
+
+  pcl dut (
+    .clk            (clk),
+    .hclk           (hclk),
+    .rst_n          (rst_n),
+    .hresetn        (hresetn),
+    .key_valid      (key_valid),
+    .key_tag        (key_tag),
+    .key_dst_addr   (key_dst_addr),
+    .key_src_addr   (key_src_addr),
+    .key_dst_port   (key_dst_port),
+    .key_src_port   (key_src_port),
+    .key_protocol   (key_protocol),
+    .result_valid   (result_valid),
+    .result_hit     (result_hit),
+    .result_rule_id (result_rule_id),
+    .result_tag     (result_tag),
+    .ahb_sel        (ahb_sel),
+    .ahb_addr       (ahb_addr),
+    .ahb_trans      (ahb_trans),
+    .ahb_write      (ahb_write),
+    .ahb_size       (ahb_size),
+    .ahb_burst      (ahb_burst),
+    .ahb_prot       (ahb_prot),
+    .ahb_mastlock   (ahb_mastlock),
+    .ahb_wdata      (ahb_wdata),
+    .ahb_ready      (ahb_ready),
+    .ahb_rdata      (ahb_rdata),
+    .ahb_readyout   (ahb_readyout),
+    .ahb_resp       (ahb_resp),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // REGISTERS AND COMMAND TARGETS (interface, Registers; specification, Table writes)
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_STATUS  = 12'h008;
+  localparam logic [11:0] REG_WDATA0  = 12'h010;
+  localparam logic [11:0] REG_COMMAND = 12'h020;
+
+  localparam int LEVEL_ENCODER = 0;
+  localparam int LEVEL_TOP     = 5;
+
+  localparam int SEL_DA_LEVEL1 = 0;
+  localparam int SEL_DP_COARSE = 8;
+  localparam int SEL_SP_COARSE = 9;
+  localparam int SEL_PROTOCOL  = 12;
+  localparam int SEL_MODE      = 0;
+  localparam int SEL_PAIR      = 1;
+  localparam int SEL_NODE      = 2;
+  localparam int SEL_LEAF0     = 3;
+  localparam int SEL_ROOT      = 0;
+  localparam int SEL_TOP_NODE  = 1;
+  localparam int SEL_TOP_LEAF0 = 2;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+  end
+
+  // The high and low times are rounded to 1 ps separately so that the period stays exact.
+  initial begin
+    realtime high_time;
+    realtime low_time;
+    #0;
+    high_time = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low_time = period_ns - high_time;
+    forever begin
+      #(low_time) clk = 1'b1;
+      #(high_time) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.317;
+    forever begin
+      #(hclk_period_ns / 2.0) hclk = 1'b1;
+      #(hclk_period_ns / 2.0) hclk = 1'b0;
+    end
+  end
+
+  // ERRORS
+  function automatic void fail(string message);
+    error_count++;
+    $display("ERROR at %0.3f ns: %s", $realtime, message);
+    $display("BENCH FAIL %s", message);
+    $error("%s", message);
+    $finish(0);
+  endfunction
+
+  // RESULT MONITOR
+  // Each key pushes its expected result, and each result_valid takes the oldest.
+  typedef struct {
+    logic [15:0] tag;
+    bit          hit;
+    logic [13:0] rule_id;
+    string       what;
+  } expect_t;
+
+  expect_t expected [$];
+  expect_t want;
+  longint  clk_edge = 0;
+
+  always @(posedge clk) begin
+    clk_edge <= clk_edge + 1;
+    if (rst_n === 1'b1 && clk_edge > 64) begin
+      if (result_valid !== 1'b0 && result_valid !== 1'b1)
+        fail("result_valid unknown after reset");
+      if (result_valid === 1'b1) begin
+        if (expected.size() == 0)
+          fail("result_valid with no key in flight");
+        else begin
+          want = expected.pop_front();
+          if (result_tag !== want.tag || result_hit !== want.hit || result_rule_id !== (want.hit ? want.rule_id : 14'd0))
+            fail($sformatf("%s: tag %h hit %b rule %0d, expected tag %h hit %b rule %0d", want.what,
+                           result_tag, result_hit, result_rule_id, want.tag, want.hit, want.rule_id));
+        end
+      end else if (result_valid === 1'b0 && (result_hit !== 1'b0 || result_rule_id !== '0 || result_tag !== '0))
+        fail("result outputs not 0 while result_valid is low");
+    end
+  end
+
+  // AHB-LITE MASTER
+  // One transfer at a time, driven on the falling edge of hclk.
+  task automatic ahb_transfer(bit write, logic [11:0] address, logic [31:0] data,
+                              output logic [31:0] rdata, output bit error);
+    int waits = 0;
+    @(negedge hclk);
+    ahb_sel = 1'b1;
+    ahb_trans = 2'b10;
+    ahb_write = write;
+    ahb_addr = address;
+    ahb_size = 3'd2;
+    @(posedge hclk);
+    while (ahb_readyout !== 1'b1)
+      @(posedge hclk);
+    @(negedge hclk);
+    ahb_sel = 1'b0;
+    ahb_trans = 2'b00;
+    ahb_wdata = write ? data : 32'($urandom);
+    @(posedge hclk);
+    while (ahb_readyout !== 1'b1) begin
+      waits++;
+      if (waits > 16)
+        fail($sformatf("AHB transfer at %h: no end after %0d wait cycles", address, waits));
+      @(posedge hclk);
+    end
+    error = ahb_resp;
+    rdata = ahb_rdata;
+  endtask
+
+  task automatic ahb_write_ok(logic [11:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    bit          error;
+    ahb_transfer(1'b1, address, data, rdata, error);
+    if (error)
+      fail($sformatf("AHB write of %h to %h: ERROR", data, address));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    bit error;
+    ahb_transfer(1'b0, REG_STATUS, '0, status, error);
+    if (error)
+      fail("STATUS read: ERROR");
+  endtask
+
+  // Polls STATUS until it shows core ready and not busy.
+  task automatic wait_idle(string what);
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+      if (polls > 2000)
+        fail({what, ": STATUS still busy or not ready"});
+    end while (status[0] !== 1'b0 || status[1] !== 1'b1);
+  endtask
+
+  task automatic write_command(int level, int select, int address, logic [127:0] data);
+    for (int i = 0; i < 4; i++)
+      ahb_write_ok(REG_WDATA0 + 12'(4 * i), data[32 * i +: 32]);
+    ahb_write_ok(REG_COMMAND, {16'h0, level[2:0], select[4:0], address[7:0]});
+    wait_idle($sformatf("command level %0d select %0d address %0d", level, select, address));
+  endtask
+
+  task automatic clear_tables();
+    ahb_write_ok(REG_CONTROL, 32'h1);
+    wait_idle("CLEAR");
+  endtask
+
+  task automatic write_leaf(int level, int address, logic [383:0] leaf);
+    int first = level == LEVEL_TOP ? SEL_TOP_LEAF0 : SEL_LEAF0;
+    write_command(level, first, address, leaf[127:0]);
+    write_command(level, first + 1, address, leaf[255:128]);
+    write_command(level, first + 2, address, leaf[383:256]);
+  endtask
+
+  // TABLE WORDS
+  function automatic logic [63:0] trie_word(logic [11:0] label);
+    return {1'b1, 1'b1, label, 1'b0, 8'd0, 8'd0, 8'd0, 25'd0};
+  endfunction
+
+  function automatic logic [31:0] coarse_word(logic [11:0] label);
+    return {1'b1, 1'b0, 18'd0, label};
+  endfunction
+
+  function automatic logic [31:0] protocol_entry(logic [7:0] value, logic [3:0] label);
+    return {19'd0, 1'b1, value, label};
+  endfunction
+
+  // A node of field 3 (the value zero) with all keys 0 sends every key to child_base + 7.
+  function automatic logic [127:0] pass_node(logic [7:0] child);
+    logic [127:0] word = '0;
+    word[109] = 1'b1;
+    word[108:107] = 2'd3;
+    word[22:15] = child - 8'd7;
+    return word;
+  endfunction
+
+  function automatic logic [127:0] pair_word(logic [11:0] tag_dst, logic [127:0] root);
+    logic [127:0] word = '0;
+    word[125] = 1'b1;
+    word[124:113] = tag_dst;
+    word[108:0] = root[108:0];
+    return word;
+  endfunction
+
+  function automatic logic [47:0] rule_slot(logic [13:0] rule_id, logic [12:0] dp_code,
+                                            logic [12:0] sp_code, logic [4:0] proto_code);
+    return {1'b1, rule_id, dp_code, sp_code, proto_code, 2'b00};
+  endfunction
+
+  // Prefix code of the specification: label bit i is compared with code bit
+  // i + 1 when code bits i to 0 hold a 1, and a code of 0 matches nothing.
+  function automatic bit code_match(logic [12:0] code, logic [11:0] label, int width);
+    bit care = 1'b0;
+    bit match = 1'b1;
+    for (int i = 0; i < width; i++) begin
+      care = care | code[i];
+      if (care && label[i] != code[i + 1])
+        match = 1'b0;
+    end
+    return match && (care || code[width]);
+  endfunction
+
+  // KEYS
+  // Results are checked by the monitor; the task waits for every key in flight.
+  logic [15:0] next_tag = 16'h1;
+
+  task automatic send_key(logic [31:0] dst, logic [15:0] dport, logic [15:0] sport, logic [7:0] proto,
+                          bit hit, logic [13:0] rule_id, string what);
+    @(negedge clk);
+    key_valid = 1'b1;
+    key_tag = next_tag;
+    key_dst_addr = dst;
+    key_src_addr = $urandom;
+    key_dst_port = dport;
+    key_src_port = sport;
+    key_protocol = proto;
+    expected.push_back('{next_tag, hit, rule_id, what});
+    next_tag++;
+    @(negedge clk);
+    key_valid = 1'b0;
+    key_tag = 16'($urandom);
+  endtask
+
+  task automatic wait_results(string what);
+    int waited = 0;
+    while (expected.size() != 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 1024)
+        fail({what, ": results missing"});
+    end
+  endtask
+
+  // START-UP
+  task automatic start_up();
+    repeat (16) @(negedge hclk);
+    hresetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_idle("start-up");
+    clear_tables();
+  endtask
+
+  // SLOT CODES
+  // Labels of the run: a port's high byte p (0 to 12) gives DP and SP label
+  // 1 << (p - 1), and 0 for p = 0; protocol value v (0 to 4) gives label
+  // 1 << (v - 1), and 0 for v = 0. Every DA address gives DA label 0x0a5.
+  localparam logic [11:0] DA_LABEL = 12'h0a5;
+  localparam logic [31:0] DA_ADDR  = 32'h0a00_0000;
+
+  function automatic logic [11:0] one_hot_label(int index);
+    return index == 0 ? 12'd0 : 12'(1 << (index - 1));
+  endfunction
+
+  task automatic load_labels();
+    write_command(LEVEL_ENCODER, SEL_DA_LEVEL1, DA_ADDR[31:24], {64'd0, trie_word(DA_LABEL)});
+    for (int p = 1; p <= 12; p++) begin
+      write_command(LEVEL_ENCODER, SEL_DP_COARSE, p, {96'd0, coarse_word(one_hot_label(p))});
+      write_command(LEVEL_ENCODER, SEL_SP_COARSE, p, {96'd0, coarse_word(one_hot_label(p))});
+    end
+    for (int v = 1; v <= 4; v++)
+      write_command(LEVEL_ENCODER, SEL_PROTOCOL, v - 1, {96'd0, protocol_entry(8'(v), 4'(1 << (v - 1)))});
+  endtask
+
+  // Each leaf holds in slot s the code that ends in bit s + offset (its
+  // prefix bits all 0) for DP, SP and the protocol, or a wildcard where that
+  // bit is past the field; slots whose bit is below 0 or past the DP code
+  // are invalid. Slot IDs ascend, so the lowest hitting slot shows.
+  function automatic logic [383:0] code_leaf(int unit, int offset);
+    logic [383:0] leaf = '0;
+    for (int s = 0; s < 8; s++) begin
+      int bit_index = s + offset;
+      if (bit_index >= 0 && bit_index <= 12)
+        leaf[48 * s +: 48] = rule_slot(14'(100 * unit + 8 * (offset + 8) + s),
+                                       13'(1 << bit_index), 13'(1 << bit_index),
+                                       bit_index <= 4 ? 5'(1 << bit_index) : 5'h10);
+    end
+    return leaf;
+  endfunction
+
+  task automatic probe_leaf(int unit, logic [383:0] leaf, string what);
+    // key index: 0 to 12 DP, 13 to 25 SP, 26 to 30 protocol, all others at label 0
+    for (int k = 0; k < 31; k++) begin
+      logic [11:0] dport_label = k < 13 ? one_hot_label(k) : 12'd0;
+      logic [11:0] sport_label = (k >= 13 && k < 26) ? one_hot_label(k - 13) : 12'd0;
+      logic [3:0]  proto_label = k >= 26 ? 4'(one_hot_label(k - 26)) : 4'd0;
+      bit          hit = 1'b0;
+      logic [13:0] rule_id = '0;
+      for (int s = 7; s >= 0; s--) begin
+        logic [47:0] slot = leaf[48 * s +: 48];
+        if (slot[47] && code_match(slot[32:20], dport_label, 12) && code_match(slot[19:7], sport_label, 12)
+            && code_match({8'd0, slot[6:2]}, {8'd0, proto_label}, 4)) begin
+          hit = 1'b1;
+          rule_id = slot[46:33];
+        end
+      end
+      send_key(DA_ADDR | 32'($urandom_range(0, 24'hffffff)),
+               {k < 13 ? 8'(k) : 8'd0, 8'($urandom)},
+               {(k >= 13 && k < 26) ? 8'(k - 13) : 8'd0, 8'($urandom)},
+               k >= 26 ? 8'(k - 26) : 8'd0, hit, rule_id,
+               $sformatf("%s, labels %h %h %h", what, dport_label, sport_label, proto_label));
+    end
+    wait_results(what);
+  endtask
+
+  // A unit is one search pipeline (levels 1 to 4) or the top tree (level 5).
+  // It alone holds a walk to leaf 0x10, every other unit missing.
+  task automatic open_unit(int level);
+    if (level == LEVEL_TOP) begin
+      write_command(LEVEL_TOP, SEL_TOP_NODE, 3, pass_node(8'h10));
+      write_command(LEVEL_TOP, SEL_ROOT, 0, pass_node(8'h3));
+    end else begin
+      write_command(level, SEL_NODE, 8'h40, pass_node(8'h10));
+      write_command(level, SEL_PAIR, DA_LABEL[7:0], pair_word(DA_LABEL, pass_node(8'h40)));
+      write_command(level, SEL_MODE, 0, 128'h1);
+    end
+  endtask
+
+  task automatic close_unit(int level);
+    if (level == LEVEL_TOP)
+      write_command(LEVEL_TOP, SEL_ROOT, 0, 128'd0);
+    else
+      write_command(level, SEL_PAIR, DA_LABEL[7:0], 128'd0);
+  endtask
+
+  task automatic run_slot_codes();
+    start_up();
+    load_labels();
+    for (int level = 1; level <= 5; level++) begin
+      open_unit(level);
+      for (int offset = -7; offset <= 12; offset++) begin
+        logic [383:0] leaf = code_leaf(level, offset);
+        write_leaf(level, 8'h10, leaf);
+        probe_leaf(level, leaf, $sformatf("level %0d, codes from bit %0d", level, offset));
+      end
+      close_unit(level);
+    end
+  endtask
+
+  initial begin : main
+    #0;
+    fork
+      begin
+        #(400000.0 * period_ns);
+        fail("watchdog: the run did not end in 400,000 cycles");
+      end
+    join_none
+    $display("run %s, clk %0.3f ns", test_name, period_ns);
+    case (test_name)
+      "slot_codes": run_slot_codes();
+      default: fail({"unknown test ", test_name});
+    endcase
+    $display("FIGURE cycles %0d", clk_edge);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    $finish(0);
+  end
+
+endmodule
