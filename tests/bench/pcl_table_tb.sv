@@ -238,6 +238,20 @@ module pcl_table_tb;
     wait_idle($sformatf("command level %0d select %0d address %0d", level, select, address));
   endtask
 
+  // WDATA0 to WDATA3 and COMMAND read back as last written
+  task automatic read_back(int level, int select, int address, logic [127:0] data);
+    logic [31:0] rdata;
+    bit          error;
+    for (int i = 0; i < 4; i++) begin
+      ahb_transfer(1'b0, REG_WDATA0 + 12'(4 * i), '0, rdata, error);
+      if (error || rdata !== data[32 * i +: 32])
+        fail($sformatf("WDATA%0d reads %h, error %b, expected %h", i, rdata, error, data[32 * i +: 32]));
+    end
+    ahb_transfer(1'b0, REG_COMMAND, '0, rdata, error);
+    if (error || rdata !== {16'h0, level[2:0], select[4:0], address[7:0]})
+      fail($sformatf("COMMAND reads %h, error %b", rdata, error));
+  endtask
+
   task automatic clear_tables();
     ahb_write_ok(REG_CONTROL, 32'h1);
     wait_idle("CLEAR");
@@ -352,6 +366,7 @@ module pcl_table_tb;
 
   task automatic load_labels();
     write_command(LEVEL_ENCODER, SEL_DA_LEVEL1, DA_ADDR[31:24], {64'd0, trie_word(DA_LABEL)});
+    read_back(LEVEL_ENCODER, SEL_DA_LEVEL1, DA_ADDR[31:24], {64'd0, trie_word(DA_LABEL)});
     for (int p = 1; p <= 12; p++) begin
       write_command(LEVEL_ENCODER, SEL_DP_COARSE, p, {96'd0, coarse_word(one_hot_label(p))});
       write_command(LEVEL_ENCODER, SEL_SP_COARSE, p, {96'd0, coarse_word(one_hot_label(p))});
