@@ -151,7 +151,7 @@ CHECK_STAGE ?= final
 CHECK_LEVELS ?= $(LEVELS)
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_MACRO_MODELS := $(sort $(wildcard sim/models/*.v))
-.PHONY: scan-sim fourstate encoder-bench label-order-bench search-bench table-bench flat-timing own-checks ci-equivalence-flow checks-self-test
+.PHONY: scan-sim fourstate encoder-bench label-bench search-bench table-bench flat-timing own-checks ci-equivalence-flow checks-self-test
 
 # SCAN SHIFT
 # Patterns through every chain of each level's netlist in shift mode, checked
@@ -239,12 +239,12 @@ search-bench:
 	$(call own_bench,search-bench,pcl_search,pcl_search_tb,tests/bench/pcl_search_tb.sv,$(SEARCH_BENCH_TESTS),$(SEARCH_BENCH_RTL),$(SEARCH_BENCH_WORK))
 
 # The encoder through its partition ports
-LABEL_ORDER_BENCH_RTL ?= rtl
-LABEL_ORDER_BENCH_WORK ?= $(CHECK_DIR)/label_order_bench
-LABEL_ORDER_BENCH_TESTS := entries_behind_keys
+LABEL_BENCH_RTL ?= rtl
+LABEL_BENCH_WORK ?= $(CHECK_DIR)/label_bench
+LABEL_BENCH_TESTS := trie_spans entries_behind_keys
 
-label-order-bench:
-	$(call own_bench,label-order-bench,pcl_encoder,pcl_label_order_tb,tests/bench/pcl_label_order_tb.sv,$(LABEL_ORDER_BENCH_TESTS),$(LABEL_ORDER_BENCH_RTL),$(LABEL_ORDER_BENCH_WORK))
+label-bench:
+	$(call own_bench,label-bench,pcl_encoder,pcl_label_tb,tests/bench/pcl_label_tb.sv,$(LABEL_BENCH_TESTS),$(LABEL_BENCH_RTL),$(LABEL_BENCH_WORK))
 
 # The top through its ports
 TABLE_BENCH_RTL ?= rtl
@@ -693,7 +693,7 @@ macro-paths: $(foreach block,$(PARTITIONS),$(FLOW_DIR)/$(block)/final.odb $(FLOW
 # it failed, so that one run reports every miss, and the target fails when
 # any step did.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config)) scan-sim fourstate encoder-bench label-order-bench search-bench table-bench flat-timing \
+SIGNOFF_STEPS := $(foreach config,$(SIGNOFF_CONFIGS),signoff-$(config)) scan-sim fourstate encoder-bench label-bench search-bench table-bench flat-timing \
   own-checks check-pins-pcl checks-self-test
 .PHONY: signoff
 signoff:

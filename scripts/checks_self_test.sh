@@ -100,16 +100,16 @@ fi
 # The encoder with the clock of every fine DP and SP entry's gate inverted, so
 # that a held write changes the entry half a cycle early, before the key just
 # ahead of its slot has taken the entry's label
-mkdir -p "$work/label_order_bench/rtl"
-cp rtl/*.sv "$work/label_order_bench/rtl/"
-sed -i -E 's/^( *)\.clk       \(clk\),$/\1.clk       (!clk),/' "$work/label_order_bench/rtl/pcl_port_label.sv"
-if [ "$(diff rtl/pcl_port_label.sv "$work/label_order_bench/rtl/pcl_port_label.sv" | grep -c '^>')" != 1 ]; then
-  echo "FAULT label_order_bench: not exactly one entry gate clock to change in rtl/pcl_port_label.sv"
+mkdir -p "$work/label_bench/rtl"
+cp rtl/*.sv "$work/label_bench/rtl/"
+sed -i -E 's/^( *)\.clk       \(clk\),$/\1.clk       (!clk),/' "$work/label_bench/rtl/pcl_port_label.sv"
+if [ "$(diff rtl/pcl_port_label.sv "$work/label_bench/rtl/pcl_port_label.sv" | grep -c '^>')" != 1 ]; then
+  echo "FAULT label_bench: not exactly one entry gate clock to change in rtl/pcl_port_label.sv"
   failures=$((failures + 1))
 else
-  expect_fault label_order_bench "BENCH FAIL DP fine entry 0: key [0-9]+ before the slot" \
-    $make_command -s label-order-bench LABEL_ORDER_BENCH_RTL="$work/label_order_bench/rtl" \
-    LABEL_ORDER_BENCH_WORK="$work/label_order_bench/run"
+  expect_fault label_bench "BENCH FAIL DP fine entry 0: key [0-9]+ before the slot" \
+    $make_command -s label-bench LABEL_BENCH_RTL="$work/label_bench/rtl" \
+    LABEL_BENCH_WORK="$work/label_bench/run"
 fi
 
 # SEARCH BENCH

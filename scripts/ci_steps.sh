@@ -68,7 +68,7 @@ step signoff_top both_grades pcl "--only lock,design,bench,coverage,mutants" "--
 # FOUR-STATE RESET CHECK AND OWN BENCHES
 step fourstate make fourstate
 step encoder_bench make encoder-bench
-step label_order_bench make label-order-bench
+step label_bench make label-bench
 step search_bench make search-bench
 step table_bench make table-bench
 

@@ -1,12 +1,13 @@
 `timescale 1ns/1ps
 
-// Bench of the label encoder alone, through its own ports, for the order of
-// keys and register table writes. It is written from the specification
-// (Labels, Table writes) and the interface document (Where requests meet): a
-// key sampled before the write slot sees the old entry and a key after it the
-// new one. No check assumes the encoder's depth: labels and slots are taken
-// in the order that label_valid and label_slot return.
-module pcl_label_order_tb;
+// Bench of the label encoder alone, through its own ports, for trie child
+// addresses and for the order of keys and register table writes. It is
+// written from the specification (Labels, Table writes) and the interface
+// document (Where requests meet): a key sampled before the write slot sees
+// the old entry and a key after it the new one. No check assumes the
+// encoder's depth: labels and slots are taken in the order that label_valid
+// and label_slot return.
+module pcl_label_tb;
 
   // RUN SETTINGS
   string test_name = "entries_behind_keys";
@@ -70,11 +71,19 @@ module pcl_label_order_tb;
   );
 
   // Write selects and table words (specification, Table writes and Labels)
+  localparam logic [4:0] SEL_DA_LEVEL1 = 5'd0;
+  localparam logic [4:0] SEL_SA_LEVEL1 = 5'd4;
   localparam logic [4:0] SEL_DP_COARSE = 5'd8;
   localparam logic [4:0] SEL_SP_COARSE = 5'd9;
   localparam logic [4:0] SEL_DP_FINE   = 5'd10;
   localparam logic [4:0] SEL_SP_FINE   = 5'd11;
   localparam logic [4:0] SEL_PROTOCOL  = 5'd12;
+
+  function automatic logic [63:0] trie_word(bit label_valid, logic [11:0] label, bit child_valid,
+                                            logic [7:0] child_base, logic [7:0] child_lo,
+                                            logic [7:0] child_hi);
+    return {1'b1, label_valid, label, child_valid, child_base, child_lo, child_hi, 25'd0};
+  endfunction
 
   function automatic logic [63:0] coarse_word(bit fine, logic [11:0] label);
     return {32'd0, 1'b1, fine, 18'd0, label};
@@ -119,6 +128,8 @@ module pcl_label_order_tb;
   // Each label_valid and label_slot is queued in the order it leaves the encoder.
   typedef struct {
     bit          slot;
+    logic [11:0] dst;
+    logic [11:0] src;
     logic [11:0] dport;
     logic [11:0] sport;
     logic [3:0]  proto;
@@ -137,7 +148,7 @@ module pcl_label_order_tb;
       if (label_valid === 1'b1 && label_slot === 1'b1)
         fail("label_slot high with label_valid");
       if (label_valid === 1'b1 || label_slot === 1'b1)
-        seen.push_back('{label_slot, label_dport, label_sport, label_proto});
+        seen.push_back('{label_slot, label_dst, label_src, label_dport, label_sport, label_proto});
     end
   end
 
@@ -246,7 +257,62 @@ module pcl_label_order_tb;
       fail($sformatf("%s: %0d keys, a slot count of %0d, %0d keys after", what, keys_before, slots, keys_after));
   endtask
 
+  // One key, with its DA or SA label checked when label_valid returns.
+  task automatic lookup_address(bit source, logic [31:0] address, logic [11:0] want, string what);
+    seen.delete();
+    @(negedge clk);
+    key_valid = 1'b1;
+    key_dst_addr = source ? $urandom : address;
+    key_src_addr = source ? address : $urandom;
+    key_dst_port = 16'($urandom);
+    key_src_port = 16'($urandom);
+    key_protocol = 8'($urandom);
+    @(negedge clk);
+    key_valid = 1'b0;
+    settle();
+    if (seen.size() != 1 || seen[0].slot)
+      fail($sformatf("%s: %0d outputs for one key", what, seen.size()));
+    else if ((source ? seen[0].src : seen[0].dst) !== want)
+      fail($sformatf("%s: label %h, expected %h", what, source ? seen[0].src : seen[0].dst, want));
+  endtask
+
   // TESTS
+  // Child addresses of each trie step. A parent word spans next bytes 0x37
+  // to 0xff from child base 0xe0, and twelve children stand at
+  // (0xe0 + b - 0x37) mod 256 for next bytes b whose difference from
+  // child_lo sets each bit alone or borrows from the high nibble. Only the
+  // children carry labels, so a walk to any other word gives another label.
+  localparam int SPAN_BYTES = 12;
+  localparam logic [7:0] SPAN_NEXT [SPAN_BYTES] = '{8'h37, 8'h38, 8'h39, 8'h3b, 8'h3f, 8'h47, 8'h57,
+                                                   8'h77, 8'hb7, 8'hff, 8'h40, 8'h50};
+  localparam logic [7:0] SPAN_BASE = 8'he0;
+  localparam logic [7:0] SPAN_LO   = 8'h37;
+
+  task automatic run_trie_spans();
+    clear_tables();
+    for (int field = 0; field < 2; field++) begin
+      logic [4:0] level1 = field == 0 ? SEL_DA_LEVEL1 : SEL_SA_LEVEL1;
+      for (int step = 1; step <= 3; step++) begin
+        // first byte 0x11 * step; bytes before the parent's level pass one-word nodes
+        logic [7:0] first = 8'(8'h11 * step);
+        for (int level = 1; level < step; level++)
+          write_table(level1 + 5'(level - 1), level == 1 ? first : 8'(8'h0f + level),
+                      trie_word(1'b0, 12'h0, 1'b1, 8'(8'h10 + level), 8'h5a, 8'h5a));
+        write_table(level1 + 5'(step - 1), step == 1 ? first : 8'(8'h0f + step),
+                    trie_word(1'b0, 12'h0, 1'b1, SPAN_BASE, SPAN_LO, 8'hff));
+        for (int k = 0; k < SPAN_BYTES; k++)
+          write_table(level1 + 5'(step), SPAN_BASE + SPAN_NEXT[k] - SPAN_LO,
+                      trie_word(1'b1, 12'(12'h100 * step + 16 * field + k), 1'b0, 8'h0, 8'h0, 8'h0));
+        for (int k = 0; k < SPAN_BYTES; k++) begin
+          logic [31:0] address = {first, 8'h5a, 8'h5a, 8'h5a};
+          address[31 - 8 * step -: 8] = SPAN_NEXT[k];
+          lookup_address(field[0], address, 12'(12'h100 * step + 16 * field + k),
+                         $sformatf("%s trie step %0d, next byte %h", field == 0 ? "DA" : "SA", step, SPAN_NEXT[k]));
+        end
+      end
+    end
+  endtask
+
   // Fine entry i of each port field holds ports 0x4000 + 8 i to + 3 under a
   // fine coarse word for high byte 0x40. Protocol entry i holds value 0x80 + i.
   function automatic logic [15:0] entry_port(int i);
@@ -292,6 +358,7 @@ module pcl_label_order_tb;
     repeat (4) @(negedge clk);
     case (test_name)
       "entries_behind_keys": run_entries_behind_keys();
+      "trie_spans":          run_trie_spans();
       default: fail({"unknown test ", test_name});
     endcase
     $display("FIGURE cycles %0d", clk_edge);
