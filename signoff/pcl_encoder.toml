@@ -47,6 +47,15 @@ top = "pcl_encoder_tb"
 files = ["tb/pcl_encoder_tb.sv"]
 plusargs = ["+test=tables"]
 
+# A bench of the encoder alone for trie child addresses and for the order of
+# keys and register table writes: a write held behind keys on every edge to
+# each fine entry and protocol entry, where the key just ahead of its slot
+# keeps the old label.
+[[extra_bench]]
+top = "pcl_label_tb"
+files = ["tests/bench/pcl_label_tb.sv"]
+plusargs = ["+test=trie_spans", "+test=entries_behind_keys"]
+
 [power]
 workload = "test=workload"
 from_ns = "window_start_ns"

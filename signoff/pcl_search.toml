@@ -26,6 +26,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by placement"
 
+# A bench of one search pipeline alone, through its own ports: it drops a
+# leaf part by a reset after wr_valid and before its claim, as the top does
+# only with both resets at once, and walks roots and nodes of every field.
+[[extra_bench]]
+top = "pcl_search_tb"
+files = ["tests/bench/pcl_search_tb.sv"]
+plusargs = ["+test=dropped_part", "+test=node_fields"]
+
 [power]
 workload = "test=workload"
 from_ns = "window_start_ns"
