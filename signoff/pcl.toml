@@ -49,6 +49,14 @@ gds = "build/flow/pcl_encoder/final.gds"
 report = "build/signoff/pcl_encoder/report.json"
 lib = { slow = "build/flow/pcl_encoder/pcl_encoder_slow.lib", fast = "build/flow/pcl_encoder/pcl_encoder_fast.lib", typical = "build/flow/pcl_encoder/pcl_encoder_typical.lib" }
 
+# A bench of the top through its ports, for prefix codes that end in each
+# bit of every field in every slot of every unit, and for protocol entries
+# whose value bits are each met at 0 and at 1.
+[[extra_bench]]
+top = "pcl_table_tb"
+files = ["tests/bench/pcl_table_tb.sv"]
+plusargs = ["+test=slot_codes", "+test=protocol_values"]
+
 [power]
 workload = "test=workload"
 from_ns = "window_start_ns"

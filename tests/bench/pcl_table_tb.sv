@@ -450,6 +450,51 @@ module pcl_table_tb;
     end
   endtask
 
+  // PROTOCOL VALUES
+  // Entry i holds a value of its own and label i + 1, in two passes, the
+  // second with every value inverted, so that every value bit of every entry
+  // is met at 0 and at 1. Each value and each value with one bit inverted is
+  // looked up, and the label is told by leaves of exact protocol codes:
+  // labels 0 to 7 in u_search0 (rules 100 to 107) and 8 to 15 in u_search1
+  // (rules 200 to 207).
+  function automatic logic [7:0] protocol_value(int entry, int pass);
+    logic [7:0] value = 8'(37 * entry + 11);
+    return pass == 0 ? value : ~value;
+  endfunction
+
+  function automatic logic [13:0] label_rule(logic [3:0] label);
+    return label < 8 ? 14'(100 + label) : 14'(200 + label - 8);
+  endfunction
+
+  task automatic run_protocol_values();
+    start_up();
+    write_command(LEVEL_ENCODER, SEL_DA_LEVEL1, DA_ADDR[31:24], {64'd0, trie_word(DA_LABEL)});
+    for (int level = 1; level <= 2; level++) begin
+      logic [383:0] leaf = '0;
+      for (int s = 0; s < 8; s++)
+        leaf[48 * s +: 48] = rule_slot(label_rule(4'(8 * (level - 1) + s)), 13'h1000, 13'h1000,
+                                       {4'(8 * (level - 1) + s), 1'b1});
+      write_leaf(level, 8'h10, leaf);
+      open_unit(level);
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < 15; i++)
+        write_command(LEVEL_ENCODER, SEL_PROTOCOL, i, {96'd0, protocol_entry(protocol_value(i, pass), 4'(i + 1))});
+      for (int i = 0; i < 15; i++) begin
+        for (int flip = -1; flip < 8; flip++) begin
+          logic [7:0] value = protocol_value(i, pass) ^ (flip < 0 ? 8'd0 : 8'(1 << flip));
+          logic [3:0] label = 4'd0;
+          for (int e = 14; e >= 0; e--)
+            if (protocol_value(e, pass) == value)
+              label = 4'(e + 1);
+          send_key(DA_ADDR | 32'($urandom_range(0, 24'hffffff)), 16'($urandom), 16'($urandom), value,
+                   1'b1, label_rule(label), $sformatf("protocol %h (pass %0d), label %0d", value, pass, label));
+        end
+        wait_results("protocol values");
+      end
+    end
+  endtask
+
   initial begin : main
     #0;
     fork
@@ -460,7 +505,8 @@ module pcl_table_tb;
     join_none
     $display("run %s, clk %0.3f ns", test_name, period_ns);
     case (test_name)
-      "slot_codes": run_slot_codes();
+      "slot_codes":      run_slot_codes();
+      "protocol_values": run_protocol_values();
       default: fail({"unknown test ", test_name});
     endcase
     $display("FIGURE cycles %0d", clk_edge);
