@@ -288,7 +288,7 @@ of 20 in control logic (bar 14), before our own benches and after them:
      - 19/20
      - 29/30
      - 19/20
-     - ``pcl-default-after``
+     - ``pcl-default-after2``
    * - ``pcl_1250``
      - 1
      - 27/30
@@ -307,9 +307,9 @@ of 20 in control logic (bar 14), before our own benches and after them:
      - 3
      - 29/30
      - 19/20
-     - not rerun
-     -
-     -
+     - 30/30
+     - 19/20
+     - ``pcl-3-after``
    * - ``pcl_search_1250``
      - default
      - 28/30
@@ -370,21 +370,24 @@ of 20 in control logic (bar 14), before our own benches and after them:
 The before column is the run above on commit e000c57, with the locked
 benches alone (at the encoder, ``pcl_tb`` and the encoder bench
 ``pcl_encoder_tb``). The after column is the same command on the
-configuration that runs our benches as extra benches, as committed (the
-runs made while the before runs still read the old configuration took an
-identical copy of it), with ``--out build/mut/LEVEL-DRAW-after``. A draw marked not rerun has only survivors
-that the table below gives as equivalent or out of reach of every input, so
-no bench can change its score. The runs took 10 to 15 minutes each, two
-side by side at ``-j 2``. One run of the top's seed-3 draw ended on a
-SIGTERM during its mutants and was run again from an empty folder.
+configuration that runs our benches as extra benches, as committed, with
+``--out build/mut/LEVEL-DRAW-after``. The after runs made while the before
+runs still read the old configuration took an identical copy of the new
+one. A draw marked not rerun has only survivors that the table below gives
+as equivalent or out of reach of every input, so no bench can change its
+score. The top's default draw was run again once ``pcl_table_tb`` had its
+protocol run (``pcl-default-after2``), and gave the same scores as its first
+after run. The runs took 10 to 19 minutes each, two side by side at
+``-j 2``. One run of the top's seed-3 draw ended on a SIGTERM during its
+mutants and was run again in a new folder.
 
-Survivors over the twelve draws: 30 before, 24 after. Our benches
-catch six of them, one in each of the search's default and seed-1 draws,
-the encoder's seed-2 and seed-3 draws and the top's default and seed-3
-draws. The sign-off command counts an extra bench for coverage and mutants
-only outside a release: with ``--release`` the scores are those of the
-before column at the search and the top, and at the encoder those of
-``pcl_tb`` alone, which the runs' notes give (encoder default 96.7% and
+Survivors over the twelve draws: 30 before, 24 after. Our benches catch six
+of them, one in each of the search's default and seed-1 draws, the
+encoder's seed-2 and seed-3 draws and the top's default and seed-3 draws.
+The sign-off command counts an extra bench for coverage and mutants only
+outside a release. With ``--release`` the scores are those of the before
+column at the search and the top, and at the encoder those of ``pcl_tb``
+alone, which the runs' notes give (all and control: default 96.7% and
 100%, seed 1 96.7% and 95.0%, seed 2 93.3% and 95.0%, seed 3 93.3% and
 100%). Every draw passes both bars either way.
 
