@@ -439,8 +439,7 @@ search, encoder) and seed (d for the default), those of release 1.1 at
        each half's fine label on edge 2, an entry that loads half a cycle
        early gives the key just ahead of its write slot the new label with
        the old bounds (finding S9 of the design review). The ``writes`` run
-       holds fine writes behind keys, but none to this entry whose key
-       reaches it.
+       holds only an SP fine entry's write behind keys, and no DP one.
      - caught by ``pcl_label_tb``, run ``entries_behind_keys`` (a write to
        each fine entry and protocol entry held behind keys on every edge)
    * - ``pcl_prefix_match.sv:15``
@@ -455,8 +454,8 @@ search, encoder) and seed (d for the default), those of release 1.1 at
    * - ``pcl_proto_label.sv:55``
      - value bit 2 of protocol entry 11 stuck at 0 in its compare (2.0
        top 3)
-     - No case holds a value with bit 2 set in entry 11, nor a key one bit
-       away from that entry's value.
+     - No run met entry 11 with a value whose bit 2 is set, or with a key
+       that differs from its value in bit 2 alone.
      - caught by ``pcl_table_tb``, run ``protocol_values`` (every value bit
        of every entry at 0 and at 1, and keys one bit away)
    * - ``pcl_prefix_match.sv:15``, ``:21``
