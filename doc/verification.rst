@@ -293,9 +293,9 @@ of 20 in control logic (bar 14), before our own benches and after them:
      - 1
      - 27/30
      - 20/20
-     - not rerun
-     -
-     -
+     - 27/30
+     - 20/20
+     - ``pcl-1-after``
    * - ``pcl_1250``
      - 2
      - 30/30
@@ -328,9 +328,9 @@ of 20 in control logic (bar 14), before our own benches and after them:
      - 2
      - 27/30
      - 19/20
-     - not rerun
-     -
-     -
+     - 27/30
+     - 19/20
+     - ``pcl_search-2-after``
    * - ``pcl_search_1250``
      - 3
      - 28/30
@@ -375,7 +375,8 @@ configuration that runs our benches as extra benches, as committed, with
 runs still read the old configuration took an identical copy of the new
 one. A draw marked not rerun has only survivors that the table below gives
 as equivalent or out of reach of every input, so no bench can change its
-score. The top's default draw was run again once ``pcl_table_tb`` had its
+score. Two such draws, the top's seed 1 and the search's seed 2, were run
+again all the same, and kept their scores and survivors. The top's default draw was run again once ``pcl_table_tb`` had its
 protocol run (``pcl-default-after2``), and gave the same scores as its first
 after run. The runs took 10 to 19 minutes each, two side by side at
 ``-j 2``. One run of the top's seed-3 draw ended on a SIGTERM during its
