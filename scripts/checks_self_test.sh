@@ -96,6 +96,53 @@ else
     $make_command -s encoder-bench ENCODER_BENCH_RTL="$work/encoder_bench/rtl" ENCODER_BENCH_WORK="$work/encoder_bench/run"
 fi
 
+# LABEL ORDER BENCH
+# The encoder with the clock of every fine DP and SP entry's gate inverted, so
+# that a held write changes the entry half a cycle early, before the key just
+# ahead of its slot has taken the entry's label
+mkdir -p "$work/label_bench/rtl"
+cp rtl/*.sv "$work/label_bench/rtl/"
+sed -i -E 's/^( *)\.clk       \(clk\),$/\1.clk       (!clk),/' "$work/label_bench/rtl/pcl_port_label.sv"
+if [ "$(diff rtl/pcl_port_label.sv "$work/label_bench/rtl/pcl_port_label.sv" | grep -c '^>')" != 1 ]; then
+  echo "FAULT label_bench: not exactly one entry gate clock to change in rtl/pcl_port_label.sv"
+  failures=$((failures + 1))
+else
+  expect_fault label_bench "BENCH FAIL DP fine entry 0: key [0-9]+ before the slot" \
+    $make_command -s label-bench LABEL_BENCH_RTL="$work/label_bench/rtl" \
+    LABEL_BENCH_WORK="$work/label_bench/run"
+fi
+
+# SEARCH BENCH
+# The search pipeline with leaf part 0 loaded whenever the command register
+# holds a part-0 command, not at its claim; no input of the top's own bench
+# told it from the design
+mkdir -p "$work/search_bench/rtl"
+cp rtl/*.sv "$work/search_bench/rtl/"
+sed -i -E 's/\|\| \(write_claim_e15 && command_sel == SELECT_PART0\)/|| (command_sel == SELECT_PART0)/' \
+  "$work/search_bench/rtl/pcl_leaf_stage.sv"
+if [ "$(diff rtl/pcl_leaf_stage.sv "$work/search_bench/rtl/pcl_leaf_stage.sv" | grep -c '^>')" != 1 ]; then
+  echo "FAULT search_bench: not exactly one part-0 load to change in rtl/pcl_leaf_stage.sv"
+  failures=$((failures + 1))
+else
+  expect_fault search_bench "BENCH FAIL leaf rewritten by parts 1 and 2 alone" \
+    $make_command -s search-bench SEARCH_BENCH_RTL="$work/search_bench/rtl" SEARCH_BENCH_WORK="$work/search_bench/run"
+fi
+
+# TABLE BENCH
+# Every prefix code with its label bit ignored where the code's last 1 is
+# that bit, as a care term that leaves out one code bit would do
+mkdir -p "$work/table_bench/rtl"
+cp rtl/*.sv "$work/table_bench/rtl/"
+sed -i -E 's/^( *)assign care\[i\] = \|code\[i:0\];$/\1assign care[i] = |code[i:0] \&\& code[i:0] != (1 << i);/' \
+  "$work/table_bench/rtl/pcl_prefix_match.sv"
+if [ "$(diff rtl/pcl_prefix_match.sv "$work/table_bench/rtl/pcl_prefix_match.sv" | grep -c '^>')" != 1 ]; then
+  echo "FAULT table_bench: not exactly one care term to change in rtl/pcl_prefix_match.sv"
+  failures=$((failures + 1))
+else
+  expect_fault table_bench "BENCH FAIL level 1, codes from bit" \
+    $make_command -s table-bench TABLE_BENCH_RTL="$work/table_bench/rtl" TABLE_BENCH_WORK="$work/table_bench/run"
+fi
+
 # FLAT TIMING
 # The top's functional SDC with the core clock at 300 ps at both grades
 mkdir -p "$work/flat/sdc"
