@@ -2,7 +2,8 @@ Integration notes
 =================
 
 Murrelet-PCL is a hard block of 703.350 x 140.670 um that the switch places
-32 times, once per 400 Gb/s port. It sits in a strip between the parser to
+once per port: 32 times for 400 Gb/s ports at the 1.06 GHz grade, or 16
+times for 800 Gb/s ports at the 1.25 GHz grade, with the same layout. It sits in a strip between the parser to
 the north and the match-action stage to the south. Keys enter on the north
 edge, results leave on the south edge, and the control port, clocks, resets
 and scan pins are on the west end. These notes are for the engineer who
@@ -135,8 +136,8 @@ of its rail, so a rail is fed every 43.2 um along the strip and every
 apart along its strap. That gives 48 VDD bumps and 51 VSS bumps.
 
 The limit of 3% per rail is shared between the levels, since their drops
-add: 1.0% inside each partition and 2.0% at the top (*Floorplan and
-clocking*, section Power).
+add: 1.0% inside each partition and 2.0% at the top at 1.06 GHz, and 0.5%
+and 2.5% at 1.25 GHz (*Floorplan and clocking*, section Power).
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +183,7 @@ Clocks
      - what it clocks
    * - ``clk``
      - ``clk``
-     - 943 ps (1.06 GHz)
+     - 943 ps (1.06 GHz) or 800 ps (1.25 GHz)
      - 10 ns (100 MHz)
      - the lookup pipeline in every level, the write path's core side and
        scan chains 0 to 3
