@@ -143,29 +143,34 @@ and 2.5% at 1.25 GHz (*Floorplan and clocking*, section Power).
    :header-rows: 1
 
    * - level
-     - static drop, VDD
+     - 1.06 GHz, VDD and VSS
      - limit
-     - run
+     - 1.25 GHz, VDD and VSS
+     - limit
    * - ``pcl_search``
-     - 0.21%
+     - 0.36%, 0.38%
      - 1.0%
-     - release run, ``ir``
+     - 0.42%, 0.45%
+     - 0.5%
    * - ``pcl_encoder``
-     - 0.25% (0.27% on VSS)
+     - 0.40%, 0.42%
      - 1.0%
-     - release run, ``ir``
+     - 0.47%, 0.49%
+     - 0.5%
    * - ``pcl`` own
-     - 1.59% (1.72% on VSS)
+     - 1.61%, 1.74%
      - 2.0%
-     - release run, ``ir``
+     - 1.88%, 2.04%
+     - 2.5%
 
-The top's worst point is at the centre of ``u_encoder``'s M6 pins, where
+The figures are the ``ir`` checks of the release run of release 2.0. The
+top's worst point is at the centre of ``u_encoder``'s M6 pins, where
 the sign-off solver feeds the partition's whole current (*Static IR drop of
-the top*, ``runs/top-ir.rst``). There the block takes 1.72% + 0.27% = 1.99%
-of the supply on VSS, so the chip's grid between its bumps and the block's
-M9 straps may add up to 1.01% (7.1 mV at the typical 0.70 V). This is
-derived from the release run's figures and the modeled bumps, not measured
-at the chip.
+the top*, ``runs/top-ir.rst``). There the block takes 2.04% + 0.49% = 2.53%
+of the supply on VSS at 1.25 GHz (1.74% + 0.42% = 2.16% at 1.06 GHz), so
+the chip's grid between its bumps and the block's M9 straps may add up to
+0.47% (3.3 mV at the typical 0.70 V) at 1.25 GHz. This is derived from the
+release run's figures and the modeled bumps, not measured at the chip.
 
 The same run gives the block 134.9 mW at its workload, 122.6 mW of it in
 the five partitions.

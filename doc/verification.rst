@@ -106,8 +106,10 @@ to fail on a bad input (``make checks-self-test``):
   The top's drop and the worst partition's drop on each rail add to at most
   3%.
 - ``make check-pins-pcl`` holds the routed top's pins to the frozen edge
-  assignment, each edge's pin count and each pin's layer. Its bad input
-  (a pin moved to another edge) is in ``make handoff-self-test``.
+  assignment, each edge's pin count and each pin's layer, and every pin to
+  the shape, layer and position of release 1.1. Its bad inputs are a pin
+  moved to another edge (``make handoff-self-test``) and ``key_valid``
+  moved 1 um along its edge (``make checks-self-test``).
 
 - ``make encoder-bench`` runs the bench of the encoder alone
   (``tb/pcl_encoder_tb.sv``) in the four-state simulator. It drives the
