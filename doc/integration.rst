@@ -204,8 +204,8 @@ In ``shift`` both clocks come from the tester and ``scan_en`` is high.
 Every port budget counts from the mean clock arrival at the top's own port
 registers, not from the clock pin. The written SDCs carry this as a
 reference register for each clock, the one nearest the mean at both
-corners (``u_write_path.g_search[3].bus_stage3_search_data[1]`` for
-``clk`` and ``u_ahb_regs.g_wdata[1].value[19]`` for ``hclk``). The chip's
+corners (``u_tag_delay.valid[2]`` for ``clk`` and
+``u_ahb_regs.g_wdata[2].value[31]`` for ``hclk``, the same at both grades). The chip's
 tree must therefore treat the block's clock pins as pins with the
 insertion delays below, and balance them against the parser's and the
 match-action stage's registers.
@@ -219,23 +219,24 @@ match-action stage's registers.
      - ``hclk`` SS
      - ``hclk`` FF
    * - mean arrival at the top's port registers
-     - 533.2
-     - 330.2
-     - 164.8
-     - 96.6
+     - 540.8
+     - 329.2
+     - 128.4
+     - 70.3
    * - spread of the top's registers, min to max
-     - 503.1 to 549.3
-     - 302.9 to 342.5
+     - 527.0 to 566.0
+     - 316.5 to 345.9
      -
      -
    * - timing view, ``min_clock_tree_path`` / ``max_clock_tree_path``
-     - 410 / 578
-     - 251 / 361
-     - 132 / 157
-     - 81 / 94
+     - 417 / 575
+     - 260 / 348
+     - 93 / 121
+     - 55 / 70
 
 The arrivals are from ``make clock-report`` (``reports/clock_flat.rpt`` of
-the top), midway between early and late, with the SDC's ``BUFx4`` driving
+the top) on a build of commit c2adb39 whose DEFs equal the release run's,
+midway between early and late, with the SDC's ``BUFx4`` driving
 the clock pin. The view's figures are its own arcs at the fastest clock
 slew of their table.
 
