@@ -11,17 +11,26 @@ places the copies and times and powers them at the chip. The block's
 function and registers are in the specification and in *Murrelet-PCL
 interface*.
 
-Unless a figure names another run, it is from release 1.1: the clean-checkout
-``make signoff`` and ``make handoff`` of *Release 1.1*
-(``runs/release-1.1.rst``). The timing figures are at the slow corner
+Unless a figure names another run, it is from release 2.0: the clean-checkout
+``make signoff`` and ``make handoff`` of commit c2adb39 in *Release 2.0*
+(``runs/release-2.0.rst``). The timing figures are at the slow corner
 (SS, 0.63 V, 100 C) for setup and at the slow and fast corners for hold,
 with the derates and uncertainties of the block's own SDC.
 
 Hand-off
 --------
 
-``make handoff`` writes ``build/handoff`` with a list of its files
-(``FILES``) and their checksums (``SHA256SUMS``).
+``make handoff`` writes ``build/handoff`` with a list of its files and
+their sizes (``FILES``) and their checksums (``SHA256SUMS``). In release 2.0
+it holds 48 files, the 46 that ``FILES`` lists with ``FILES`` itself and
+``SHA256SUMS``, which covers every file but itself. One layout serves both
+grades, so the folder has one GDS, one set of abstracts, netlists,
+parasitics and timing views, and the SDCs of each grade in a folder of
+their own.
+
+The figures of this section and of the sections Port timing and Spare
+cells are from ``make handoff`` on the same build as in section Clocks, of
+commit c2adb39 with DEFs equal to the release run's.
 
 .. list-table::
    :header-rows: 1
@@ -36,22 +45,28 @@ Hand-off
        abstracts
    * - ``lib``
      - timing views of ``pcl`` and of both partitions at ``slow``, ``fast``
-       and ``typical``
+       and ``typical``, written with the 1.25 GHz functional SDC, the grade
+       that the layout is closed at
    * - ``netlist``
      - each level's routed netlist (``pcl.v``, ``pcl_search.v``,
        ``pcl_encoder.v``) and all three in one file (``pcl_all_levels.v``)
    * - ``spef``
      - parasitics of every level at ``slow``, ``fast`` and ``typical``, the
        corners that sign-off reads
-   * - ``sdc``
-     - each level's SDC in the modes ``func`` and ``shift``, written by the
-       timer with every value resolved
+   * - ``sdc/1060``, ``sdc/1250``
+     - each level's SDC in the modes ``func`` and ``shift`` at 1.06 GHz and
+       at 1.25 GHz, written by the timer with every value resolved
    * - ``reports``
-     - the checks below, as they ran for this hand-off
+     - the checks below as they ran for this hand-off, which are the routed
+       top against its frozen pins (``pin_check.txt``), the read-back of
+       each grade's SDCs (``sdc_read_back_1060.txt``,
+       ``sdc_read_back_1250.txt``) and the top's views against flat timing
+       (``view_ports.rst``)
    * - top folder
-     - the pin map (``pinmap.rst``, ``pinmap.csv``), the partitions'
-       budgets with their flat figures (``budgets.rst``) and the list of
-       spare cells (``spares.csv``)
+     - the pin map with both grades' budgets (``pinmap.rst``,
+       ``pinmap.csv``), the partitions' budgets with their flat figures at
+       both grades (``budgets.rst``), the list of spare cells
+       (``spares.csv``), ``FILES`` and ``SHA256SUMS``
 
 Each corner's timing view is written in a session of its own, from the
 functional SDC without its ``set_driving_cell`` lines, so that the chip's
@@ -67,8 +82,9 @@ sign-off installation. Each was read back in ``sta`` at the slow and fast
 corners with no message, at each grade (``reports/sdc_read_back_1060.txt``
 and ``reports/sdc_read_back_1250.txt``). In ``shift`` a
 plain timer passes no clock through a clock gate whose test enable is held
-high, so the registers behind the gates show as unconstrained there (7,233
-endpoints at the top). Sign-off times them.
+high, so the registers behind the gates show as unconstrained there (8,252
+endpoints at the top, 6,997 in the encoder and 395 in the search, the same
+at both grades). Sign-off times them.
 
 Outline and placement
 ---------------------
@@ -281,7 +297,13 @@ Port timing
 -----------
 
 The budgets are external delays counted from the mean clock arrival above.
-They are the specification's, and the pin map lists them for each pin.
+The table gives them as the written SDCs of each grade set them
+(``sdc/1060`` and ``sdc/1250``), and the pin map lists them for each pin at
+both grades. The key and result budgets are those of *Murrelet-PCL
+interface* (section Top-level ports). Every ``clk`` budget but the scan
+budgets of ``shift`` scales with the period, so keys and results keep 40.3%
+and 45.1% of it at either grade. The ``hclk`` budgets are the same at both
+grades.
 
 .. list-table::
    :header-rows: 1
@@ -289,26 +311,36 @@ They are the specification's, and the pin map lists them for each pin.
    * - interface
      - pins
      - clock
-     - ``func`` max / min (ps)
-     - ``shift`` max / min (ps)
+     - 1.06 GHz ``func`` max / min (ps)
+     - 1.06 GHz ``shift`` max / min (ps)
+     - 1.25 GHz ``func`` max / min (ps)
+     - 1.25 GHz ``shift`` max / min (ps)
    * - keys
      - ``key_*``
      - ``clk``
      - 380 / 0
      - 380 / 0
+     - 322 / 0
+     - 322 / 0
    * - results
      - ``result_*``
      - ``clk``
      - 425 / 0
      - 425 / 0
+     - 361 / 0
+     - 361 / 0
    * - core reset
      - ``rst_n``
      - ``clk``
      - 380 / 0
      - 380 / 0
+     - 322 / 0
+     - 322 / 0
    * - AHB-Lite
      - ``ahb_*``, ``hresetn``
      - ``hclk``
+     - 1100 / 0
+     - 1100 / 0
      - 1100 / 0
      - 1100 / 0
    * - scan, chains 0 to 3
@@ -316,9 +348,13 @@ They are the specification's, and the pin map lists them for each pin.
      - ``clk``
      - 190 / 0
      - 4000 / 0
+     - 160 / 0
+     - 4000 / 0
    * - scan, chain 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``hclk``
+     - 400 / 0
+     - 4000 / 0
      - 400 / 0
      - 4000 / 0
    * - scan enable
@@ -326,23 +362,33 @@ They are the specification's, and the pin map lists them for each pin.
      - ``clk`` and ``hclk``
      - 190 / 0 and 400 / 0, held at 0
      - 4000 / 0, held at 1
+     - 160 / 0 and 400 / 0, held at 0
+     - 4000 / 0, held at 1
 
 A chip timer that reads the ``pcl`` view counts from the clock pin instead.
 ``reports/view_ports.rst`` gives the slack of every port in that form, with
 the budgets above taken from the clock pin, for the view and for the flat
-design. At SS, for example, the key fields show +710.8 ps of setup slack and
--401.3 ps of hold slack flat, and the results -252.9 ps and +607.6 ps. Moved
-by the mean arrival of 533.2 ps, they come back to the budget's terms. The
-view agrees with flat timing within 8.1 ps at every port and corner
-(``make port-compare``, which fails beyond 10 ps). ``scan_en`` is left out
-of that comparison, because the view keeps an arc that the functional
-mode's case analysis disables inside the block.
+design. The report is at 1.25 GHz only, the grade that the layout is closed
+at, since the hand-off times the views with the 1.25 GHz functional SDC
+alone. No comparison at 1.06 GHz was run. At SS, for example, the key
+fields show +648.8 ps of setup slack and -400.1 ps of hold slack flat, and
+the results -413.6 ps and +675.4 ps. Moved by the mean arrival of 540.8 ps,
+they come back to the budget's terms. The view agrees with flat timing
+within 5.1 ps at every port and corner, the largest difference being the
+setup of ``key_src_port[10]`` at SS (``make port-compare``, which fails
+beyond 10 ps). ``scan_en`` is left out of that comparison, because the view
+keeps an arc that the functional mode's case analysis disables inside the
+block.
 
 Note that the view's setup and hold arcs already carry the block's 5% cell
 and wire derates, while its clock-to-output arcs are written without them.
 With 5% derates on cells and wires at the chip, as in the comparison, the
 clock-to-output arcs take them and the view matches the flat design.
-Without them the results' clock-to-output reads about 35 ps short at SS.
+Without them the results' clock-to-output reads about 40 ps short at SS, at
+either grade. That is the 5% late derate on the results' flat
+clock-to-output of about 825 ps, which we derived from their flat setup
+slack in the comparison above. The view was not timed without derates on
+the release 2.0 layout.
 
 Scan
 ----
@@ -363,29 +409,31 @@ once for each flip-flop it passes.
      - shift at 100 MHz (us)
    * - 0
      - ``clk``
-     - 3,068
-     - 30.7
+     - 3,295
+     - 33.0
    * - 1
      - ``clk``
-     - 3,084
-     - 30.8
+     - 3,321
+     - 33.2
    * - 2
      - ``clk``
-     - 3,075
-     - 30.8
+     - 3,309
+     - 33.1
    * - 3
      - ``clk``
-     - 3,089
-     - 30.9
+     - 3,334
+     - 33.3
    * - 4
      - ``hclk``
      - 167
      - 1.7
 
-The lengths are from the chain maps of the routed levels
-(``scan_chains.txt`` of each level, 265 flip-flops a chain in each search
-pipeline and 1,107 or 1,108 in the encoder). ``make scan-sim`` shifts
-patterns through every chain of each level.
+The lengths are from the chain maps of the routed levels in the release run
+(``scan_chains.txt`` of each level). A chain holds 268 or 269 flip-flops in
+each search pipeline, 1,136 or 1,137 in the encoder and 1,087 to 1,121 of
+the top's own, and chain 4 the top's 167 ``hclk`` flip-flops. The shift
+time is the same at both grades, since both clocks shift at 100 MHz.
+``make scan-sim`` shifts patterns through every chain of each level.
 
 Spare cells
 -----------
