@@ -188,8 +188,11 @@ the chip's grid between its bumps and the block's M9 straps may add up to
 0.47% (3.3 mV at the typical 0.70 V) at 1.25 GHz. This is derived from the
 release run's figures and the modeled bumps, not measured at the chip.
 
-The same run gives the block 134.9 mW at its workload, 122.6 mW of it in
-the five partitions.
+The same run gives the block 136.4 mW at its workload at 1.06 GHz and
+160.6 mW at 1.25 GHz (``power`` checks of ``pcl`` and ``pcl_1250``, at TT).
+Of that, 123.4 mW and 145.4 mW are in the five partitions, each counted
+with the power of its own run (21.96 and 25.90 mW a search pipeline, 35.61
+and 41.74 mW the encoder).
 
 Clocks
 ------
