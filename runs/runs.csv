@@ -56,3 +56,9 @@ speed-grade-layout,e000c57,pcl_search,final,22.1,0,5.5,0,0,,first 800 ps layout 
 speed-grade-layout,e000c57,pcl_encoder,final,3.7,0,4.3,0,0,,first 800 ps layout; flow extraction; 13630 cells; SLVT 0.7%; utilization 55.8%; 679 hold buffers; west channel unused
 speed-grade-layout,e000c57,pcl,eco,26.5,0,8.1,261,0,,first 800 ps layout; global route -5.8 ps; ECO took out 34 hold buffers; 16938 cells; SLVT 11.6%; utilization 83.8%; 261 gcell edges over the adjusted capacity and none short of tracks
 speed-grade-layout,e000c57,pcl,flat,22.1,0,7.9,,,,flat timing at 800 ps of the routed levels (make flat-timing): met in both modes at both grades; keys into the encoder +68.0 ps setup and +38.7 ps hold at FF; every flat figure within its budget
+release-2.0,c2adb39,pcl_search,signoff,39.9,0,8.1,0,0,,release run (clean checkout B: make signoff with --record): SIGNOFF PASS 27 checks at 1.06 GHz; pcl_search_1250 SIGNOFF PASS 27 checks (setup +39.9 ps at 800 ps); IR 0.38% and 0.45%; 4837 cells; 561 hold buffers
+release-2.0,c2adb39,pcl_encoder,signoff,20.0,0,3.9,0,0,,release run: SIGNOFF PASS 27 checks at 1.06 GHz; pcl_encoder_1250 SIGNOFF PASS 27 checks (setup +7.8 ps at 800 ps); IR 0.42% and 0.49%; 13630 cells
+release-2.0,c2adb39,pcl,signoff,108.5,0,4.3,0,0,,release run: SIGNOFF PASS 29 checks at 1.06 GHz; pcl_1250 SIGNOFF PASS 29 checks (setup +23.5 ps at 800 ps); IR 1.74% and 2.04% VSS; 160.6 mW at 1.25 GHz; every own check passed at both grades; checks-self-test 16 of 16; 176 min
+release-2.0-bars,c2adb39,pcl_search,signoff,39.9,0,8.1,0,0,,signoff run --release in clean checkout D at both grades: SIGNOFF PASS 28 checks each
+release-2.0-bars,c2adb39,pcl_encoder,signoff,20.0,0,3.9,0,0,,signoff run --release in checkout D at both grades: SIGNOFF PASS 28 checks each
+release-2.0-bars,c2adb39,pcl,signoff,108.5,0,4.3,0,0,,signoff run --release in checkout D at both grades: SIGNOFF PASS 30 checks each (78 and 79 min)
