@@ -1,166 +1,219 @@
 # Murrelet-PCL
 
-Murrelet-PCL is the five-tuple packet classifier of a 12.8 Tb/s switch, one
-instance per 400 Gb/s port. It takes one IPv4 five-tuple per cycle at 1.06 GHz
-on ASAP7 and returns the matching rule with the smallest ID 20 cycles later.
-A label encoder turns the addresses, ports and protocol into prefix labels,
-four identical search pipelines and a short all-wildcard tree search them in
-parallel, and a resolver merges the five answers. Tables are written over
-AHB-Lite in idle lookup cycles. The design has a top level and two hardened
-partitions, the encoder (placed once) and the search pipeline (placed four
-times), with 32 SRAM macros.
+Murrelet-PCL is the five-tuple packet classifier of a 12.8 Tb/s switch. It
+takes one IPv4 five-tuple per cycle on ASAP7 and returns the matching rule
+with the smallest ID 21 cycles later. One layout serves two speed grades:
+1.06 GHz, one instance per 400 Gb/s port, and 1.25 GHz, one instance per
+800 Gb/s port. A label encoder turns the addresses, ports and protocol into
+prefix labels, four identical search pipelines and a short all-wildcard tree
+search them in parallel, and a resolver merges the five answers. Tables are
+written over AHB-Lite in idle lookup cycles. The design has a top level and
+two hardened partitions, the encoder (placed once) and the search pipeline
+(placed four times), with 32 SRAM macros.
 
 ![Routed strip](doc/images/pcl_routed.png)
 
-The assembled top of release 1.1 after routing, west to east: control
+The assembled top of release 2.0 after routing, west to east: control
 column, `u_search0`, `u_search1`, `u_encoder`, top column, `u_search2`,
 `u_search3`, over the south band. The strip is 703.35 x 140.67 um.
 
+## Release 2.0
+
+**Release 2.0 is signed off at both grades.** One `make signoff` on a clean
+checkout of commit c2adb39 gave SIGNOFF PASS at `pcl_search`,
+`pcl_encoder`, `pcl`, `pcl_search_1250`, `pcl_encoder_1250` and
+`pcl_1250`, and every own check passed at both grades. Nothing is pending
+(`signoff/pending` is empty), the locked limits and
+testbench are unchanged (`signoff lock`), and `signoff run --release`
+passed at all six configurations on a second clean checkout of the same
+commit.
+
+Release 2.0 is commit c2adb39. It keeps the outline, every top pin's shape,
+layer and position, the routing layers, the partitioning, the 32 macros,
+the function and the reference model of release 1.1, and adds the 1.25 GHz
+grade:
+
+- A 21-cycle pipeline that meets 800 ps at every level: each path that
+  800 ps broke was split inside its cycle (registered key compares, child
+  addresses formed in the cycle that reads the child, split fine-port and
+  protocol compares, a one-hot top-tree node select, doubled resolver ID
+  registers), and one cycle was added, a band register stage on the labels
+  (specification, section Registers of the 1.25 GHz pipeline).
+- Constraints of every level and mode for both grades, chosen by
+  `SPEED_GRADE`, with the partitions' budgets at 1.25 GHz set from flat
+  timing of the 800 ps layouts (doc/budgets.rst gives both grades with the
+  flat figure beside each budget).
+- Six sign-off configurations: `pcl`, `pcl_encoder` and `pcl_search` at
+  1.06 GHz against the released limits, and `pcl_1250`,
+  `pcl_encoder_1250` and `pcl_search_1250` against the new ones, on the same
+  GDS, netlists and SPEF.
+- A hand-off by grade: SDC of every level and mode under `sdc/1060` and
+  `sdc/1250`, each read back in a plain timer, the budget page of both
+  grades, and the pin map with both grades' budgets.
+- Every top pin drawn at its release 1.1 shape, layer and position, and held
+  there by `make check-pins-pcl`.
+
+The records are runs/speed-grade-first.rst (release 1.1 timed at 800 ps),
+runs/speed-grade-layout.rst (the 800 ps layouts) and runs/release-2.0.rst
+(the release runs). The design review's table (doc/design_review.rst) holds
+S1 and S2 from the plan of the grade and S3 to S9 from the review of the new
+pipeline, each with its run.
+
 ## Targets and results
 
-Every figure is from the release run of release 1.1: one `make signoff` on
-a clean checkout of commit b9ad29a with `build/` empty, which rebuilt every
-level from its sources to GDS, ran the `signoff` command whole on each level
-with `--record` and then every own check (runs/release-1.1.rst). Figures of
-other runs name them.
+Every figure is from the release run of release 2.0 unless it names another:
+one `make signoff` on a clean checkout of commit c2adb39 with `build/`
+empty, which rebuilt every level to GDS, ran the `signoff` command whole at
+all six configurations with `--record` and then every own check at both
+grades (runs/release-2.0.rst). Setup is at SS with 5% OCV and 28 ps of
+uncertainty, hold at SS and FF.
+
+### 1.06 GHz grade
 
 | target | limit | result | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | search, encoder and top: SIGNOFF PASS | release run |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at `pcl_search`, `pcl_encoder` and `pcl` | release run, configurations `pcl_search`, `pcl_encoder`, `pcl` |
 | throughput | 1,060 lookups/us | 1,060.4 lookups/us (4,096 keys back to back) | release run, `bench` |
-| latency, key to result | at most 29 cycles | 20 cycles | release run, `bench` |
-| core clock setup at SS, 5% OCV | 943 ps, no negative slack | search +28.6 ps, encoder +38.8 ps, top +107.3 ps | release run, `slack` |
-| hold at SS and FF | no negative slack | search +4.1 ps, encoder +8.5 ps, top +10.3 ps (at FF) | release run, `slack` |
-| flat timing, every level with SPEF | no negative slack, every port within its budget | setup +68.2 ps, hold +7.9 ps; every port within budget | release run, `make flat-timing`, doc/budgets.rst |
-| static IR drop | 1.0% per partition, 2.0% top, 3% in all | search 0.21%, encoder 0.27% (worst rail), top 1.59% VDD and 1.72% VSS | release run, `ir` |
-| clock slew at TT | at most 60 ps | search 25.5 ps, encoder 22.9 ps, top 34.0 ps | release run, `clocks` |
-| partition utilization | 54% +-2.0 | search 54.2% placed, 54.6% routed; encoder 54.5% and 55.4% | release run, flow reports |
-| outline | 5:1, 98,940 um2 | 703.35 x 140.67 um (5.00:1), 98,940.2 um2 | release run, `goals` |
-| SLVT share | at most 35% of cells | search 0.4%, encoder 0.1%, top 3.9% | release run, `make own-checks` |
-| power, workload | | search 21.9 mW, encoder 35.2 mW, whole block 134.9 mW | release run, `power` |
-| coverage | 90% of lines and branches | top 99.6% and 98.6%, search 99.5% and 98.8%, encoder 100% | release run, `coverage` |
-| mutants, default draw | 85% of 30, 70% of 20 in control | top 29 and 18, search 28 and 16, encoder 29 and 20 | release run, `mutants` |
-| mutants, seeds 1 to 3 | the same bars | every draw at every level passes; lowest 27 of 30 and 19 of 20 | mutant runs on the bench of 286b5d3, and of b9ad29a at the encoder (runs/release-1.1.rst) |
-| cells, synthesis | at most 22,000 / 7,000 / 17,000 (encoder, search, top) | encoder 10,872, search 3,451, top 8,479 | release run, `size` |
-| spare cells | about 1% of each level's cells | search 36, encoder 110, top 84 | release run, `make handoff` (`spares.csv`) |
-| hand-off checksums | equal on two clean builds of one commit | all 40 files equal | two clean checkouts of b9ad29a, and two of 286b5d3, `make handoff` |
+| latency, key to result | at most 29 cycles | 21 cycles | release run, `bench` |
+| core clock setup at SS, 5% OCV | 943 ps, no negative slack | search +39.9 ps, encoder +20.0 ps, top +108.5 ps | release run, `slack` |
+| hold at SS and FF | no negative slack | search +8.1 ps, encoder +3.9 ps, top +4.3 ps | release run, `slack` |
+| flat timing, every level with SPEF | no negative slack, every port within its budget | setup +161.7 ps, hold +6.1 ps; every flat figure within its budget | release run, `make flat-timing`, doc/budgets.rst |
+| static IR drop, worst rail | 1.0% per partition, 2.0% top, 3% in all | search 0.38%, encoder 0.42%, top 1.61% VDD and 1.74% VSS | release run, `ir`, `make own-checks` |
+| clock slew at TT | at most 60 ps | search 26.7 ps, encoder 25.6 ps, top 26.8 ps | release run, `clocks` |
+| power, workload | | search 22.0 mW, encoder 35.6 mW, whole block 136.4 mW | release run, `power` |
+| coverage | 90% of lines and branches | top 99.6% and 98.6%, search 99.5% and 98.7%, encoder 100% and 100% | release run, `coverage` |
+| mutants, default draw | 26 of 30, 14 of 20 in control | top 28 and 19, search 28 and 17, encoder 29 and 20 | release run, `mutants` |
+
+### 1.25 GHz grade
+
+| target | limit | result | run |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at `pcl_search_1250`, `pcl_encoder_1250` and `pcl_1250` | release run, configurations `pcl_search_1250`, `pcl_encoder_1250`, `pcl_1250` |
+| throughput | 1,250 lookups/us | 1,250.0 lookups/us (4,096 keys back to back) | release run, `bench` |
+| latency, key to result | at most 29 cycles | 21 cycles | release run, `bench` |
+| core clock setup at SS, 5% OCV | 800 ps, no negative slack | search +39.9 ps, encoder +7.8 ps, top +23.5 ps | release run, `slack` |
+| hold at SS and FF | no negative slack | search +8.1 ps, encoder +3.9 ps, top +4.3 ps | release run, `slack` |
+| flat timing, every level with SPEF | no negative slack, every port within its budget | setup +25.2 ps, hold +6.1 ps; keys into the encoder +83.0 ps and +45.5 ps; every flat figure within its budget | release run, `make flat-timing`, doc/budgets.rst |
+| static IR drop, worst rail | 0.5% per partition, 2.5% top, 3% in all | search 0.45%, encoder 0.49%, top 1.88% VDD and 2.04% VSS | release run, `ir`, `make own-checks` |
+| clock slew at TT | at most 60 ps | search 26.7 ps, encoder 25.6 ps, top 26.8 ps | release run, `clocks` |
+| power, workload | | search 25.9 mW, encoder 41.7 mW, whole block 160.6 mW | release run, `power` |
+| coverage | 90% of lines and branches | top 99.6% and 98.6%, search 99.5% and 98.7%, encoder 100% and 100% | release run, `coverage` |
+| mutants, default draw | 26 of 30, 14 of 20 in control | top 28 and 19, search 28 and 17, encoder 29 and 20 | release run, `mutants` |
+
+### Both grades
+
+| target | limit | result | run |
+|---|---|---|---|
+| partition utilization | 54% +-2.0 | search 54.6% routed, encoder 55.8% | release run, `placement` |
+| outline | 5:1, 98,940 um2 | 703.35 x 140.67 um, 98,940.2 um2 | release run, `goals` |
+| top pins | as released | all 262 signal pins at their release 1.1 shape, layer and position | release run, `make check-pins-pcl` |
+| SLVT share | at most 35% of cells | search 1.4%, encoder 0.7%, top 11.4% | release run, `make own-checks` |
+| cells, synthesis | at most 22,000 / 7,000 / 17,000 (encoder, search, top) | encoder 10,888, search 3,471, top 9,985 | release run, `size` |
+| mutants, seeds 1 to 3 | the same bars | every draw at every level passes at 1.25 GHz; lowest 27 of 30 and 17 of 20 with the locked benches | mutant runs of commit e000c57 (doc/verification.rst, section Mutants) |
+| spare cells | about 1% of each level's cells | search 36, encoder 110, top 84, each with its tie cells | release run, `make handoff` (`spares.csv`) |
+| hand-off checksums | equal on two clean builds of one commit | all 47 files equal (`SHA256SUMS` 67591553...4108b1) | checkouts B and D of c2adb39, `make handoff` |
 
 Every figure on a path through an SRAM rests on the fakeram timing views,
 which are typical only, so it is an estimate. The power and IR figures rest
-on the modeled bump array and fixed macro powers.
+on the modeled bump array and the specification's macro powers.
 
-## Release 1.1
+## Closed and open
 
-**Release 1.1 is signed off.** One `make signoff` on a clean checkout of
-commit b9ad29a gave SIGNOFF PASS at `pcl_search`, `pcl_encoder` and `pcl`,
-and every own check passed. Nothing is pending (`signoff/pending` is
-empty), and `signoff run --release` passed at every level on a second clean
-checkout of the same commit. The hand-off (`make handoff`) is described in
-doc/integration.rst. The records are runs/release-1.1.rst and
-runs/spares.rst. A first release run, of commit 286b5d3, passed the same
-way; commit b9ad29a adds the bench of the encoder alone and changes no
-RTL, constraint or layout script, and its run gave the same layouts,
-hand-off checksums and recorded figures.
+Closed, each with its run in runs/release-2.0.rst:
 
-Release 1.1 keeps the function, the RTL (frozen at commit 9a2bc25), the
-outline, every pin's edge and layer, and every locked limit of release 1.0.
-It adds:
-
-- Spare cells at every level for metal-only changes, in clusters beside the
-  logic that a change would most likely touch, listed in the hand-off
-  (doc/floorplan.rst, section Spare cells, and doc/integration.rst).
-- A testbench that takes the key-to-result latency from one value,
-  `tests/cases/latency.txt`, so that a change of the pipeline depth edits
-  the specification, the RTL and that file, and not the testbench.
-- Tests for the mutants that survived the default draw and seeds 1 to 3 at
-  every level, and a bench of the encoder alone (`tb/pcl_encoder_tb.sv`,
-  `make encoder-bench`) for the one survivor that no input of the top
-  reaches. The 27 that no test catches are each given a reason in
-  doc/verification.rst (section Mutants).
-- GDS streamed without time stamps, so that two clean builds of one commit
-  give the same checksum for every hand-off file.
-- At the top, delay buffers on paths from input ports into the top's own
-  registers, and stronger key port buffers, which closed flat hold and the
-  views' agreement with flat timing again once the spares had moved the
-  layouts (runs/spares.rst).
-
-Closed: everything that release 1.0 closed, and the spare cells, the
-latency file, the survivors' tests or reasons, and reproducible hand-off
-views, each with its run in runs/release-1.1.rst.
+- The 1.25 GHz grade at every level and flat, on one layout with the
+  1.06 GHz grade, and both grades' sign-off, own checks and hand-off.
+- The 21-cycle pipeline, eight cycles inside the bound of 29, with the
+  specification, the RTL and `tests/cases/latency.txt` changed together.
+- The key path without a top-level key register: +83.0 ps of flat setup at
+  SS and +45.5 ps of flat hold at FF at 800 ps (design review S2).
+- The area of the added stages: the search routed at 54.6% and the encoder
+  at 55.8%, inside 54% +-2.0, with the encoder's west channel unused (S1).
+- The top's pins at their release 1.1 shape, layer and position.
+- Partition budgets at 1.25 GHz that hold every flat figure at all four
+  search placements.
+- Releases 1.0 and 1.1 rebuilt from their commits on this machine; release
+  1.1's hand-off gave its released `SHA256SUMS` checksum again.
 
 Open and noted:
 
-- The table builder reports dense pair sets whose labels collide in the pair
-  index before 256 pairs as overflow (design review R18).
-- 27 mutants over the twelve draws are not caught. Each is argued, from
-  the RTL and the specification, to change no output; none of these is
-  proved, since the equivalence checker gave no answer on the one tried.
-  The encoder bench catches `pcl_encoder.sv:157`, but the sign-off command
-  counts an extra bench only outside a release, so the release scores do
-  not count it.
-- The `drc` check reads a sample of each die's 10 um windows. The draws of
-  this release together read 92 of the search pipeline's 156 windows, 89 of
-  the encoder's 182 and 306 of the top's 1,065, with no violation. The
-  draws favour windows with standard cells, so most windows never drawn
-  lie over the SRAMs or, at the top, over the partitions; 4, 18 and 36
-  unchecked windows hold cells of their level (runs/release-1.1.rst lists
-  every one).
-- Thin margins: hold +4.1 ps in the search pipeline (its label inputs
-  against a `-min` budget of 0 ps), the encoder's label outputs 1 ps inside
-  their budget, and the top's views 8.1 ps from flat timing against a 10 ps
-  tolerance.
-- At FF the partitions' registers come 25 to 56 ps ahead of the top's, and
-  those of `u_search3` 21 ps after them, instead of the planned 30 ps lead
-  (`make clock-report`); flat timing meets with these offsets, and the
-  top's port hold buffers cover them at its inputs.
-- The search's SRAMs lead its registers by 51 to 55 ps at SS and only 15
-  to 19 ps at FF, against the 40 ps aimed at; the encoder's are within
-  11 ps of its registers (`make macro-paths` on the release layouts,
-  runs/release-1.1.rst).
-- The sign-off solver feeds a partition's current at the centre of each of
-  its pins, so the top's IR figure is pessimistic at the encoder
-  (runs/top-ir.rst). The bump pitch has not been checked against a
-  package's rules.
-- Besides the latency of `tests/cases/latency.txt`, the testbench holds
-  two figures of the specification's reset section as constants: `rst_n`
-  passes three flip-flops to every level, and core ready stays low for 16
-  core cycles after a core reset. A change of the reset path would edit the
-  testbench (tb/README.rst).
-- The top's own scan chains keep their placement order; only the
-  partitions' chains are ordered by clock leaf. Spare flip-flops are on no
-  chain, and no test exercises a spare cell.
+- Thin margins at 1.25 GHz: the encoder's setup +7.8 ps at 800 ps and its static
+  drop 0.49% against 0.5%, flat hold +6.1 ps at FF, and the encoder's `key_*`
+  and `label_*` flat figures 27 and 30 ps inside their budgets.
+- The hold buffers: 561 in the search pipeline and 4,389 at the top. The
+  search's SRAMs lead its registers by only 18 to 22 ps at FF, so their
+  write data took 221 buffers again, and the `wr_*` and label inputs keep
+  `-min` budgets of 0 ps, which pad their input registers (226 buffers at
+  `wr_data`). At the top, 850 buffers sit on the scan links between the top
+  tree's node registers. None of this was fixed in this release
+  (runs/speed-grade-layout.rst).
+- The top's clock reaches the partitions' registers over 101 ps at SS
+  (`u_encoder` earliest, `u_search3` latest); flat timing meets with it.
+- The top's global route ends with gcell edges over the adjusted capacity
+  and none short of real tracks; detailed routing leaves no violation.
+- Mutant survivors: of the 30 that survived the twelve draws on the
+  locked benches, the own benches of `tests/bench/` catch six, and each of
+  the other 24 is argued in doc/verification.rst (section Mutants) to
+  change no output or to be out of reach of every input; none of these is
+  proved. The own benches came after the release commit (merge 2a3727c),
+  and the sign-off command counts them only outside a release.
+- `rtl/pcl_node_select.sv` is still listed in the design files, though no
+  module of release 2.0 instantiates it.
+- From release 1.1, still open: dense pair sets whose labels collide in
+  the pair index before 256 pairs are reported as overflow (design review
+  R18); the `drc` check reads a sample of each die's 10 um windows; the
+  sign-off solver feeds a partition's current at the centre of each of its
+  pins, so the top's IR figure is pessimistic at the encoder; the bump
+  pitch has not been checked against a package's rules; the testbench holds
+  the reset path's two figures as constants; the top's own scan chains keep
+  their placement order, spare flip-flops are on no chain, and no test
+  exercises a spare cell.
+
+## Earlier releases
+
+Every release stays buildable from its commit. Check the commit out into a
+clean folder, make `build/` a link to an empty folder outside the
+repository (or leave it empty), with the locked limits beside the checkout,
+and run `make signoff` and then `make handoff`. Releases 1.0 and 1.1 need
+no grade: their constraints have one clock period.
+
+| release | commit | signed off at | records |
+|---|---|---|---|
+| 2.0 | c2adb39 | 1.06 GHz and 1.25 GHz, six configurations | runs/release-2.0.rst |
+| 1.1 | b9ad29a | 1.06 GHz (release run 125 minutes on 15 cores) | runs/release-1.1.rst, runs/spares.rst |
+| 1.0 | f9e653e | 1.06 GHz (109 minutes, and about 6 more for the hand-off) | runs/release-1.0.rst |
+
+Releases 1.1 and 1.0 were rebuilt from their commits for release 2.0,
+with `make route-pcl` and `make handoff` in clean checkouts. Release 1.1's
+hand-off gave its released `SHA256SUMS` checksum again
+(runs/release-2.0.rst, section Earlier releases rebuilt).
 
 ## Running
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs the model's tests, the testbench at every level through the
-`signoff` command (with coverage and mutants at the top), the four-state
-check, the bench of the encoder alone, synthesis of every level, the layout flow of `pcl_search` through
-global placement with its checks, the equivalence check of that netlist, the
-early sign-off runs and the floorplan check. It ends with a line
-`N passed, N failed`.
+needs. It runs the model's tests, the testbench at every level and at both
+grades through the `signoff` command (with coverage and mutants at the top),
+the four-state check, the bench of the encoder alone, synthesis of every
+level, the layout flow of `pcl_search` through global placement at 800 ps
+with its checks, the equivalence check of that netlist, the early sign-off
+runs and the floorplan check. It ends with a line `N passed, N failed`.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | the release run: every level rebuilt to GDS, signed off whole with `--record`, then every own check |
+| `make signoff` | the release run: every level rebuilt to GDS, signed off whole at all six configurations with `--record`, then every own check at both grades |
 | `make place-pcl` | every level through detailed placement |
 | `make route-pcl_search`, `route-pcl_encoder`, `route-pcl` | routing, fill and GDS |
-| `make signoff-pcl_search`, `signoff-pcl_encoder`, `signoff-pcl` | the whole sign-off run of one level |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of every level in `build/handoff/`, with the spare list and the checks of the views and constraints |
-| `make scan-sim`, `fourstate`, `encoder-bench`, `label-bench`, `search-bench`, `table-bench`, `flat-timing`, `own-checks`, `check-pins-pcl` | the project's own checks, the encoder's own bench and our benches of `tests/bench/` |
+| `make signoff-CONFIG` | the whole sign-off run of one configuration (`pcl_search`, `pcl_search_1250`, `pcl_encoder`, `pcl_encoder_1250`, `pcl`, `pcl_1250`) |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of every level and grade in `build/handoff/`, with the spare list and the checks of the views and constraints |
+| `make scan-sim`, `fourstate`, `encoder-bench`, `label-bench`, `search-bench`, `table-bench`, `flat-timing`, `own-checks`, `check-pins-pcl` | the project's own checks, the encoder's own bench and the benches of `tests/bench/`; flat timing and the IR split at both grades |
 | `make checks-self-test`, `handoff-self-test`, `flow-self-test` | each own check, and the flow's own checks, run on bad inputs, where they must fail |
 | `make clock-report` | clock insertion and skew at every level and across the band hops |
-| `make macro-paths` | SRAM clock arrivals, hold buffers and SRAM path slacks of each routed partition |
+| `make macro-paths` | SRAM clock arrivals, hold buffers by the pin they feed, and SRAM path slacks of each routed partition |
 
-To rebuild and check a release from a clean checkout, make `build/` a link
-to an empty folder outside the repository (or leave it empty), with the
-locked limits beside the checkout, then run `make signoff` and
-`make handoff`. Release 1.1 is commit b9ad29a (release run 125 minutes
-on 15 cores). Release 1.0 is commit f9e653e: check it out and run the same
-two commands (109 minutes, and about 6 more for the hand-off); its records
-are runs/release-1.0.rst.
+The layout is built at `LAYOUT_GRADE` (1.25 GHz). A timing target of the
+other grade, such as `make flat-timing-1060`, sets the grade for itself.
 
 ## Tools
 
@@ -175,11 +228,11 @@ Verilator and Python 3.11 with pytest.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/models/` | simulation models of the SRAM macros |
-| `tb/` | the self-checking testbench, and the bench of the encoder alone |
+| `tb/` | the self-checking testbench and the bench of the encoder alone, both locked |
 | `model/` | reference classifier, table builder and emulation, with tests |
 | `tests/cases/` | test cases generated by `model/make_cases.py`, and the latency that the testbench checks |
 | `tests/scan/`, `tests/fourstate/` | benches of the scan shift simulation and the four-state check |
-| `tests/bench/` | our benches of the encoder, one search pipeline and the top, beside the locked testbench (doc/verification.rst, section Own benches) |
+| `tests/bench/` | own benches of the encoder, one search pipeline and the top, beside the locked testbench (doc/verification.rst, section Own benches) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout flow: setup, floorplan, power grid, placement, clock, routing and ECO per level |
 | `scripts/` | CI steps and the project's own checks |
