@@ -343,6 +343,85 @@ in a clean checkout with ``build/`` empty:
 
 Neither rebuild ran the sign-off command.
 
+DRC windows of the release GDS
+------------------------------
+
+The ``drc`` check runs the deck on a sample of each die's windows, about
+10 um square: 36 of the 156 windows of ``pcl_search``, 37 of the 182 of
+``pcl_encoder`` and 213 of the 1,065 of ``pcl``. After the release, further
+draws ran on the release's own GDS, in checkout B with its build (the
+top's GDS equal to the hand-off's ``gds/pcl.gds``), with ``signoff run
+signoff/LEVEL.toml --only drc --seed N -j 4 --out FOLDER`` (``-j 3`` for
+the top's seed 2, ``-j 8`` for its seed 5): seeds 1 to 9 at each
+partition and 1 to 5 at the top. Each such run is no sign-off (SIGNOFF
+PARTIAL, the ``drc`` check alone). Which windows a run read was found by
+``scripts/drc_windows.py --columns C --rows R --def FINAL.def`` over the
+runs' ``drc`` folders, with 12 x 13, 14 x 13 and 71 x 15 windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - windows
+     - violations
+     - markers not judged
+   * - ``pcl_search``
+     - default (release run)
+     - 36
+     - 0
+     - 13,293 in 12 rules
+   * - ``pcl_search``
+     - seeds 1 to 9
+     - 36 each
+     - 0 each
+     - 12,565 to 14,041 in 12 or 13 rules
+   * - ``pcl_encoder``
+     - default (release run)
+     - 37
+     - 0
+     - 20,272 in 12 rules
+   * - ``pcl_encoder``
+     - seeds 1 to 9
+     - 37 each
+     - 0 each
+     - 19,118 to 20,440 in 12 or 13 rules
+   * - ``pcl``
+     - default (release run)
+     - 213 (212 distinct)
+     - 0
+     - 204,240 in 15 rules
+   * - ``pcl``
+     - seeds 1 to 5
+     - 213 each (212 distinct in seed 3)
+     - 0 each
+     - 197,684 to 203,308 in 15 or 16 rules
+
+Every run found 0 violations. The markers in rules that stock blocks break
+too are not judged by the check, and are given as it counted them. The
+partitions' runs took 391 to 740 s each and the top's 1,562 to 3,892 s.
+
+Together the draws read 96 of the search pipeline's 156 windows, 92 of
+the encoder's 182 and 554 of the top's 1,065. The windows never drawn lie
+mostly over the SRAMs or, at the top, over the partitions:
+
+- ``pcl_search``: 60 windows unchecked, 52 of them without a standard
+  cell. The 8 with cells (column, row from the south-west corner, and
+  cells): 4,1 (1), 4,2 (12), 11,4 (1), 1,5 (18), 11,6 (1), 1,8 (23),
+  11,8 (2), 11,11 (2).
+- ``pcl_encoder``: 90 windows unchecked, 74 of them without a standard
+  cell. The 16 with cells: 12,0 (98), 2,2 (1), 2,4 (28), 12,4 (29),
+  2,5 (1), 7,5 (119), 2,8 (12), 2,9 (2), 12,9 (1), 9,10 (2), 12,10 (1),
+  2,11 (58), 9,11 (1), 12,11 (1), 9,12 (8), 12,12 (10).
+- ``pcl``: 511 windows unchecked, 502 of them without a cell of the top's
+  own (the top's DEF does not hold the partitions' cells). The 9 with the
+  top's cells: 1,0 (5), 2,0 (23), 40,3 (1), 40,5 (11), 40,6 (40), 0,7 (1),
+  42,8 (1), 29,14 (10), 38,14 (8).
+
+The script maps each clip to a window by the median of its small shapes'
+centres; where two clips of one draw map to one window (the top's default
+draw and its seed 3), a window of that draw may be missing from the count.
+
 What failed or was not run
 --------------------------
 
@@ -363,8 +442,11 @@ What failed or was not run
   scan links between node registers were left as they are, with 561 hold
   buffers in each search pipeline and 4,389 at the top
   (runs/speed-grade-layout.rst).
-- The ``drc`` check read its default sample of each die's windows; no
-  further seeds were run on the release 2.0 GDS.
+- The ``drc`` check read its default sample of each die's windows in the
+  release run. Further draws on the release GDS after the release (section
+  DRC windows of the release GDS) read 96 of 156, 92 of 182 and 554 of
+  1,065 windows, with 0 violations; the rest were never read, 8, 16 and 9
+  of them with standard cells.
 - Margins under 10 ps: the encoder's setup at 1.25 GHz (+7.8 ps), hold at
   every level (+3.9 to +8.1 ps), flat hold (+6.1 ps at FF), and the
   encoder's static drop at 1.25 GHz (0.49% against 0.5%).

@@ -62,3 +62,6 @@ release-2.0,c2adb39,pcl,signoff,108.5,0,4.3,0,0,,release run: SIGNOFF PASS 29 ch
 release-2.0-bars,c2adb39,pcl_search,signoff,39.9,0,8.1,0,0,,signoff run --release in clean checkout D at both grades: SIGNOFF PASS 28 checks each
 release-2.0-bars,c2adb39,pcl_encoder,signoff,20.0,0,3.9,0,0,,signoff run --release in checkout D at both grades: SIGNOFF PASS 28 checks each
 release-2.0-bars,c2adb39,pcl,signoff,108.5,0,4.3,0,0,,signoff run --release in checkout D at both grades: SIGNOFF PASS 30 checks each (78 and 79 min)
+drc-seeds-2.0,c2adb39,pcl_search,drc,,,,,0,,signoff --only drc seeds 1 to 9 on the release GDS in checkout B: 0 violations each; with the release run's draw: 96 of 156 windows read; 8 unchecked windows hold cells
+drc-seeds-2.0,c2adb39,pcl_encoder,drc,,,,,0,,signoff --only drc seeds 1 to 9 on the release GDS in checkout B: 0 violations each; with the release run's draw: 92 of 182 windows read; 16 unchecked windows hold cells
+drc-seeds-2.0,c2adb39,pcl,drc,,,,,0,,signoff --only drc seeds 1 to 5 on the release GDS in checkout B: 0 violations each; with the release run's draw: 554 of 1065 windows read; 9 unchecked windows hold cells of the top

@@ -161,7 +161,11 @@ Open and noted:
   module of release 2.0 instantiates it.
 - From release 1.1, still open: dense pair sets whose labels collide in
   the pair index before 256 pairs are reported as overflow (design review
-  R18); the `drc` check reads a sample of each die's 10 um windows; the
+  R18); the `drc` check reads a sample of each die's 10 um windows (on the
+  release 2.0 GDS, the release run's draw and further seeds read 96 of
+  156, 92 of 182 and 554 of 1,065 windows with 0 violations, leaving 8, 16
+  and 9 unread windows that hold standard cells; runs/release-2.0.rst,
+  section DRC windows of the release GDS); the
   sign-off solver feeds a partition's current at the centre of each of its
   pins, so the top's IR figure is pessimistic at the encoder; the bump
   pitch has not been checked against a package's rules; the testbench holds
