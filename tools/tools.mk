@@ -26,7 +26,20 @@ SYNTH_SLVT_MAX_PERCENT ?= 35
 design_json = $(if $(wildcard designs/$(1).json),designs/$(1).json,design.json)
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_json,$(1)))
 
-build/synth/%/synth.v: tools/synth.tcl constraints/%_func.sdc $(wildcard rtl/*.sv designs/*.json design.json)
+.PRECIOUS: build/synth/%/synth.stamp
+
+# Synthesis is redone when the content of its script, constraints, design
+# files or settings changes, never for a date alone.
+synth_settings = $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS) $(SYNTH_BLACKBOXES_$(1)) $(SYNTH_PARAMS_$(1)) \
+  $(SYNTH_SLVT_MAX_PERCENT) $(LAYOUT_GRADE)
+
+build/synth/%/synth.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum tools/synth.tcl constraints/$*_func.sdc $(call design_json,$*) $(call design_files,$*); \
+	  echo "settings $(strip $(call synth_settings,$*))"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/synth/%/synth.v: build/synth/%/synth.stamp
 	@mkdir -p $(@D) && rm -f $@
 	SPEED_GRADE=$(LAYOUT_GRADE) \
 	SYNTH_THREADS=$(TOOL_THREADS) \
