@@ -8,7 +8,6 @@
     "rtl/pcl_clock_gate.sv",
     "rtl/pcl_sync.sv",
     "rtl/pcl_prefix_match.sv",
-    "rtl/pcl_node_select.sv",
     "rtl/pcl_key_compare.sv",
     "rtl/pcl_child_address.sv",
     "rtl/pcl_pair_stage.sv",

@@ -29,7 +29,6 @@
       "rtl/pcl_sram_256x128.sv",
       "rtl/pcl_sram_64x256.sv",
       "rtl/pcl_prefix_match.sv",
-      "rtl/pcl_node_select.sv",
       "rtl/pcl_key_compare.sv",
       "rtl/pcl_child_address.sv",
       "rtl/pcl_pair_stage.sv",

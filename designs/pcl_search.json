@@ -31,7 +31,6 @@
       "rtl/pcl_sram_256x64.sv",
       "rtl/pcl_sram_256x32.sv",
       "rtl/pcl_sram_64x256.sv",
-      "rtl/pcl_node_select.sv",
       "rtl/pcl_trie_walk.sv",
       "rtl/pcl_port_label.sv",
       "rtl/pcl_proto_label.sv",
