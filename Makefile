@@ -455,7 +455,7 @@ $(TOP_DIR)/%_latency.txt: $(FLOW_DIR)/%/final.odb $(FLOW_DIR)/%/final_slow.spef 
 	@grep "^partition latency" $(TOP_DIR)/$*_latency.log
 
 $(eval $(call top_stage_rule,scan,detail_place,flow/top_scan.tcl,scan,))
-$(eval $(call top_stage_rule,clock,scan,flow/top_clock.tcl,clock,$(TOP_LATENCY)))
+$(eval $(call top_stage_rule,clock,scan,flow/top_clock.tcl flow/pcl/clock_correction.txt,clock,$(TOP_LATENCY)))
 $(eval $(call top_stage_rule,route,clock,,route,))
 $(eval $(call top_stage_rule,eco,route,flow/eco_hold.tcl,eco,))
 $(eval $(call top_stage_rule,finish,eco,,final,))
@@ -498,6 +498,16 @@ clock-report: $(TOP_DIR)/final.odb $(TOP_FLAT_INPUTS) flow/clock_report.tcl
 	    || { grep -E "FAULT|Error" $(TOP_DIR)/clock_$$design.log | head -n 20; exit 1; }; \
 	  cat $(TOP_DIR)/reports/clock_$$design.rpt; \
 	done
+
+# The partitions' clock correction of the top, from the clock stage's
+# estimate and the flat clock report of the routed layout. It is written
+# into the flow's settings, so the next top layout aims with it.
+.PHONY: clock-correction
+clock-correction: clock-report scripts/clock_correction.py
+	$(PYTHON) scripts/clock_correction.py --clock-log $(TOP_DIR)/clock.log \
+	  --flat-report $(TOP_DIR)/reports/clock_flat.rpt --correction flow/pcl/clock_correction.txt \
+	  --out flow/pcl/clock_correction.txt.new
+	@mv flow/pcl/clock_correction.txt.new flow/pcl/clock_correction.txt
 
 # HAND-OFF
 # GDS, abstracts, timing views, netlists, parasitics of every corner that

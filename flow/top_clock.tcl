@@ -145,15 +145,17 @@ foreach pair $sram_pins {
 }
 global_connect
 
-# PARTITION CLOCK PINS
-# The builder balances each partition by its view's latest clock tree path,
-# which is an SRAM's clock pin, not by its registers. Each partition clock
-# pin is therefore moved once the tree stands: its registers' mean latency,
-# as measured in the partition's own routed database, is to come an
-# allowance ahead of the mean of the top's registers at both corners. The
-# pin goes up the tree to the first net that is early enough, and a chain
-# of buffers then delays it to the target. The allowance keeps hold at the
-# encoder's key inputs, where the top has no rows for hold buffers.
+# CLOCK ESTIMATE
+# The kit's signal RC prices the strip's long clock wires about 10% slow
+# against extraction of the routed top, and the paths to the partitions'
+# pins, further out on the tree, by up to 25%. While the tree is tuned,
+# wires are therefore priced with the RC of M7, which carries the trunk and
+# came within 6 ps of extraction at every partition pin of the release 2.0
+# top. The kit's RC returns for repair.
+set_wire_rc -signal -layer M7
+estimate_parasitics -placement
+
+# ARRIVALS
 proc mid_arrival {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
   if {![regexp {\(clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -186,77 +188,6 @@ proc remove_unloaded {net} {
     odb::dbNet_destroy $net
     set net $input
   }
-}
-
-estimate_parasitics -placement
-set targets {}
-foreach corner {ss ff} {
-  dict set means $corner [top_register_mean $corner]
-}
-foreach {instance block} $partition_instances {
-  set file $run_dir/${block}_latency.txt
-  if {![file exists $file]} {
-    flow_fail "clock: no register latency of $block in $file"
-    continue
-  }
-  set handle [open $file]
-  set internal [read $handle]
-  close $handle
-  foreach corner {ss ff} {
-    dict set targets $corner [expr {[dict get $means $corner] - [dict get $internal $corner] - [dict get $clock_allowance $corner]}]
-  }
-  set pin [get_pins $instance/clk]
-  set iterm [[[block] findInst $instance] findITerm clk]
-  lassign [box_centre [$iterm getBBox]] pin_x pin_y
-
-  # A step up that brings the pin no earlier (a long wire back from the
-  # trunk) is taken back, and the climb ends there.
-  set raised 0
-  while {[mid_arrival $pin ss] > [dict get $targets ss] || [mid_arrival $pin ff] > [dict get $targets ff]} {
-    set net [$iterm getNet]
-    set driver [net_driver_iterm $net]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set upper [[[$driver getInst] findITerm A] getNet]
-    if {[llength [$upper getBTerms]]} {
-      break
-    }
-    set before [mid_arrival $pin ss]
-    $iterm disconnect
-    $iterm connect $upper
-    estimate_parasitics -placement
-    if {[mid_arrival $pin ss] >= $before} {
-      $iterm disconnect
-      $iterm connect $net
-      estimate_parasitics -placement
-      break
-    }
-    remove_unloaded $net
-    incr raised
-  }
-
-  # A buffer that takes the pin past its target at either corner is taken
-  # out again, and the chain ends there.
-  set added 0
-  while {$added < $clock_delay_limit} {
-    set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pin \
-      -location [list $pin_x [expr {$pin_y - 2.0}]] -buffer_name ${instance}_clock_delay -net_name ${instance}_clock_delay]
-    estimate_parasitics -placement
-    if {[mid_arrival $pin ss] > [dict get $targets ss] || [mid_arrival $pin ff] > [dict get $targets ff]} {
-      set net [$iterm getNet]
-      $iterm disconnect
-      $iterm connect [[[[block] findInst [get_full_name $buffer]] findITerm A] getNet]
-      remove_unloaded $net
-      estimate_parasitics -placement
-      break
-    }
-    set_dont_touch $buffer
-    incr added
-  }
-  set offsets [lmap corner {ss ff} {expr {[mid_arrival $pin $corner] + [dict get $internal $corner] - [dict get $means $corner]}}]
-  puts [format "clock: %s registers %+.1f ps at SS and %+.1f ps at FF from the top's mean, %d levels up, %d delay buffers" \
-    $instance {*}$offsets $raised $added]
 }
 
 # PORT REGISTERS
@@ -364,6 +295,130 @@ foreach pin [port_registers] {
   puts [format "clock: port register %s %+.1f ps from the mean at SS, now %+.1f ps on %s, %.1f ps slew" \
     [$inst getName] $offset [expr {[mid_arrival $pin ss] - $mean}] [$moved_to getName] [get_property $pin slew_max]]
 }
+
+# PARTITION CLOCK PINS
+# The builder balances each partition by its view's latest clock tree path,
+# an SRAM's clock pin, not by its registers. Each partition's pin is hung
+# again once the tree stands, so that its registers' mean, the pin's
+# arrival plus the inner latency measured in the partition's own routed
+# database, comes to a goal offset from the mean of the top's port
+# registers at SS and FF. The pin climbs the tree while that brings it
+# nearer the goal, and delay buffers beside the pin then take it the rest
+# of the way, each of the strength that lands nearest.
+proc port_register_mean {corner} {
+  set arrivals [lmap pin [port_registers] {mid_arrival $pin $corner}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc register_offsets {pin internal correction} {
+  lmap corner {ss ff} {
+    expr {[mid_arrival $pin $corner] + [dict get $internal $corner] + [dict get $correction $corner] \
+      - [dict get $::port_means $corner]}
+  }
+}
+
+proc goal_error {pin internal correction goal} {
+  set error 0.0
+  foreach offset [register_offsets $pin $internal $correction] corner {ss ff} {
+    set error [expr {max($error, abs($offset - [dict get $goal $corner]))}]
+  }
+  return $error
+}
+
+# The estimate still misses the routed arrivals by up to 20 ps, more at SS
+# than at FF, so each partition's offset carries the difference measured on
+# the last routed layout (make clock-correction).
+set clock_correction {}
+set handle [open flow/pcl/clock_correction.txt]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^(u_\w+)\s+ss\s+(\S+)\s+ff\s+(\S+)} $line -> instance ss ff]} {
+    dict set clock_correction $instance [list ss $ss ff $ff]
+  }
+}
+close $handle
+foreach corner {ss ff} {
+  dict set port_means $corner [port_register_mean $corner]
+}
+set delay_masters [lmap name $clock_delay_buffers {[ord::get_db] findMaster $name}]
+foreach {instance block} $partition_instances {
+  set file $run_dir/${block}_latency.txt
+  if {![file exists $file]} {
+    flow_fail "clock: no register latency of $block in $file"
+    continue
+  }
+  set handle [open $file]
+  set internal [read $handle]
+  close $handle
+  set goal [dict get $clock_goal $instance]
+  set correction [dict get $clock_correction $instance]
+  set pin [get_pins $instance/clk]
+  set iterm [[[block] findInst $instance] findITerm clk]
+  lassign [box_centre [$iterm getBBox]] pin_x pin_y
+  set before [register_offsets $pin $internal $correction]
+
+  # CLIMB
+  set raised 0
+  while {1} {
+    set net [$iterm getNet]
+    set driver [net_driver_iterm $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {[llength [$upper getBTerms]]} {
+      break
+    }
+    set error [goal_error $pin $internal $correction $goal]
+    $iterm disconnect
+    $iterm connect $upper
+    estimate_parasitics -placement
+    if {[goal_error $pin $internal $correction $goal] >= $error} {
+      $iterm disconnect
+      $iterm connect $net
+      estimate_parasitics -placement
+      break
+    }
+    remove_unloaded $net
+    incr raised
+  }
+
+  # DELAY CHAIN
+  set added {}
+  while {[llength $added] < $clock_delay_limit} {
+    set error [goal_error $pin $internal $correction $goal]
+    set buffer [insert_buffer -buffer_cell [lindex $clock_delay_buffers 0] -load_pins $pin \
+      -location [list $pin_x [expr {$pin_y - 2.0}]] -buffer_name ${instance}_clock_delay -net_name ${instance}_clock_delay]
+    set inst [[block] findInst [get_full_name $buffer]]
+    set best {}
+    set best_error Inf
+    foreach master $delay_masters {
+      $inst swapMaster $master
+      estimate_parasitics -placement
+      set trial [goal_error $pin $internal $correction $goal]
+      if {$trial < $best_error} {
+        set best $master
+        set best_error $trial
+      }
+    }
+    if {$best_error >= $error} {
+      set net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect [[$inst findITerm A] getNet]
+      remove_unloaded $net
+      estimate_parasitics -placement
+      break
+    }
+    $inst swapMaster $best
+    estimate_parasitics -placement
+    set_dont_touch $buffer
+    lappend added [$best getName]
+  }
+  set masters [lmap master $added {regsub {_ASAP7_75t} $master ""}]
+  puts [format "clock: %s registers %+.1f ps at SS and %+.1f ps at FF from the port registers' mean, before %+.1f and %+.1f, %d levels up, delay buffers {%s}" \
+    $instance {*}[register_offsets $pin $internal $correction] {*}$before $raised [join $masters " "]]
+}
+puts [format "clock: port registers' mean %.1f ps at SS and %.1f ps at FF" [dict get $port_means ss] [dict get $port_means ff]]
+source $platform_dir/setRC.tcl
 
 # PORT BUDGETS
 # Budgets count from the mean arrival at the registers once the tree

@@ -3,12 +3,23 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set sram_clock_buffer BUFx12_ASAP7_75t_L
 set sram_clock_offset 3.0
 
-# Partition clock pins, delayed by BUFx2 in SLVT, the finest step
+# Partition clock pins
+# Each partition's registers are aimed at the port registers' mean, the
+# encoder's 10 ps ahead of it at both corners, because the keys reach the
+# encoder's input registers with no register at the top and the top has no
+# rows over the encoder for hold buffers on them. The delay buffers come in
+# three sizes and flavours, whose delays differ by a few picoseconds.
 set partition_instances {u_search0 pcl_search u_search1 pcl_search u_encoder pcl_encoder u_search2 pcl_search u_search3 pcl_search}
-set clock_delay_buffer BUFx2_ASAP7_75t_SL
-set clock_delay_step {ss 25.0 ff 12.0}
+set clock_goal {
+  u_search0 {ss 0.0 ff 0.0}
+  u_search1 {ss 0.0 ff 0.0}
+  u_encoder {ss -10.0 ff -10.0}
+  u_search2 {ss 0.0 ff 0.0}
+  u_search3 {ss 0.0 ff 0.0}
+}
+set clock_delay_buffers {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+  BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_SL}
 set clock_delay_limit 12
-set clock_allowance {ss 30.0 ff 15.0}
 
 # Registers on port paths further from the mean at SS move to a leaf within
 # reach, at most four to a leaf, and only while every clock pin on it stays
