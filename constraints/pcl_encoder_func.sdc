@@ -50,6 +50,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Hold budgets: the lowest flat minimum of each port group on the layout
+# with the top's clock balanced to the registers, over every placement, both
+# corners and both modes, less the larger of 20 ps and the widest move of
+# that group's flat minimum between two recorded layouts. A negative budget
+# asks this end for hold that the top's wires do not give.
+set hold_budget {label 15 wr 8 rst_n 21 scan_in 47 scan_out 105}
+
 # Keys at 1.06 GHz: 380 ps before the strip's north edge, then the top's input
 # buffers and up to 370 um of wire to this north edge (key_valid comes from
 # over the top column next door), about 130 ps. The top also clocks the
@@ -77,7 +84,7 @@ set_input_delay {*}$outside -min -15 [get_ports key_*]
 # band and the stage's setup take about 230 ps.
 set label_delay [dict get {1060 665 1250 522} $speed_grade]
 set_output_delay {*}$outside -max $label_delay [get_ports label_*]
-set_output_delay {*}$outside -min 0 [get_ports label_*]
+set_output_delay {*}$outside -min [dict get $hold_budget label] [get_ports label_*]
 
 # Write bus and slot requests at 1.06 GHz: a band pipeline register at most
 # 250 um away drives them, which takes 460 ps and leaves 455 ps to the command
@@ -87,18 +94,18 @@ set_output_delay {*}$outside -min 0 [get_ports label_*]
 # keeps its 455 ps, and 317 ps are outside.
 set write_delay [dict get {1060 460 1250 317} $speed_grade]
 set_input_delay {*}$outside -max $write_delay [get_ports wr_*]
-set_input_delay {*}$outside -min 0 [get_ports wr_*]
+set_input_delay {*}$outside -min [dict get $hold_budget wr] [get_ports wr_*]
 
 # Reset: a reset pipeline stage in the band drives the partition's own reset
 # register, with 460 ps outside at both grades. At 1.25 GHz that is 139 ps
 # over the released flat figure of 321 ps, and this end keeps 312 ps, where
 # the release took 207 ps.
 set_input_delay {*}$outside -max 460 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min [dict get $hold_budget rst_n] [get_ports rst_n]
 
 # Scan: chains hop between levels along the band like the labels, with their
 # budget (released flat figures up to 432 ps in and 476 ps out).
 set_input_delay {*}$outside -max $label_delay [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min [dict get $hold_budget scan_in] [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $label_delay [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min [dict get $hold_budget scan_out] [get_ports scan_out[*]]

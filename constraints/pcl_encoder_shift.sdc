@@ -41,11 +41,18 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Hold budgets: the lowest flat minimum of each port group on the layout
+# with the top's clock balanced to the registers, over every placement, both
+# corners and both modes, less the larger of 20 ps and the widest move of
+# that group's flat minimum between two recorded layouts. A negative budget
+# asks this end for hold that the top's wires do not give.
+set hold_budget {label 15 wr 8 rst_n 21 scan_in 47 scan_out 105}
+
 # Scan: a chain hop between levels has 10000 - 28 ps, about half at each end.
 set_input_delay {*}$outside -max 4900 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min [dict get $hold_budget scan_in] [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 4900 [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min [dict get $hold_budget scan_out] [get_ports scan_out[*]]
 
 # Functional ports keep their functional budgets of the grade, since the
 # same band logic and the same key source drive them.
@@ -55,8 +62,8 @@ set write_delay [dict get {1060 460 1250 317} $speed_grade]
 set_input_delay {*}$outside -max $key_delay [get_ports key_*]
 set_input_delay {*}$outside -min -15 [get_ports key_*]
 set_output_delay {*}$outside -max $label_delay [get_ports label_*]
-set_output_delay {*}$outside -min 0 [get_ports label_*]
+set_output_delay {*}$outside -min [dict get $hold_budget label] [get_ports label_*]
 set_input_delay {*}$outside -max $write_delay [get_ports wr_*]
-set_input_delay {*}$outside -min 0 [get_ports wr_*]
+set_input_delay {*}$outside -min [dict get $hold_budget wr] [get_ports wr_*]
 set_input_delay {*}$outside -max 460 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min [dict get $hold_budget rst_n] [get_ports rst_n]

@@ -50,6 +50,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Hold budgets: the lowest flat minimum of each port group on the layout
+# with the top's clock balanced to the registers, over every placement, both
+# corners and both modes, less the larger of 20 ps and the widest move of
+# that group's flat minimum between two recorded layouts. A negative budget
+# asks this end for hold that the top's wires do not give.
+set hold_budget {label 57 wr 4 match -13 rst_n 32 scan_in 5 scan_out 12}
+
 # Labels at 1.06 GHz: encoder output register to this input register over up
 # to 350 um of band. 250 ps at each end and 415 ps of repeated band leave
 # 665 ps outside.
@@ -60,7 +67,7 @@ set outside [at_mean_arrival clk]
 # band take about 250 ps.
 set label_delay [dict get {1060 665 1250 522} $speed_grade]
 set_input_delay {*}$outside -max $label_delay [get_ports label_*]
-set_input_delay {*}$outside -min 0 [get_ports label_*]
+set_input_delay {*}$outside -min [dict get $hold_budget label] [get_ports label_*]
 
 # Write bus at 1.06 GHz: a band pipeline register at most 250 um away drives
 # it, which takes 460 ps and leaves 455 ps to the command register.
@@ -71,7 +78,7 @@ set_input_delay {*}$outside -min 0 [get_ports label_*]
 # that figure, which leaves this end 412 ps for an input register at the pin.
 set write_delay [dict get {1060 460 1250 360} $speed_grade]
 set_input_delay {*}$outside -max $write_delay [get_ports wr_*]
-set_input_delay {*}$outside -min 0 [get_ports wr_*]
+set_input_delay {*}$outside -min [dict get $hold_budget wr] [get_ports wr_*]
 
 # Matches at 1.06 GHz: this output register to the resolver input register
 # one band hop away, split as for the labels.
@@ -80,7 +87,7 @@ set_input_delay {*}$outside -min 0 [get_ports wr_*]
 # so this end keeps 250 ps and 522 ps are outside, 56 ps over that figure.
 set match_delay [dict get {1060 665 1250 522} $speed_grade]
 set_output_delay {*}$outside -max $match_delay [get_ports match_*]
-set_output_delay {*}$outside -min 0 [get_ports match_*]
+set_output_delay {*}$outside -min [dict get $hold_budget match] [get_ports match_*]
 
 # Reset: a reset pipeline stage in the band drives the partition's own reset
 # register. The stage stands west of the encoder (x = 172 um) and drives all
@@ -91,11 +98,11 @@ set_output_delay {*}$outside -min 0 [get_ports match_*]
 # this end has 250 ps, where the release took 224 ps.
 set reset_delay [dict get {1060 560 1250 522} $speed_grade]
 set_input_delay {*}$outside -max $reset_delay [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min [dict get $hold_budget rst_n] [get_ports rst_n]
 
 # Scan: chains hop between levels along the band like the labels, with their
 # budget (released flat figures up to 477 ps in and 467 ps out).
 set_input_delay {*}$outside -max $label_delay [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min [dict get $hold_budget scan_in] [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $label_delay [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min [dict get $hold_budget scan_out] [get_ports scan_out[*]]

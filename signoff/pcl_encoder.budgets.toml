@@ -4,27 +4,27 @@ input_ns = [-0.015, 0.6]
 
 [[timing.port]]
 name = "wr_*"
-input_ns = [0.0, 0.46]
+input_ns = [0.008, 0.46]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.46]
+input_ns = [0.021, 0.46]
 
 [[timing.port]]
 name = "label_*"
-output_ns = [0.0, 0.665]
+output_ns = [0.015, 0.665]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.665]
-output_ns = [0.0, 0.665]
+input_ns = [0.047, 0.665]
+output_ns = [0.105, 0.665]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 4.9]
-output_ns = [0.0, 4.9]
+input_ns = [0.047, 4.9]
+output_ns = [0.105, 4.9]
 
 [[timing.port]]
 name = "*"

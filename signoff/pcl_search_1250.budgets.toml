@@ -1,30 +1,30 @@
 [[timing.port]]
 name = "label_*"
-input_ns = [0.0, 0.522]
+input_ns = [0.057, 0.522]
 
 [[timing.port]]
 name = "wr_*"
-input_ns = [0.0, 0.36]
+input_ns = [0.004, 0.36]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.522]
+input_ns = [0.032, 0.522]
 
 [[timing.port]]
 name = "match_*"
-output_ns = [0.0, 0.522]
+output_ns = [-0.013, 0.522]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.522]
-output_ns = [0.0, 0.522]
+input_ns = [0.005, 0.522]
+output_ns = [0.012, 0.522]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 4.9]
-output_ns = [0.0, 4.9]
+input_ns = [0.005, 4.9]
+output_ns = [0.012, 4.9]
 
 [[timing.port]]
 name = "*"
