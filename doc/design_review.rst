@@ -10,7 +10,9 @@ plan. The specification and the interface document carry every fix. S1 and
 S2 came from a review of the plan of the 1.25 GHz grade, and S3 to S8 from a
 review of the specification's new pipeline, worked through from the
 requirements and the specification alone before the RTL followed it. S9 was
-found when the RTL first followed the new pipeline.
+found when the RTL first followed the new pipeline. H1 to H5 came from a
+review of the plan of release 2.1, which takes hold repair and clock spread
+out of the release 2.0 layouts at their causes on the same RTL.
 
 The last column names the testbench run (see the verification notes), the
 model test or the layout and sign-off run that covers the finding. Every
@@ -298,3 +300,62 @@ check still stands open, the entry says so.
        and labels before the write; edge 3 only chooses between the halves
        and the coarse label (specification, section Pipeline and latency).
      - ``writes``
+   * - H1
+     - Minimum budgets taken before the top clock is balanced no longer hold
+       after it. The encoder's registers arrived about 70 ps ahead of the
+       top's at SS, so balancing them moves every top-to-encoder hop's
+       minimum by 50 to 90 ps, and a ``wr_*`` budget of 80 - 20 = 60 ps
+       would meet a flat minimum of about 36 ps. ``u_search1`` moves the
+       same way.
+     - high
+     - The top clock is balanced first, and every budget is taken from the
+       flat figures of that layout at both corners, in both modes and at
+       every placement, less the larger of 20 ps and the widest recorded
+       move of the port group.
+     - flat timing at SS and FF in both modes on the final layouts, with
+       each budget beside its flat figure (doc/budgets.rst)
+   * - H2
+     - A floor of 0 ps puts the key budget above its flat minimum. The
+       earliest key reaches the encoder about 13 ps ahead of its clock at
+       FF, the encoder would size its key chain for 0 ps, and the top has no
+       room to add delay on the key nets over the encoder, so flat hold
+       would fail on every key bit.
+     - high
+     - A budget may be negative where the flat figure asks for it. The
+       ``key_*`` inputs keep their budget of -15 ps and their hold chain
+       sized at FF.
+     - flat hold of the key path at FF, and the encoder's hold chain in the
+       hold-buffer report
+   * - H3
+     - The SRAM clock lead was chosen from the two checks that a larger lead
+       helps. A leaf SRAM moved from 18 to 30 ps of lead at FF clocks about
+       14 ps earlier at SS, and every path into it loses that. On the
+       encoder a lead 8 ps larger turns +7.8 ps of setup negative.
+     - medium
+     - Each macro's lead lies in a window bounded by read setup and input
+       hold on one side and by input setup at SS and read hold on the
+       other, set from its own path slacks, the encoder's first.
+     - the SRAM path report (lead and path slacks) at every placement
+   * - H4
+     - The hold target contradicted the buffer targets. With the repair
+       margin cut, repair stops at 0 ps and the move from global to detailed
+       routing (-6.9 ps on a functional path at the search) leaves a
+       negative figure, and fewer buffers push every slack towards zero.
+     - medium
+     - Hold keeps the sign-off's bar of no negative slack at SS and FF, the
+       repair margins of release 2.0 stay (15 ps functional, 5 ps on scan
+       links), and a missed recovery target is recorded with its best figure
+       in the README and the release record, not on the sign-off's pending
+       list.
+     - sign-off ``slack`` at all six configurations and the release record's
+       target table
+   * - H5
+     - Nothing in the plan reached the encoder's IR target. 0.49% to 0.45%
+       is an 8% cut, removing every encoder hold buffer gives at most about
+       5%, and the ten macros draw most of the current.
+     - medium
+     - A change of the encoder's own grid below M8, tried with a static IR
+       run at 1.25 GHz on the release 2.0 placement before relayout, and
+       kept only if the encoder still routes and closes with it.
+     - sign-off ``ir`` at ``pcl_encoder_1250`` and the own IR split check at
+       both grades
