@@ -685,6 +685,27 @@ macro-paths: $(foreach block,$(PARTITIONS),$(FLOW_DIR)/$(block)/final.odb $(FLOW
 	  grep "^macro paths" $(FLOW_DIR)/$$level/macro_paths.log; \
 	done
 
+# HOLD BUFFERS BY CLASS
+# Every hold buffer of every level, each in exactly one class by the pins at
+# the end of its chain and the chain's source. A buffer that cannot be sorted
+# fails the report. The DEFs can be taken from another folder, as for a bad
+# copy.
+HOLD_FLOW_DIR ?= $(FLOW_DIR)
+HOLD_LEVELS ?= $(LEVELS)
+.PHONY: hold-report
+
+hold-report: $(if $(filter $(FLOW_DIR),$(HOLD_FLOW_DIR)),$(foreach level,$(HOLD_LEVELS),$(FLOW_DIR)/$(level)/final.odb))
+	@faults=0; for level in $(HOLD_LEVELS); do \
+	  mkdir -p $(HOLD_FLOW_DIR)/$$level/reports; \
+	  lefs=; [ $$level = pcl ] && lefs="$(foreach block,$(PARTITIONS),$(HOLD_FLOW_DIR)/$(block)/$(block).lef)"; \
+	  LEVEL=$$level HOLD_DEF=$(HOLD_FLOW_DIR)/$$level/final.def HOLD_REPORT=$(HOLD_FLOW_DIR)/$$level/reports/hold_trace.rpt \
+	  HOLD_LEFS="$$lefs" \
+	  $(OPENROAD) -no_splash -exit flow/hold_trace.tcl > $(HOLD_FLOW_DIR)/$$level/hold_trace.log 2>&1 \
+	    || { faults=$$((faults + 1)); grep -E "FAULT|Error" $(HOLD_FLOW_DIR)/$$level/hold_trace.log | head -n 12; continue; }; \
+	  cat $(HOLD_FLOW_DIR)/$$level/reports/hold_trace.rpt; \
+	done; \
+	echo "hold-report: $$faults of $(words $(HOLD_LEVELS)) levels fail"; [ $$faults -eq 0 ]
+
 # WHOLE SIGN-OFF
 # Every level from its sources to GDS once, signed off whole at both grades
 # with its verdicts recorded, then the project's own checks at both grades.

@@ -217,6 +217,22 @@ else
   failures=$((failures + 1))
 fi
 
+# HOLD TRACE
+# pcl_search with the output of its first hold buffer left unconnected, so
+# that the buffer's chain ends at no pin
+hold_flow=$work/hold/flow
+mkdir -p "$hold_flow/pcl_search"
+hold_buffer=$(grep -m1 -oE '^ *- hold[0-9]+ ' "$flow/pcl_search/$stage.def" | awk '{print $2}')
+sed -E "s/ \( $hold_buffer Y \)//" "$flow/pcl_search/$stage.def" > "$hold_flow/pcl_search/final.def"
+if [ -z "$hold_buffer" ] || [ "$(diff "$flow/pcl_search/$stage.def" "$hold_flow/pcl_search/final.def" | grep -c '^>')" != 1 ]; then
+  tests=$((tests + 1))
+  echo "FAULT hold_trace: not exactly one hold buffer output to cut in $flow/pcl_search/$stage.def"
+  failures=$((failures + 1))
+else
+  expect_fault hold_trace "FAULT $hold_buffer is unclassified" \
+    $make_command -s hold-report HOLD_LEVELS=pcl_search HOLD_FLOW_DIR="$hold_flow"
+fi
+
 # EQUIVALENCE OF THE CI FLOW
 # The CI netlist with one AND gate made an OR gate
 mkdir -p "$work/equivalence"
