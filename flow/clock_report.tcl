@@ -220,6 +220,8 @@ proc spread {pins corner {clock clk}} {
 say "Clock clk, arrival at register clock pins midway between early and late, ps ($design design)"
 say ""
 set sinks [clock_sinks]
+set level_means {}
+set all_levels {}
 foreach corner [dict keys $view_corners] {
   say [format "%-16s %-8s %8s %8s %8s %8s %8s" level corner registers min mean max spread]
   set all {}
@@ -230,6 +232,7 @@ foreach corner [dict keys $view_corners] {
     }
     lassign [spread [dict get $sinks $level] $corner] count low mean high
     say [format "%-16s %-8s %8d %8.1f %8.1f %8.1f %8.1f" $level $corner $count $low $mean $high [expr {$high - $low}]]
+    dict set level_means $level $corner $mean
     if {$level ne "pcl SRAMs"} {
       lappend all $low $high
     }
@@ -237,6 +240,7 @@ foreach corner [dict keys $view_corners] {
   set low [tcl::mathfunc::min {*}$all]
   set high [tcl::mathfunc::max {*}$all]
   say [format "%-16s %-8s %8s %8.1f %8s %8.1f %8.1f" "all levels" $corner "" $low "" $high [expr {$high - $low}]]
+  dict set all_levels $corner [list $low $high]
   say ""
 }
 
@@ -266,6 +270,7 @@ proc port_registers {clock} {
   return $own
 }
 
+set port_means {}
 say [format "%-16s %-8s %8s %8s %8s %8s %12s  %s" "port registers" corner registers min mean max "off mean" farthest]
 foreach clock {clk hclk} {
   set pins [port_registers $clock]
@@ -281,7 +286,33 @@ foreach clock {clk hclk} {
       }
     }
     say [format "%-16s %-8s %8d %8.1f %8.1f %8.1f %12.1f  %s" $clock $corner $count $low $mean $high $distance $farthest]
+    if {$clock eq "clk"} {
+      dict set port_means $corner $mean
+    }
   }
+}
+say ""
+
+# PARTITIONS AGAINST THE PORT REGISTERS
+# Each placement's register mean less the top's clk port registers' mean,
+# and the spread of all levels' registers
+say [format "%-16s %-8s %8s %8s %8s %8s" partition corner mean "port mean" offset spread]
+foreach corner [dict keys $view_corners] {
+  if {![dict exists $port_means $corner]} {
+    fault "no clk port registers at $corner"
+    continue
+  }
+  set port_mean [dict get $port_means $corner]
+  foreach instance [dict keys $partitions] {
+    if {![dict exists $level_means $instance $corner]} {
+      fault "no register mean of $instance at $corner"
+      continue
+    }
+    set mean [dict get $level_means $instance $corner]
+    say [format "%-16s %-8s %8.1f %8.1f %+8.1f" $instance $corner $mean $port_mean [expr {$mean - $port_mean}]]
+  }
+  lassign [dict get $all_levels $corner] low high
+  say [format "%-16s %-8s %8s %8s %8s %8.1f" "all levels" $corner "" "" "" [expr {$high - $low}]]
 }
 say ""
 
