@@ -92,6 +92,14 @@ endef
 SIM_SEED ?= 1
 sim_run = nice $(SIM) sim -f $(1) --top $(2) --seed $(SIM_SEED)
 
+# The same on at most TOOL_THREADS threads, and a run that writes the
+# activity of one scope from one time to another: file list, top, activity
+# file, scope, start and end in ticks (ps, the bench's precision). A run
+# that stops at its end time exits 1, so its result is judged by the
+# activity file's duration.
+sim_run_threads = $(call sim_run,$(1),$(2)) --threads $(TOOL_THREADS)
+sim_activity = $(call sim_run_threads,$(1),$(2)) --activity $(3) --activity-scope $(4) --activity-from $(5) -timeout $(6)
+
 # PLACE AND ROUTE
 # The router takes OpenROAD's command line: $(PNR) -exit -no_init SCRIPT.
 # The flow sources PNR_HOOKS for the few settings that take the router's own
