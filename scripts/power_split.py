@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Power of the block by level and by kind of cell, from the workload's activity."""
 import argparse
 import json
 import pathlib
@@ -137,7 +136,7 @@ def report(args):
         pathlib.Path(args.out).write_text(text + "\n")
 
 
-parser = argparse.ArgumentParser(description=__doc__)
+parser = argparse.ArgumentParser(description="power of the block by level and kind of cell, from the workload's activity")
 commands = parser.add_subparsers(dest="command", required=True)
 step = commands.add_parser("prepare", help="cell models and the file list of the workload's run")
 step.add_argument("--kit", required=True)
