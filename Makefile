@@ -713,8 +713,12 @@ hold-report: $(if $(filter $(FLOW_DIR),$(HOLD_FLOW_DIR)),$(foreach level,$(HOLD_
 # that the bench prints, the window that the sign-off's power check reads.
 # Power is the timer's at the typical corner with each level's typical
 # extraction. The report compares each grade's total with the sign-off's.
+# POWER_ACTIVITY and POWER_WINDOW_PS give an activity file and its window in
+# ps in place of the simulator's runs, as for a bad copy.
 POWER_WORK ?= $(CHECK_DIR)/power
 POWER_SIGNOFF_DIR ?= build/signoff
+POWER_ACTIVITY ?=
+POWER_WINDOW_PS ?=
 POWER_BENCH := tb/pcl_tb_pkg.sv tb/pcl_tb.sv
 POWER_GRADE_TARGETS := $(foreach grade,$(GRADES),power-report-$(grade))
 .PHONY: power-report $(POWER_GRADE_TARGETS)
@@ -723,16 +727,21 @@ $(foreach grade,$(GRADES),$(eval power-report-$(grade): private SPEED_GRADE := $
 $(POWER_GRADE_TARGETS): power-report-%: $(foreach level,$(LEVELS),$(FLOW_DIR)/$(level)/final.odb)
 	@test -d $(KIT_CELL_MODELS) || { echo "FAULT power: no kit cell models in $(KIT_CELL_MODELS)"; exit 1; }
 	@rm -rf $(POWER_WORK)/$* && mkdir -p $(POWER_WORK)/$*
-	@$(PYTHON) scripts/power_split.py prepare --kit $(KIT_CELL_MODELS) $(foreach model,$(SIM_MACRO_MODELS),--model $(model)) \
-	  $(foreach level,$(LEVELS),--netlist $(FLOW_DIR)/$(level)/final.v) $(foreach file,$(POWER_BENCH),--bench $(file)) \
-	  --work $(POWER_WORK)/$*
-	@$(call sim_run_threads,$(POWER_WORK)/$*/files.f,pcl_tb) +test=workload +period_ns=$(call level_period_ns,pcl,$*) \
-	  > $(POWER_WORK)/$*/workload.log 2>&1 || { echo "FAULT power: the workload run at $* fails"; tail -n 5 $(POWER_WORK)/$*/workload.log; exit 1; }
-	@window="$$($(PYTHON) scripts/power_split.py window --log $(POWER_WORK)/$*/workload.log)" || { echo "$$window"; exit 1; }; \
-	$(call sim_activity,$(POWER_WORK)/$*/files.f,pcl_tb,$(POWER_WORK)/$*/activity.saif,pcl_tb.dut,$${window% *},$${window#* }) \
-	  +test=workload +period_ns=$(call level_period_ns,pcl,$*) > $(POWER_WORK)/$*/activity.log 2>&1; \
-	test -s $(POWER_WORK)/$*/activity.saif || { echo "FAULT power: no activity at $*"; tail -n 5 $(POWER_WORK)/$*/activity.log; exit 1; }; \
-	BLOCK_DIR=$(FLOW_DIR) POWER_ACTIVITY=$(POWER_WORK)/$*/activity.saif POWER_WINDOW_PS="$$window" \
+	@if [ -n "$(POWER_ACTIVITY)" ]; then \
+	  activity=$(POWER_ACTIVITY); window="$(POWER_WINDOW_PS)"; \
+	else \
+	  activity=$(POWER_WORK)/$*/activity.saif; \
+	  $(PYTHON) scripts/power_split.py prepare --kit $(KIT_CELL_MODELS) $(foreach model,$(SIM_MACRO_MODELS),--model $(model)) \
+	    $(foreach level,$(LEVELS),--netlist $(FLOW_DIR)/$(level)/final.v) $(foreach file,$(POWER_BENCH),--bench $(file)) \
+	    --work $(POWER_WORK)/$* || exit 1; \
+	  $(call sim_run_threads,$(POWER_WORK)/$*/files.f,pcl_tb) +test=workload +period_ns=$(call level_period_ns,pcl,$*) \
+	    > $(POWER_WORK)/$*/workload.log 2>&1 || { echo "FAULT power: the workload run at $* fails"; tail -n 5 $(POWER_WORK)/$*/workload.log; exit 1; }; \
+	  window="$$($(PYTHON) scripts/power_split.py window --log $(POWER_WORK)/$*/workload.log)" || { echo "$$window"; exit 1; }; \
+	  $(call sim_activity,$(POWER_WORK)/$*/files.f,pcl_tb,$$activity,pcl_tb.dut,$${window% *},$${window#* }) \
+	    +test=workload +period_ns=$(call level_period_ns,pcl,$*) > $(POWER_WORK)/$*/activity.log 2>&1; \
+	fi; \
+	test -s "$$activity" || { echo "FAULT power: no activity at $*"; exit 1; }; \
+	BLOCK_DIR=$(FLOW_DIR) POWER_ACTIVITY=$$activity POWER_WINDOW_PS="$$window" \
 	POWER_INSTANCES=$(POWER_WORK)/$*/instances.txt $(PNR_RUN) flow/power_split.tcl > $(POWER_WORK)/$*/power.log 2>&1 \
 	  || { grep -E "FAULT|Error" $(POWER_WORK)/$*/power.log | head -n 10; exit 1; }
 	@grep "^power split" $(POWER_WORK)/$*/power.log

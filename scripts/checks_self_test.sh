@@ -233,6 +233,20 @@ else
     $make_command -s hold-report HOLD_LEVELS=pcl_search HOLD_FLOW_DIR="$hold_flow"
 fi
 
+# POWER BY LEVEL
+# An activity file of 1,000 cycles at 800 ps that names the clock alone, and
+# the same file said to span twice its length
+mkdir -p "$work/power"
+printf '%s\n' '(SAIFILE' '(SAIFVERSION "2.0")' '(DIRECTION "backward")' '(TIMESCALE 1 ps)' '(DURATION 800000)' \
+  '(INSTANCE pcl_tb' '(INSTANCE dut' '(NET' '(clk (T0 400000) (T1 400000) (TX 0) (TC 2000))' ')' ')' ')' ')' \
+  > "$work/power/clock_only.saif"
+expect_fault power_nets "FAULT power split: under 95% of the nets have activity" \
+  $make_command -s power-report-1250 FLOW_DIR="$flow" POWER_WORK="$work/power/nets" \
+  POWER_ACTIVITY="$work/power/clock_only.saif" POWER_WINDOW_PS="0 800000"
+expect_fault power_window "FAULT power split: .* does not span the window" \
+  $make_command -s power-report-1250 FLOW_DIR="$flow" POWER_WORK="$work/power/window" \
+  POWER_ACTIVITY="$work/power/clock_only.saif" POWER_WINDOW_PS="0 1600000"
+
 # EQUIVALENCE OF THE CI FLOW
 # The CI netlist with one AND gate made an OR gate
 mkdir -p "$work/equivalence"
