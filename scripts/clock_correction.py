@@ -40,7 +40,7 @@ def read_flat(path):
                 section = "levels"
             elif line.startswith("port registers"):
                 section = "ports"
-            elif line.startswith("hop "):
+            elif line.startswith(("hop ", "partition ")):
                 section = None
             fields = line.split()
             if len(fields) < 6 or fields[1] not in ("ss", "ff"):
