@@ -370,7 +370,7 @@ endef
 
 define partition_rules
 $(call partition_stage_rule,$(1),scan,detail_place,flow/scan_stitch.tcl,scan)
-$(call partition_stage_rule,$(1),clock,scan,flow/cts.tcl $(PNR_HOOKS),clock)
+$(call partition_stage_rule,$(1),clock,scan,flow/cts.tcl flow/macro_clock.tcl $(PNR_HOOKS),clock)
 $(call partition_stage_rule,$(1),route,clock,flow/route.tcl,route)
 $(call partition_stage_rule,$(1),finish,route,flow/finish.tcl,final)
 
