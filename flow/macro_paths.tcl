@@ -1,8 +1,9 @@
 source flow/platform.tcl
+source flow/macro_clock.tcl
 
 # SRAM paths of a routed partition at SS and FF, with its hold buffers:
-# setup on the read paths, setup and hold into the SRAM inputs, and the
-# SRAMs' clock arrival against the registers' mean
+# each SRAM's lead and window, setup and hold on its read paths and into
+# its inputs, and its clock arrival against the registers' mean
 set level $::env(LEVEL)
 set block_dir $::env(BLOCK_DIR)
 set corners {ss {SS slow} ff {FF fast}}
@@ -26,22 +27,6 @@ read_sdc constraints/${level}_func.sdc
 set_propagated_clock [all_clocks]
 dict for {corner names} $corners {
   read_spef -corner $corner $block_dir/$level/final_[lindex $names 1].spef
-}
-
-proc late_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-  if {![regexp {\(clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no clk arrival at [get_full_name $pin]"
-  }
-  return $late
-}
-
-proc worst_slack {kind corner args} {
-  set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 {*}$args]
-  if {![llength $paths]} {
-    return "none"
-  }
-  return [format %.1f [get_property [lindex $paths 0] slack]]
 }
 
 # HOLD BUFFERS
@@ -78,12 +63,18 @@ proc hold_sinks {inst} {
   return $sinks
 }
 set by_sink [dict create]
+set sram_names [lmap macro [sram_cells] {get_full_name $macro}]
+set sram_buffers 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match hold* [$inst getName]]} {
     continue
   }
   set classes {}
+  set at_sram 0
   foreach sink [hold_sinks $inst] {
+    if {[file dirname $sink] in $sram_names} {
+      set at_sram 1
+    }
     regsub -all {\\?\[[0-9]+\\?\]} $sink {[*]} class
     regsub {\$_[A-Z_0-9]+_} $class {} class
     lappend classes $class
@@ -91,31 +82,54 @@ foreach inst [[ord::get_db_block] getInsts] {
   foreach class [lsort -unique $classes] {
     dict incr by_sink $class
   }
+  incr sram_buffers $at_sram
 }
+puts "macro paths: $level hold buffers ahead of SRAM pins $sram_buffers"
 foreach {class count} [lsort -stride 2 -index 1 -integer -decreasing $by_sink] {
   puts [format "macro paths: %s hold buffers ahead of %s %d" $level $class $count]
 }
 
 # CLOCK ARRIVALS
-set macros [get_cells -filter "ref_name =~ fakeram*" *]
-foreach corner {ss ff} {
-  set arrivals {}
-  foreach pin [all_registers -clock clk -clock_pins] {
-    if {![string match fakeram* [get_property [$pin instance] ref_name]]} {
-      lappend arrivals [late_arrival $pin $corner]
-    }
+# Each SRAM against the mean of every register, as release 2.0 reported it
+set macros [sram_cells]
+set registers {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![is_sram [$pin instance]]} {
+    lappend registers $pin
   }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+foreach corner {ss ff} {
+  set mean [mean_arrival $registers $corner]
   foreach macro $macros {
-    set arrival [late_arrival [get_pins [get_full_name $macro]/clk] $corner]
     puts [format "macro paths: %s %s clock %s %.1f ps ahead of the registers' mean" \
-      $level $corner [get_full_name $macro] [expr {$mean - $arrival}]]
+      $level $corner [get_full_name $macro] [expr {$mean - [clock_arrival [sram_clock_pin $macro] $corner]}]]
+  }
+}
+
+# LEADS AND WINDOWS
+# Each SRAM's lead against the registers that it exchanges data with, the
+# window of leads at which its paths keep their floors, and its path slacks
+foreach macro $macros {
+  set name [get_full_name $macro]
+  set leads [sram_leads $macro [sram_registers $macro]]
+  set slacks [sram_slacks $macro]
+  set window [sram_window $slacks $leads]
+  lassign [window_margin $window $leads] distance
+  puts [format "macro paths: %s %s lead %s, %.1f ps %s the window" $level $name [format_window $window $leads] \
+    [expr {abs($distance)}] [expr {$distance >= 0 ? "inside" : "outside"}]]
+  foreach corner {ss ff} {
+    puts "macro paths: $level $name $corner [format_slacks $slacks $corner]"
   }
 }
 
 # SLACKS
 set inputs [get_pins -of_objects $macros -filter "direction == input && name != clk"]
 foreach corner {ss ff} {
-  puts [format "macro paths: %s %s read setup %s ps, input setup %s ps, input hold %s ps" $level $corner \
-    [worst_slack max $corner -from $macros] [worst_slack max $corner -to $inputs] [worst_slack min $corner -to $inputs]]
+  set figures {}
+  foreach {label kind args} [list "read setup" max [list -from $macros] "input setup" max [list -to $inputs] \
+                                  "input hold" min [list -to $inputs] "read hold" min [list -from $macros]] {
+    set slack [worst_slack $kind $corner {*}$args]
+    lappend figures [format "%s %s ps" $label [expr {$slack eq {} ? "none" : [format %.1f $slack]}]]
+  }
+  puts "macro paths: $level $corner [join $figures {, }]"
 }
