@@ -44,7 +44,8 @@ What was run
   added the SRAM window (849af16) and its report (afa2376), from the
   release 2.0 build. Every partition stage was redone, since the clock
   settings are inputs of the floorplan stamp. A second run of each
-  partition gave the same cell count and flow slacks.
+  partition gave the same cell count and flow slacks, and the encoder's
+  quick sign-off on it gave the same figures.
 - Flow figures are the flow's own at the end of routing (setup at SS, hold
   at SS and FF). The release 2.0 sign-off figures are those of its release
   run (c2adb39).
@@ -195,6 +196,10 @@ Tries that were dropped
 - Climbs that stop 10 ps inside the window, to keep SRAM branches off the
   root net: the encoder's flow setup at SS fell to -6.2 ps on the same key
   inputs.
+- Letting the climb reach the clock port's net, ahead of the root buffer:
+  the leaf SRAMs led by 29.1 and 28.0 ps at FF at the clock stage but by
+  only 23.7 and 23.9 ps routed, and the search took 627 hold buffers, 271
+  of them at SRAM pins, with +35.3 ps of flow setup.
 - Every SRAM fed from one buffer on the clock port's net, beside the
   root buffer: the search's leaf SRAMs gained nothing, and the encoder's
   trie SRAMs lost up to 34 ps of reachable lead at FF (``u_dst_trie``
