@@ -372,7 +372,8 @@ define partition_rules
 $(call partition_stage_rule,$(1),scan,detail_place,flow/scan_stitch.tcl,scan)
 $(call partition_stage_rule,$(1),clock,scan,flow/cts.tcl flow/macro_clock.tcl $(PNR_HOOKS),clock)
 $(call partition_stage_rule,$(1),route,clock,flow/route.tcl,route)
-$(call partition_stage_rule,$(1),finish,route,flow/finish.tcl,final)
+$(call partition_stage_rule,$(1),eco,route,flow/eco_setup.tcl,eco)
+$(call partition_stage_rule,$(1),finish,eco,flow/finish.tcl,final)
 
 $(FLOW_DIR)/$(1)/final.gds: $(FLOW_DIR)/$(1)/final.odb flow/gds.py
 	$(PYTHON) flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
