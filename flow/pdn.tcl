@@ -2,15 +2,15 @@
 # M1 and M2 rails on the rows, M5 and M6 straps over the whole core, and the
 # M6 straps as the supply pins that the top meets from M7. The macros' M4
 # supply pins are met by the M5 straps that cross them.
-proc partition_grid {} {
+proc partition_grid {{m5_pitch 2.88} {m6_pitch 5.4}} {
   connect_supplies
   set_voltage_domain -name CORE -power VDD -ground VSS
 
   define_pdn_grid -name core -voltage_domains CORE -pins M6
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 0.3
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
