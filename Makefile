@@ -411,6 +411,24 @@ endef
 
 $(foreach block,$(PARTITIONS),$(eval $(call partition_rules,$(block))))
 
+# GRID TRIAL
+# The partition grid at other strap pitches, built on a routed database, for
+# a static IR run before the partition is laid out again. The database is no
+# prerequisite, so that a changed grid script does not lay it out first.
+GRID_TRIAL_M5_PITCH ?= 2.88
+GRID_TRIAL_M6_PITCH ?= 5.4
+GRID_TRIAL_DB ?= $(FLOW_DIR)/$*/final.odb
+.PHONY: $(foreach block,$(PARTITIONS),grid-trial-$(block))
+$(foreach block,$(PARTITIONS),grid-trial-$(block)): grid-trial-%:
+	@test -f $(GRID_TRIAL_DB) || { echo "grid trial: no database $(GRID_TRIAL_DB)"; exit 1; }
+	@mkdir -p $(FLOW_DIR)/$*/grid_trial
+	LEVEL=$* STAGE=grid_trial RUN_DIR=$(FLOW_DIR)/$*/grid_trial TRIAL_DB=$(GRID_TRIAL_DB) \
+	TRIAL_OUT=$(FLOW_DIR)/$*/grid_trial/trial \
+	TRIAL_M5_PITCH=$(GRID_TRIAL_M5_PITCH) TRIAL_M6_PITCH=$(GRID_TRIAL_M6_PITCH) \
+	  $(PNR_RUN) scripts/grid_trial.tcl > $(FLOW_DIR)/$*/grid_trial/trial.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/$*/grid_trial/trial.log; exit 1; }
+	@grep -E "^grid trial:" $(FLOW_DIR)/$*/grid_trial/trial.log
+
 # TOP LAYOUT
 # The top goes on from its detailed placement: scan stitching, clock tree,
 # routing and fill, then the GDS with the partitions' layouts, the clock
