@@ -1,0 +1,173 @@
+Encoder grid
+============
+
+The encoder's grid has M1 and M2 rails on the rows, M5 straps 0.12 um wide
+and M6 straps 0.288 um wide over the whole core, and the M6 straps as its
+supply pins. In the encoder's own sign-off run the solver feeds each net
+over those 23 M6 pins, so its static drop lies in M5, in the via stacks from
+M5 down to the rails and in the rails. The release 2.0 layout was 0.01
+points inside its 0.5% share at 1.25 GHz (``ir`` at ``pcl_encoder_1250``,
+release run of c2adb39):
+
+::
+
+    drop/VDD  0.46786 % (at most 0.5), 3.27 mV at clkbuf_leaf_62_clk (19.44, 125.01)
+    drop/VSS  0.49486 % (at most 0.5), 3.46 mV at clkbuf_leaf_62_clk (19.44, 125.28)
+
+Cause
+-----
+
+We binned that run's instance voltages by place. Every pin over 0.45% (7
+on VDD, 8 on VSS) lies in the top row of the channel between
+``u_dst_trie.u_level1`` and ``u_dst_trie.u_level2``, at x = 19 um:
+
+- The upper macro row reaches the top of the core (125.55 um), while the
+  last M6 pair lies at 120.39 um (VSS) and 120.78 um (VDD). The top 4.8 um
+  of every channel is therefore fed only along M5 from below.
+- The clock leaf buffers (``BUFx12``, 22 uW each, the largest standard-cell
+  loads of the encoder) stand at the west edge of the channels. The M5
+  straps of both nets west of ``clkbuf_leaf_62_clk`` lie in the macro
+  keep-out and have no stacks to the rails, so the buffer's current runs
+  2.1 to 2.3 um along the rails to the stacks at x = 21.54 and 21.73 um and
+  then 4.2 to 4.9 um along one M5 strap to the last M6 pair.
+- The next points are the same kind of buffer at the same edge of the lower
+  row (``clkbuf_leaf_110_clk``, 2.45 mV on VDD at 19.66, 39.69 um) and at
+  the top of the third channel (``clkbuf_leaf_86_clk``, 2.27 mV on VSS at
+  72.31, 124.74 um).
+- The ten macros draw 35.0 of the 41.7 mW, but their own drop is at most
+  1.04 mV (``u_dport.u_coarse.u_macro``), since every M4 supply pin of a
+  macro meets the M5 straps along its whole width.
+
+Fix
+---
+
+The encoder's M5 straps now lie every 1.92 um instead of every 2.88 um, at
+the same width and offset (68 straps of each net instead of 46). Each strap
+and its via stacks carry two thirds of the current, and a cell lies closer
+to its nearest stack. The M6 straps and therefore the supply pins are
+unchanged, and the encoder's LEF abstract came out byte-identical to
+release 2.0's, so the top's grid meets the same pins. The search pipeline
+keeps 2.88 um.
+
+Before the new layout we built the candidate grids on the release 2.0
+routed database, with the same cells, macros and wires.
+``make grid-trial-pcl_encoder GRID_TRIAL_M5_PITCH=... GRID_TRIAL_M6_PITCH=...``
+runs ``scripts/grid_trial.tcl``, which removes the supply wires and pins
+of the routed database, builds the grid again with the flow's own procedure
+at the given pitches and writes a DEF. With the release pitches it writes
+the signed-off DEF byte for byte. Its supply wires may cross signal wires,
+so that DEF serves the ``ir`` check alone.
+
+We ranked the candidates with a static IR estimate of our own in OpenROAD
+(``analyze_power_grid`` with the release run's instance powers and layer
+resistances, fed over the M6 pins). It is not the sign-off's solver set-up
+and reads 9% to 13% low on the release grid. Estimates in mV, VDD / VSS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - estimate
+   * - as released (M5 every 2.88 um, M6 every 5.4 um)
+     - 2.86 / 3.16
+   * - M6 every 2.7 um
+     - 2.45 / 2.73
+   * - M5 every 2.16 um
+     - 2.15 / 2.38
+   * - M5 every 1.92 um (taken)
+     - 1.95 / 2.13
+   * - M5 every 1.44 um
+     - 1.54 / 1.61
+
+A denser M6 only shortens the M5 runs, changes the supply pins that the top
+meets and takes tracks of the encoder's top routing layer. We took 1.92 um
+for its margin to the 0.45% target, because the worst point stays at a
+placed clock buffer that a new layout can move. The global router's M5
+usage was 11.6% in release 2.0, so the M5 tracks can be spared.
+
+The trial DEF at 1.92 um was judged with ``signoff run --only ir`` on a
+copy of ``signoff/pcl_encoder_1250.toml`` that names it
+(``build/signoff/enc-ir-trial``):
+
+::
+
+    drop/VDD  0.31143 % (at most 0.5), 2.18 mV at clkbuf_leaf_62_clk (19.44, 125.01)
+    drop/VSS  0.32986 % (at most 0.5), 2.31 mV at clkbuf_leaf_62_clk (19.44, 125.28)
+
+Results
+-------
+
+``make route-pcl_encoder views-pcl_encoder`` laid the encoder out again
+from its floorplan with the new grid, and ``signoff run
+signoff/pcl_encoder_1250.toml --only ir,slack,electrical`` judged it
+(``build/signoff/enc-grid``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - new grid
+   * - IR at 1.25 GHz, VDD / VSS (sign-off)
+     - 0.47% / 0.49%
+     - 0.38% / 0.33%
+   * - worst point
+     - 3.46 mV, ``clkbuf_leaf_62_clk``
+     - 2.63 mV, ``clkbuf_leaf_42_clk`` (19.44, 125.01)
+   * - setup at SS, 800 ps (sign-off)
+     - +7.8 ps
+     - +9.4 ps
+   * - hold at SS / FF (sign-off)
+     - +26.3 / +3.9 ps
+     - +36.1 / +7.7 ps
+   * - worst slew at SS (sign-off, limit 320 ps)
+     - 279.6 ps
+     - 182.6 ps
+   * - detailed route violations (``route.log``)
+     - 0
+     - 0
+   * - routed utilization (``finish.log``)
+     - 55.8%
+     - 55.8%
+   * - cells / hold buffers
+     - 13,630 / 679
+     - 13,684 / 781
+   * - global route usage, M3 / M5
+     - 20.1% / 11.6%
+     - 21.7% / 11.8%
+   * - clock latency at SS (clock stage)
+     - 294.0 to 310.5 ps
+     - 320.8 to 336.1 ps
+
+The project's IR split check passes at 1.25 GHz with the new encoder report
+and the release run's search and top reports:
+
+::
+
+    ok    ir pcl_encoder_1250: 0.38% of the supply, the level's share is 0.5% (VDD 0.38%, VSS 0.33%)
+    ok    ir grade 1250: VSS 0.45% in pcl_search_1250 and 2.04% at the top, 2.49% of the limit of 3%
+
+Given the release report with the new DEF, it fails as it should
+(``the report judged another version of build/flow/pcl_encoder/final.def``).
+
+The drop rose from the trial's 2.18 mV to 2.63 mV on VDD because the
+layout is not the release placement. Global placement came out
+identical, but the detailed placement and the clock tree did not, and the
+tree is about 26 ps longer. Its input registers then needed more hold delay
+against their 0 ps minimum budgets, so the layout has 102 more hold buffers
+than release 2.0.
+
+What failed or went unchecked
+-----------------------------
+
+- The hold buffers rose from 679 to 781, over release 2.1's encoder target
+  of 679, and the registers' mean clock arrival at FF moved from 163.3 to
+  177.0 ps. The minimum budgets and the clock balance of the top are to be
+  taken from the final partition layouts, so they must use this tree, not
+  release 2.0's.
+- The whole sign-off run, the top with this encoder and flat timing were
+  not run. The top's own IR figure was not run again. Its grid meets the
+  same M6 pins, and the encoder draws the same 41.7 mW.
+- We did not trace why the detailed placement differs. The grid changes the
+  router's M3 to M5 resources, on which the placement's timing repair
+  estimates its wires.
