@@ -98,9 +98,11 @@ Results
 -------
 
 ``make route-pcl_encoder views-pcl_encoder`` laid the encoder out again
-from its floorplan with the new grid, and ``signoff run
+from its floorplan with the new grid. ``signoff run
 signoff/pcl_encoder_1250.toml --only ir,slack,electrical`` judged it
-(``build/signoff/enc-grid``):
+(``build/signoff/enc-grid``), and ``signoff run signoff/pcl_encoder.toml
+--only ir,routing`` judged the 1.06 GHz drop and the wiring
+(``build/signoff/enc-grid-1060``):
 
 .. list-table::
    :header-rows: 1
@@ -114,6 +116,9 @@ signoff/pcl_encoder_1250.toml --only ir,slack,electrical`` judged it
    * - worst point
      - 3.46 mV, ``clkbuf_leaf_62_clk``
      - 2.63 mV, ``clkbuf_leaf_42_clk`` (19.44, 125.01)
+   * - IR at 1.06 GHz, VDD / VSS (sign-off)
+     - 0.40% / 0.42%
+     - 0.32% / 0.28%
    * - setup at SS, 800 ps (sign-off)
      - +7.8 ps
      - +9.4 ps
@@ -123,9 +128,12 @@ signoff/pcl_encoder_1250.toml --only ir,slack,electrical`` judged it
    * - worst slew at SS (sign-off, limit 320 ps)
      - 279.6 ps
      - 182.6 ps
-   * - detailed route violations (``route.log``)
-     - 0
-     - 0
+   * - router violations, opens, shorts (sign-off ``routing``)
+     - 0, 0, 0
+     - 0, 0, 0
+   * - signal wire length (sign-off)
+     - 118,097 um
+     - 118,330 um
    * - routed utilization (``finish.log``)
      - 55.8%
      - 55.8%
@@ -139,13 +147,15 @@ signoff/pcl_encoder_1250.toml --only ir,slack,electrical`` judged it
      - 294.0 to 310.5 ps
      - 320.8 to 336.1 ps
 
-The project's IR split check passes at 1.25 GHz with the new encoder report
-and the release run's search and top reports:
+The project's IR split check passes at both grades with the new encoder
+reports and the release run's search and top reports:
 
 ::
 
     ok    ir pcl_encoder_1250: 0.38% of the supply, the level's share is 0.5% (VDD 0.38%, VSS 0.33%)
     ok    ir grade 1250: VSS 0.45% in pcl_search_1250 and 2.04% at the top, 2.49% of the limit of 3%
+    ok    ir pcl_encoder: 0.32% of the supply, the level's share is 1% (VDD 0.32%, VSS 0.28%)
+    ok    ir grade 1060: VSS 0.38% in pcl_search and 1.74% at the top, 2.12% of the limit of 3%
 
 Given the release report with the new DEF, it fails as it should
 (``the report judged another version of build/flow/pcl_encoder/final.def``).
