@@ -161,11 +161,14 @@ Given the release report with the new DEF, it fails as it should
 (``the report judged another version of build/flow/pcl_encoder/final.def``).
 
 The drop rose from the trial's 2.18 mV to 2.63 mV on VDD because the
-layout is not the release placement. Global placement came out
-identical, but the detailed placement and the clock tree did not, and the
-tree is about 26 ps longer. Its input registers then needed more hold delay
-against their 0 ps minimum budgets, so the layout has 102 more hold buffers
-than release 2.0.
+layout is not the release placement. Global placement came out identical,
+but detailed placement did not (88,181 um of wire against 88,174 um after
+it). Run again from each global placement, the detailed placement stage
+gave each layout's own result exactly, so the grid itself moves it. The
+clock tree built on it is about 26 ps longer, and hold repair added 102
+more buffers than in release 2.0 (368 against 285 at the clock stage, 409
+against 390 at the route stage). We did not sort them by the pin that they
+protect.
 
 What failed or went unchecked
 -----------------------------
@@ -178,6 +181,5 @@ What failed or went unchecked
 - The whole sign-off run, the top with this encoder and flat timing were
   not run. The top's own IR figure was not run again. Its grid meets the
   same M6 pins, and the encoder draws the same 41.7 mW.
-- We did not trace why the detailed placement differs. The grid changes the
-  router's M3 to M5 resources, on which the placement's timing repair
-  estimates its wires.
+- We did not trace which step of detailed placement the grid moves, or
+  why the tree came out longer on that placement.
