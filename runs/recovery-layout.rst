@@ -113,9 +113,9 @@ signoff/pcl_encoder_1250.toml --only ir,slack,electrical`` judged it
    * - IR at 1.25 GHz, VDD / VSS (sign-off)
      - 0.47% / 0.49%
      - 0.38% / 0.33%
-   * - worst point
-     - 3.46 mV, ``clkbuf_leaf_62_clk``
-     - 2.63 mV, ``clkbuf_leaf_42_clk`` (19.44, 125.01)
+   * - worst point at 1.25 GHz
+     - 3.46 mV on VSS, ``clkbuf_leaf_62_clk``
+     - 2.63 mV on VDD, ``clkbuf_leaf_42_clk`` at the same place
    * - IR at 1.06 GHz, VDD / VSS (sign-off)
      - 0.40% / 0.42%
      - 0.32% / 0.28%
@@ -143,7 +143,7 @@ signoff/pcl_encoder_1250.toml --only ir,slack,electrical`` judged it
    * - global route usage, M3 / M5
      - 20.1% / 11.6%
      - 21.7% / 11.8%
-   * - clock latency at SS (clock stage)
+   * - clock tree latency (clock stage)
      - 294.0 to 310.5 ps
      - 320.8 to 336.1 ps
 
@@ -162,10 +162,11 @@ Given the release report with the new DEF, it fails as it should
 
 The drop rose from the trial's 2.18 mV to 2.63 mV on VDD because the
 layout is not the release placement. Global placement came out identical,
-but detailed placement did not (88,181 um of wire against 88,174 um after
-it). Run again from each global placement, the detailed placement stage
-gave each layout's own result exactly, so the grid itself moves it. The
-clock tree built on it is about 26 ps longer, and hold repair added 102
+but detailed placement did not (a half-perimeter wire length of 88,181 um
+against 88,174 um after legalization). Run again from each global
+placement, the detailed placement stage gave each layout's own result
+exactly, so the grid itself moves it. The clock tree built on it is about
+26 ps longer, and hold repair added 102
 more buffers than in release 2.0 (368 against 285 at the clock stage, 409
 against 390 at the route stage). We did not sort them by the pin that they
 protect.
@@ -178,8 +179,11 @@ What failed or went unchecked
   177.0 ps. The minimum budgets and the clock balance of the top are to be
   taken from the final partition layouts, so they must use this tree, not
   release 2.0's.
-- The whole sign-off run, the top with this encoder and flat timing were
-  not run. The top's own IR figure was not run again. Its grid meets the
-  same M6 pins, and the encoder draws the same 41.7 mW.
+- The whole sign-off run of the encoder (``clocks``, ``drc`` and ``lvs``
+  among its checks), the top with this encoder and flat timing were not
+  run. The encoder's timing views changed and its LEF did not, so the top
+  is laid out again on its next run. The top's own IR figure was not run
+  again. Its grid meets the same M6 pins, and the encoder draws the same
+  41.7 mW.
 - We did not trace which step of detailed placement the grid moves, or
   why the tree came out longer on that placement.
