@@ -100,9 +100,11 @@ Results
 ``make route-pcl_encoder views-pcl_encoder`` laid the encoder out again
 from its floorplan with the new grid. ``signoff run
 signoff/pcl_encoder_1250.toml --only ir,slack,electrical`` judged it
-(``build/signoff/enc-grid``), and ``signoff run signoff/pcl_encoder.toml
+(``build/signoff/enc-grid``). ``signoff run signoff/pcl_encoder.toml
 --only ir,routing`` judged the 1.06 GHz drop and the wiring
-(``build/signoff/enc-grid-1060``):
+(``build/signoff/enc-grid-1060``), and ``--only
+clocks,grid,placement,macros`` at 1.25 GHz the rest of the layout
+(``build/signoff/enc-grid-layout``). Every one of those checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +148,12 @@ signoff/pcl_encoder_1250.toml --only ir,slack,electrical`` judged it
    * - clock tree latency (clock stage)
      - 294.0 to 310.5 ps
      - 320.8 to 336.1 ps
+   * - port registers' mean clock arrival, SS / FF (sign-off ``clocks``)
+     - 269.5 / 141.9 ps
+     - 289.7 / 151.4 ps
+   * - port register skew at SS (sign-off, limit 40 ps)
+     - 5.5 ps
+     - 13.3 ps
 
 The project's IR split check passes at both grades with the new encoder
 reports and the release run's search and top reports:
@@ -175,13 +183,13 @@ What failed or went unchecked
 -----------------------------
 
 - The hold buffers rose from 679 to 781, over release 2.1's encoder target
-  of 679, and the registers' mean clock arrival at FF moved from 163.3 to
-  177.0 ps. The minimum budgets and the clock balance of the top are to be
+  of 679, and the port registers' mean clock arrival moved 20.2 ps later at
+  SS and 9.5 ps later at FF. The minimum budgets and the clock balance of the top are to be
   taken from the final partition layouts, so they must use this tree, not
   release 2.0's.
-- The whole sign-off run of the encoder (``clocks``, ``drc`` and ``lvs``
-  among its checks), the top with this encoder and flat timing were not
-  run. The encoder's timing views changed and its LEF did not, so the top
+- The whole sign-off run of the encoder (``drc``, ``lvs`` and
+  ``antenna`` among its checks), the top with this encoder and flat timing
+  were not run. The encoder's timing views changed and its LEF did not, so the top
   is laid out again on its next run. The top's own IR figure was not run
   again. Its grid meets the same M6 pins, and the encoder draws the same
   41.7 mW.
