@@ -674,6 +674,15 @@ signoff-quick-$(call grade_config,$(1),$(2)): route-$(1)
 endef
 $(foreach level,$(LEVELS),$(foreach grade,$(GRADES),$(eval $(call signoff_rules,$(level),$(grade)))))
 
+# SCAN LINKS
+# Hold buffers of the routed top by the pins at the end of each chain of
+# them, those on scan links by the clock leaves and levels of the link
+.PHONY: scan-links
+scan-links: $(TOP_DIR)/final.odb flow/scan_links.tcl
+	@BLOCK_DIR=$(FLOW_DIR) SCAN_LINKS_STAGE=final $(PNR_RUN) flow/scan_links.tcl > $(TOP_DIR)/scan_links.log 2>&1 \
+	  || { grep -E "Error" $(TOP_DIR)/scan_links.log | head -n 5; exit 1; }
+	@grep "^scan links" $(TOP_DIR)/scan_links.log
+
 # SRAM PATHS
 # Each routed partition's SRAM clock arrivals, hold buffers and SRAM path
 # slacks at SS and FF
