@@ -412,11 +412,11 @@ endef
 $(foreach block,$(PARTITIONS),$(eval $(call partition_rules,$(block))))
 
 # TOP LAYOUT
-# The top goes on from its detailed placement: scan stitching, clock tree,
-# routing and fill, then the GDS with the partitions' layouts, the clock
-# report, the hand-off and sign-off. Each stage reads the one before it and
-# is redone when its scripts, constraints, input database or the
-# partitions' views change.
+# The top goes on from its detailed placement: the scan plan, clock tree,
+# scan order by clock leaf, routing and fill, then the GDS with the
+# partitions' layouts, the clock report, the hand-off and sign-off. Each
+# stage reads the one before it and is redone when its scripts,
+# constraints, input database or the partitions' views change.
 TOP_DIR := $(FLOW_DIR)/pcl
 TOP_THREADS := 8
 TOP_KIT := $(FLOW_HOME)/platforms/asap7
@@ -432,7 +432,7 @@ define top_run
 	NETLIST=$(call netlist,pcl) SDC=$(call functional_sdc,pcl) \
 	$(PNR_RUN) flow/top_stage.tcl > $(TOP_DIR)/$(1).log 2>&1 \
 	  || { grep -E "FLOW-FAIL|Error" $(TOP_DIR)/$(1).log | head -n 20; tail -n 5 $(TOP_DIR)/$(1).log; exit 1; }
-	@grep -E "^(scan stitch|scan|clock|clock_tree|global route|global_route|port hold|route|antennas|final):|^note:|took" $(TOP_DIR)/$(1).log || true
+	@grep -E "^(scan plan|scan order|scan|clock|clock_tree|scan_order|global route|global_route|port hold|route|antennas|final):|^note:|took" $(TOP_DIR)/$(1).log || true
 endef
 
 # stage, input database, the stage's own scripts, output database, inputs
@@ -456,7 +456,8 @@ $(TOP_DIR)/%_latency.txt: $(FLOW_DIR)/%/final.odb $(FLOW_DIR)/%/final_slow.spef 
 
 $(eval $(call top_stage_rule,scan,detail_place,flow/top_scan.tcl,scan,))
 $(eval $(call top_stage_rule,clock,scan,flow/top_clock.tcl,clock,$(TOP_LATENCY)))
-$(eval $(call top_stage_rule,route,clock,,route,))
+$(eval $(call top_stage_rule,scan_order,clock,flow/top_scan_order.tcl,scan_order,))
+$(eval $(call top_stage_rule,route,scan_order,,route,))
 $(eval $(call top_stage_rule,eco,route,flow/eco_hold.tcl,eco,))
 $(eval $(call top_stage_rule,finish,eco,,final,))
 
@@ -477,7 +478,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb flow/top_gds.py $(foreach block,$(PAR
 	@grep "^gds:" $(TOP_DIR)/gds.log
 
 route-pcl: $(TOP_DIR)/final.gds
-	@grep -hE "^(scan stitch: [0-9]+ clk|global route|route|final):" $(TOP_DIR)/scan.log $(TOP_DIR)/route.log $(TOP_DIR)/finish.log
+	@grep -hE "^(scan order: chains|global route|route|final):" $(TOP_DIR)/scan_order.log $(TOP_DIR)/route.log $(TOP_DIR)/finish.log
 
 # The assembled top from its GDS, with the partitions' layouts in place
 doc/images/pcl_routed.png: $(TOP_DIR)/final.gds flow/top_image.py

@@ -5,6 +5,12 @@ set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 # u_search3 at its scan_out pins. The top's clk flops are added there, from
 # east to west, so each chain ends at its scan_out port on the west edge.
 # Chain 4 holds the hclk flops alone, so no chain mixes the two clocks.
+# This stage only shares the flops out to the chains and walks them. Each
+# chain's entry drives its first flop and its last flop drives its scan_out
+# buffer, and the flops between keep their hold connections until the scan
+# order stage stitches them leaf by leaf on the built tree. Stitched here,
+# the clock stage would buffer every link that the tree leaves across two
+# leaves.
 set chain_tail u_search3
 set clk_chains {0 1 2 3}
 set hclk_chain 4
@@ -129,16 +135,6 @@ proc net_load_count {net} {
   return $loads
 }
 
-proc flop_output {inst} {
-  set output [$inst findITerm QN]
-  set net [$output getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [block] "[$inst getName]_scan_out"]
-    $output connect $net
-  }
-  return $net
-}
-
 # The buffers, inverters and tie cells that joined a chain's old end to its
 # port are removed. Returns the net where the walk stopped.
 proc clear_port_path {port} {
@@ -185,6 +181,16 @@ proc place_near {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+proc flop_output {inst} {
+  set output [$inst findITerm QN]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] "[$inst getName]_scan_out"]
+    $output connect $net
+  }
+  return $net
+}
+
 # Port buffers are kept out of repair, which would otherwise take them out
 # again.
 proc add_buffer {name input output location {cell ""}} {
@@ -195,17 +201,6 @@ proc add_buffer {name input output location {cell ""}} {
   place_near $inst {*}$location
   set_dont_touch [get_cells $name]
   return $inst
-}
-
-# Each flop's scan input takes the output of the one before it
-proc connect_chain {source members} {
-  foreach inst $members {
-    set scan_input [$inst findITerm SI]
-    $scan_input disconnect
-    $scan_input connect $source
-    set source [flop_output $inst]
-  }
-  return $source
 }
 
 # FLOPS BY CLOCK
@@ -240,8 +235,8 @@ if {abs([lindex $start 1] - [lindex $last 1]) < abs([lindex $start 1] - [lindex 
 }
 dict set chains $hclk_chain $units
 
-# STITCH
-set map [open $run_dir/scan_chains.txt w]
+# PLAN
+set map [open $run_dir/scan_chains_placed.txt w]
 puts $map "# chain position instance cell state_inverted"
 puts $map "# A flop's state is the bit at the chain's entry to the top, inverted once"
 puts $map "# for every flop before it. Chains 0 to 3 enter at $chain_tail/scan_out\[i\],"
@@ -267,14 +262,10 @@ foreach chain [lsort -integer [dict keys $chains]] {
     add_buffer "scan_in_buffer_$chain" [[[block] findBTerm $entry] getNet] $source [port_centre $entry]
   }
 
-  set last [connect_chain $source $members]
-
-  # A partition view written before its chains were stitched has no arc to
-  # scan_out, so the first flop's scan input has nothing to time yet.
-  if {$chain in $clk_chains && ![llength [get_timing_edges -from [get_pins $chain_tail/clk] -to [get_pins $entry]]]} {
-    lappend pending_unconstrained "[string map {\\ {}} [[lindex $members 0] getName]]/SI"
-  }
-  add_buffer "scan_out_buffer_$chain" $last [[[block] findBTerm $port] getNet] [port_centre $port]
+  set first [[lindex $members 0] findITerm SI]
+  $first disconnect
+  $first connect $source
+  add_buffer "scan_out_buffer_$chain" [flop_output [lindex $members end]] [[[block] findBTerm $port] getNet] [port_centre $port]
 
   if {[regexp {\.meta\$} [[lindex $members end] getName]]} {
     flow_fail "scan: chain $chain ends on the synchronizer stage [[lindex $members end] getName]"
@@ -295,7 +286,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
     incr position
   }
   puts $map [format "# chain %d: %d flops from %s, scan_out inverted %d" $chain $position $entry [expr {$position % 2}]]
-  puts [format "scan stitch: chain %d from %s, %d flops, %.0f um between flops, longest hop %.1f um, %d cells of the old path removed" \
+  puts [format "scan plan: chain %d from %s, %d flops, %.0f um between flops, longest hop %.1f um, %d cells of the old path removed" \
     $chain $entry [llength $members] $length $longest $removed]
   lappend lengths [llength $members]
 }
@@ -313,7 +304,7 @@ foreach chain $clk_chains {
   }
   add_buffer "scan_in_buffer_$chain" $port_net $buffered [port_centre $port]
 }
-puts "scan stitch: [llength $clk_flops] clk and [llength $hclk_flops] hclk flops in chains of [join $lengths {, }]"
+puts "scan plan: [llength $clk_flops] clk and [llength $hclk_flops] hclk flops in chains of [join $lengths {, }]"
 
 # PORT BUFFERS
 # Every other input that meets logic gets a buffer of its own beside its
@@ -389,8 +380,7 @@ puts "port buffers: $key_buffers key inputs buffered in the key rows"
 connect_supplies
 
 # BUFFERING
-# Scan inputs add a load to every flop output, and the hops from the
-# partitions and to the ports cross the band.
+# The hops from the partitions and to the ports cross the band.
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 

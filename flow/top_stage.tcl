@@ -13,6 +13,9 @@ switch $stage {
   scan {
     source flow/top_scan.tcl
   }
+  scan_order {
+    source flow/top_scan_order.tcl
+  }
   clock - route - eco - finish {
     source flow/$level/$stage.tcl
   }

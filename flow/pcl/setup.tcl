@@ -9,9 +9,9 @@ foreach block {pcl_search pcl_encoder} {
 set top_routing_layer M7
 
 # LAYOUT STAGES
-# The top's chains are stitched on its detailed placement, ahead of the
-# clock tree, by flow/top_stage.tcl.
-set stage_order {floorplan pdn global_place detail_place scan clock route eco finish}
+# The top's chains are planned on its detailed placement, ahead of the
+# clock tree, and stitched by clock leaf once the tree stands.
+set stage_order {floorplan pdn global_place detail_place scan clock scan_order route eco finish}
 set hold_margin 15
 set shift_hold_margin 5
 set route_adjustment 0.25
