@@ -608,10 +608,12 @@ doc/pinmap.rst $(TOP_DIR)/pinmap.csv &: $(TOP_DIR)/final.def flow/pinmap.py $(PI
 	  $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),--sdc $(mode)_$(grade)=$(call handoff_sdc_dir,$(grade))/pcl_$(mode).sdc))
 
 # The routed top against the frozen edge assignment: the floorplan check
-# with each edge's pin count and layers as well
+# with each edge's pin count and layers as well, and the chains against
+# their map
 PINS_DEF ?= $(TOP_DIR)/final.def
+PINS_MAP ?= $(TOP_DIR)/scan_chains.txt
 check-pins-pcl: $(TOP_DIR)/final.odb
-	@CHECK_ROUTED=1 $(call check_floorplan,pcl,$(PINS_DEF))
+	@CHECK_ROUTED=1 CHECK_MAP=$(PINS_MAP) $(call check_floorplan,pcl,$(PINS_DEF))
 
 # Every spare cell of every level, from the routed databases. Each spare
 # must still be unused and kept out of repair, and each cluster must hold

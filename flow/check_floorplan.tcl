@@ -137,6 +137,7 @@ set macro_area 0.0
 set scan_flops 0
 set plain_flops 0
 set spare_flops 0
+set lockup_latches 0
 set loose_scan 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -180,6 +181,8 @@ foreach inst [$block getInsts] {
     }
   } elseif {[string match ${spare_prefix}* [$inst getName]] && [string match DFFHQN* $name]} {
     incr spare_flops
+  } elseif {$level eq "pcl" && [string match scan_lockup_* [$inst getName]] && [string match DLL* $name]} {
+    incr lockup_latches
   } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $name]} {
     incr plain_flops
     if {$plain_flops <= 5} {
@@ -225,7 +228,155 @@ if {!$scan_flops} {
 } elseif {$loose_scan} {
   fault "scan: $loose_scan scan inputs or enables on no net"
 } else {
-  passed "scan: $scan_flops scan flip-flops, every scan input and enable connected (chains are stitched later), $spare_flops spare flip-flops off the chains"
+  passed "scan: $scan_flops scan flip-flops, every scan input and enable connected, $spare_flops spare flip-flops off the chains, $lockup_latches lockup latches"
+}
+
+# CHAINS
+# With a chain map, the top's stitched DEF is held to it: each element's
+# scan input comes from the one before it through buffers alone, every
+# link that leaves a partition passes a lockup latch clocked from that
+# partition's clock pin (through one buffer of its own at most), each chain
+# ends at its scan_out port, and a chain never comes back to a clock leaf
+# that it has left.
+proc launch_pin {net} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [expr {[llength [$net getBTerms]] ? "port [[lindex [$net getBTerms] 0] getName]" : "none"}]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return none
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc pin_name {launch} {
+  if {[string match "port *" $launch] || $launch eq "none"} {
+    return $launch
+  }
+  return "[[$launch getInst] getName]/[[$launch getMTerm] getName]"
+}
+
+proc clock_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  return [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+}
+
+# The element that drives a scan input: a lockup latch is passed and its
+# clock and input checked; returns the pin name beyond it.
+proc scan_source {net} {
+  set launch [launch_pin $net]
+  if {[string match "port *" $launch] || $launch eq "none"} {
+    return $launch
+  }
+  set inst [$launch getInst]
+  if {![string match DLL* [[$inst getMaster] getName]]} {
+    return [pin_name $launch]
+  }
+  set source [launch_pin [[$inst findITerm D] getNet]]
+  if {[string match "port *" $source] || $source eq "none" || ![[[$source getInst] getMaster] isBlock]} {
+    fault "chains: lockup latch [$inst getName] takes [pin_name $source], not a partition's scan output"
+    return "latch [pin_name $source]"
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock ne "NULL" && [net_driver $clock] ne "NULL" && [string match scan_lockup_clock_* [[[net_driver $clock] getInst] getName]]} {
+    set clock [[[[net_driver $clock] getInst] findITerm A] getNet]
+  }
+  if {$clock eq "NULL" || [$clock getName] ne [clock_net [$source getInst] clk]} {
+    fault "chains: lockup latch [$inst getName] is clocked from [clock_net $inst CLK], not from the clock pin of [[$source getInst] getName]"
+  }
+  incr ::lockups_passed
+  return "latch [pin_name $source]"
+}
+
+if {$level eq "pcl" && [info exists ::env(CHECK_MAP)] && $::env(CHECK_MAP) ne ""} {
+  set chain_faults $faults
+  set lockups_passed 0
+  set chains {}
+  if {[catch {open $::env(CHECK_MAP)} handle]} {
+    fault "chains: no chain map $::env(CHECK_MAP)"
+  } else {
+    foreach line [split [read $handle] "\n"] {
+      set fields [regexp -all -inline {\S+} [lindex [split $line "#"] 0]]
+      if {[llength $fields]} {
+        dict lappend chains [lindex $fields 0] [lindex $fields 2]
+      }
+    }
+    close $handle
+  }
+  set partition_order {u_search0 u_search1 u_encoder u_search2 u_search3}
+  set returns 0
+  set crossings 0
+  dict for {chain names} $chains {
+    set port_bit "\[$chain\]"
+    if {$chain < 4} {
+      foreach source [lrange $partition_order 0 end-1] sink [lrange $partition_order 1 end] {
+        set found [scan_source [[[$block findInst $sink] findITerm scan_in$port_bit] getNet]]
+        if {$found ne "latch $source/scan_out$port_bit"} {
+          fault "chains: $sink/scan_in$port_bit takes $found, not a lockup latch behind $source/scan_out$port_bit"
+        }
+      }
+      set expected "latch u_search3/scan_out$port_bit"
+    } else {
+      set expected "port scan_in$port_bit"
+    }
+    set left {}
+    set leaf ""
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        fault "chains: chain $chain names $name, which the DEF lacks"
+        set expected none
+        continue
+      }
+      set found [scan_source [[$inst findITerm SI] getNet]]
+      if {$found ne $expected} {
+        fault "chains: $name/SI takes $found, not $expected"
+      }
+      set expected "$name/QN"
+      set this_leaf [clock_net $inst CLK]
+      if {$this_leaf ne $leaf} {
+        if {$leaf ne ""} {
+          incr crossings
+          dict set left $leaf 1
+        }
+        if {[dict exists $left $this_leaf]} {
+          incr returns
+          if {$returns <= 5} {
+            fault "chains: chain $chain comes back to clock leaf $this_leaf at $name"
+          }
+        }
+        set leaf $this_leaf
+      }
+    }
+    set found [pin_name [launch_pin [[$block findBTerm scan_out$port_bit] getNet]]]
+    if {$found ne $expected} {
+      fault "chains: scan_out$port_bit takes $found, not $expected"
+    }
+  }
+  if {$returns} {
+    fault "chains: $returns returns to a clock leaf that a chain had left"
+  }
+  if {$faults == $chain_faults} {
+    passed "chains: [dict size $chains] chains as mapped, $crossings links between clock leaves, $lockups_passed links out of partitions through lockup latches"
+  }
 }
 
 # PINS

@@ -42,6 +42,15 @@ EOF
     ${OPENROAD:-openroad} -no_splash -exit flow/check_floorplan.tcl > "$work/moved_pin.log" 2>&1
   expect_fault "routed pin on the wrong edge" "FAULT pins: result_valid is on the top edge" "$work/moved_pin.log" $?
 
+  # The chain map with chain 0's first two flops swapped
+  awk '$1 == "0" && $2 == "0" { first = $0; next }
+       $1 == "0" && $2 == "1" { $2 = 0; print; $0 = first; $2 = 1 } { print }' \
+    "$flow/pcl/scan_chains.txt" > "$work/swapped_map.txt"
+  CHECK_ROUTED=1 LEVEL=pcl CHECK_DEF=$flow/pcl/final.def CHECK_MAP=$work/swapped_map.txt \
+    CHECK_LEFS="$flow/pcl_search/pcl_search.lef $flow/pcl_encoder/pcl_encoder.lef" \
+    ${OPENROAD:-openroad} -no_splash -exit flow/check_floorplan.tcl > "$work/swapped_map.log" 2>&1
+  expect_fault "scan chain against a wrong map" "FAULT chains: .*/SI takes latch u_search3/scan_out\[0\], not " "$work/swapped_map.log" $?
+
   # A written SDC with a constraint on a port that the netlist lacks
   { cat "$sdc_dir/pcl_search_func.sdc"; echo "set_input_delay 100 -clock clk [get_ports no_such_port]"; } > "$work/bad.sdc"
   LEVEL=pcl_search CHECK_CORNER=slow CHECK_NETLIST=$flow/pcl_search/final.v CHECK_SDC=$work/bad.sdc CHECK_VIEWS= CHECK_SPEF= \
@@ -73,7 +82,7 @@ EOF
     env $PNR_RUN flow/spare_list.tcl > "$work/used_spare.log" 2>&1
   expect_fault "spare in use" "FAULT spares pcl_search: spare_.*/Y drives spare_in_use" "$work/used_spare.log" $?
 
-  echo "$failures of 4 bad hand-off inputs passed the checks"
+  echo "$failures of 5 bad hand-off inputs passed the checks"
   [ "$failures" -eq 0 ]
   exit
 fi

@@ -20,7 +20,7 @@ faults=0
 # The placement check of the flow, run on the final DEF: outline, columns and
 # channels, macro orientation, keep-outs, utilization, scan, pins and layers.
 floorplan() {
-  local level=$1 def=$2 lefs=""
+  local level=$1 def=$2 lefs="" map=""
   local log=$work/floorplan_$level.log
   if [ ! -f "$def" ]; then
     echo "FAULT floorplan $level: no final layout ($def)"
@@ -28,6 +28,9 @@ floorplan() {
   fi
   if [ "$level" = pcl ]; then
     lefs="$flow/pcl_search/pcl_search.lef $flow/pcl_encoder/pcl_encoder.lef"
+    if [ "$stage" = final ]; then
+      map=$flow/pcl/scan_chains.txt
+    fi
     for lef in $lefs; do
       if [ ! -f "$lef" ]; then
         echo "FAULT floorplan $level: no partition view ($lef)"
@@ -35,7 +38,7 @@ floorplan() {
       fi
     done
   fi
-  LEVEL=$level CHECK_DEF=$def CHECK_LEFS="$lefs" "$openroad" -no_splash -exit flow/check_floorplan.tcl > "$log" 2>&1
+  LEVEL=$level CHECK_DEF=$def CHECK_LEFS="$lefs" CHECK_MAP="$map" "$openroad" -no_splash -exit flow/check_floorplan.tcl > "$log" 2>&1
   local status=$?
   grep -E "^(ok|FAULT)" "$log" | sed "s/^\(ok   \|FAULT\) /\1 floorplan $level: /"
   if [ $status -ne 0 ] || ! grep -q "^check_floorplan $level: 0 faults" "$log"; then
