@@ -573,7 +573,12 @@ sources.VSS = [
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched by placement"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by placement, and lockup latches take the chains' links between levels"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches on the scan links that leave a partition, open while clk is low, so that a bit crosses between two clock trees half a shift cycle after it was launched; they feed scan inputs alone"
 
 [[allow]]
 what = "unread_input"
