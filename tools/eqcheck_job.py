@@ -27,6 +27,46 @@ def drop_outputs(text, top, ports):
     return text
 
 
+def box_modules(boxes_text):
+    return re.findall(r"^\s*module\s+(\w+)", boxes_text, re.M)
+
+
+def closing(text, start):
+    """Index just past the parenthesis that closes the one at start."""
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] == "(":
+            depth += 1
+        elif text[index] == ")":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    sys.exit("eqcheck_job: unbalanced parentheses in an instance")
+
+
+def free_box_inputs(text, modules, ports):
+    """Leave the named input pins of every box instance unconnected."""
+    instance = re.compile(r"^\s*(%s)\s+(\\\S+\s|\w+)\s*\(" % "|".join(map(re.escape, modules)), re.M)
+    pieces = []
+    position = 0
+    count = 0
+    for found in instance.finditer(text):
+        if found.start() < position:
+            continue
+        end = closing(text, found.end() - 1)
+        body = text[found.end():end]
+        for port in ports:
+            pin = re.search(r"\.%s\s*\(" % re.escape(port), body)
+            if pin:
+                stop = closing(body, pin.end() - 1)
+                body = body[:pin.start()] + f".{port}()" + body[stop:]
+                count += 1
+        pieces.append(text[position:found.end()] + body)
+        position = end
+    pieces.append(text[position:])
+    return "".join(pieces), count
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
@@ -41,6 +81,8 @@ def main():
                         help="an output that the reference lacks, such as scan_out")
     parser.add_argument("--ignore-cell", action="append", default=[], metavar="PATTERN",
                         help="physical-only cells, such as taps and fillers")
+    parser.add_argument("--free-box-input", action="append", default=[], metavar="PORT",
+                        help="an input of the boxes that is read only with scan on, such as scan_in")
     parser.add_argument("--wall", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("libs", nargs="+", help="Liberty files, cells first and macros last")
@@ -57,13 +99,30 @@ def main():
     for source in (reference, boxes, pathlib.Path(args.netlist)):
         if not source.is_file():
             sys.exit(f"eqcheck_job: {source} is missing")
-    shutil.copyfile(reference, inputs / "ref.v")
     shutil.copyfile(boxes, inputs / "ref.v.boxes")
+    golden = reference.read_text()
     netlist = pathlib.Path(args.netlist).read_text()
     if args.drop_output:
         netlist = drop_outputs(netlist, args.top, args.drop_output)
+    if args.free_box_input:
+        # Both sides lose the same pins, so the boxes are still compared at
+        # every other pin.
+        modules = box_modules(boxes.read_text())
+        if not modules:
+            sys.exit("eqcheck_job: --free-box-input, but the reference has no boxes")
+        golden, golden_count = free_box_inputs(golden, modules, args.free_box_input)
+        netlist, netlist_count = free_box_inputs(netlist, modules, args.free_box_input)
+        if golden_count != netlist_count or not golden_count:
+            sys.exit(f"eqcheck_job: {golden_count} box pins freed in the reference, {netlist_count} in the netlist")
+    (inputs / "ref.v").write_text(golden)
     (inputs / "net.v").write_text(netlist)
     shutil.copytree(args.hints, inputs / "stages")
+    if args.free_box_input:
+        # The hints' stages are netlists of the reference's synthesis, so
+        # they lose the same pins.
+        for stage in sorted((inputs / "stages").glob("*.v")):
+            text, _ = free_box_inputs(stage.read_text(), modules, args.free_box_input)
+            stage.write_text(text)
 
     libs = [str(pathlib.Path(lib).resolve()) for lib in args.libs]
     for lib in libs:

@@ -70,8 +70,12 @@ build/synth/%/equiv/report.json: build/synth/%/synth.v tools/eqcheck_job.py
 # $(call equiv_scan,LEVEL,NETLIST,WORK) proves a layout netlist with its scan
 # chains stitched: scan_en is held low, scan_out is compared nowhere, and the
 # physical-only cells are dropped. Repair may use any flavour, so all are read.
+# At the top a lockup latch drives each partition's scan_in, which a
+# partition reads only in shift, so those box pins are left out on both
+# sides.
 EQUIV_VT ?= RVT LVT SLVT
 EQUIV_IGNORED_CELLS ?= TAPCELL_* FILLER* FILLERxp5* DECAP*
+EQUIV_FREE_BOX_INPUTS_pcl := scan_in
 define equiv_scan
 	@mkdir -p $(3)/ref
 	$(SYNTH) ref --top $(1) $(foreach lib,$(call asap7_cell_libs,$(EQUIV_VT)) $(SYNTH_MACRO_LIBS),--lib $(lib)) \
@@ -81,6 +85,7 @@ define equiv_scan
 	$(PYTHON) tools/eqcheck_job.py --top $(1) --reference $(3)/ref/ref.v --netlist $(2) \
 	  --hints build/synth/$(1)/stages --work $(3) $(foreach clock,$(call EQUIV_CLOCKS,$(1)),--clock $(clock)) \
 	  --hold scan_en=0 --drop-output scan_out $(foreach cell,$(EQUIV_IGNORED_CELLS),--ignore-cell '$(cell)') \
+	  $(foreach port,$(EQUIV_FREE_BOX_INPUTS_$(1)),--free-box-input $(port)) \
 	  --threads $(TOOL_THREADS) $(call asap7_cell_libs,$(EQUIV_VT)) $(SYNTH_MACRO_LIBS)
 	cd $$(realpath $(3)) && nice $(EQUIV) --config job.yaml > run.log 2>&1 \
 	  || { tail -n 30 run.log; exit 1; }
