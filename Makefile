@@ -335,6 +335,15 @@ CI_EQUIV_WORK ?= $(CHECK_DIR)/ci_equivalence
 ci-equivalence-flow: $(CI_DIR)/global_place.odb
 	$(call equiv_scan,pcl_search,$(CI_EQUIV_NETLIST),$(CI_EQUIV_WORK))
 
+# EQUIVALENCE OF THE TOP'S LAYOUT
+# The top's final netlist, with its chains and lockup latches and scan_en
+# held low, against the RTL with the partitions as black boxes
+TOP_EQUIV_WORK ?= $(CHECK_DIR)/top_equivalence
+.PHONY: equivalence-pcl
+
+equivalence-pcl: $(FLOW_DIR)/pcl/final.odb
+	$(call equiv_scan,pcl,$(FLOW_DIR)/pcl/final.v,$(TOP_EQUIV_WORK))
+
 # SELF-TEST
 # Every check above on bad inputs made on the fly; each must fail.
 # The equivalence case corrupts the CI flow's netlist, so that is built first.
