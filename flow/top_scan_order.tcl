@@ -5,10 +5,13 @@ set_propagated_clock [all_clocks]
 # CHAIN ORDER BY CLOCK LEAF
 # The scan stage shared the top's flops out to the chains and walked each
 # chain by place. Now that the tree stands, each chain takes its flops leaf
-# by leaf, the leaves in the order of the walk and the flops of a leaf in
-# walk order, so that only the links from one leaf to the next can see the
-# skew between two branches of the tree. A synchronizer's two stages stay
-# together, first stage ahead, on the leaf of the first.
+# by leaf and the flops of a leaf in walk order, so that only the links
+# from one leaf to the next can see the skew between two branches of the
+# tree. A synchronizer's two stages stay together, first stage ahead, on
+# the leaf of the first. The next leaf is taken from the few that come
+# next in the walk: the first of them that the clock reaches no later than
+# the leaf just left at FF, else the earliest of them, since a link into a
+# later leaf needs hold buffers for the difference.
 set chain_tail u_search3
 set clk_chains {0 1 2 3}
 set hclk_chain 4
@@ -47,6 +50,18 @@ proc clock_leaf {inst} {
   return [expr {$net eq "NULL" ? "" : [$net getName]}]
 }
 
+set leaf_window 4
+
+proc clock_arrival {inst} {
+  set pin [get_pins [get_full_name $inst]/CLK]
+  with_output_to_variable text {report_arrival -scene ff -digits 3 $pin}
+  if {![regexp {\(h?clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    flow_fail "scan order: no clock arrival at [$inst getName]"
+    return 0.0
+  }
+  return $early
+}
+
 proc leaf_order {members} {
   set groups {}
   for {set index 0} {$index < [llength $members]} {incr index} {
@@ -58,8 +73,44 @@ proc leaf_order {members} {
     }
     dict lappend groups [clock_leaf $inst] {*}$unit
   }
-  return [concat {*}[dict values $groups]]
+  set arrivals {}
+  dict for {leaf units} $groups {
+    if {![dict exists $::leaf_arrivals $leaf]} {
+      dict set ::leaf_arrivals $leaf [clock_arrival [lindex $units 0]]
+    }
+  }
+
+  set pending [dict keys $groups]
+  set order {}
+  set current ""
+  while {[llength $pending]} {
+    set window [lrange $pending 0 [expr {$::leaf_window - 1}]]
+    set next [lindex $window 0]
+    if {$current ne ""} {
+      set now [dict get $::leaf_arrivals $current]
+      set earliest $next
+      set found 0
+      foreach leaf $window {
+        if {[dict get $::leaf_arrivals $leaf] <= $now} {
+          set next $leaf
+          set found 1
+          break
+        }
+        if {[dict get $::leaf_arrivals $leaf] < [dict get $::leaf_arrivals $earliest]} {
+          set earliest $leaf
+        }
+      }
+      if {!$found} {
+        set next $earliest
+      }
+    }
+    lappend order {*}[dict get $groups $next]
+    set pending [lsearch -all -inline -not -exact $pending $next]
+    set current $next
+  }
+  return $order
 }
+set leaf_arrivals {}
 
 # NETS
 proc net_driver {net} {
@@ -207,6 +258,7 @@ puts $map "# after the partitions' own chains; chain 4 enters at scan_in\[4\]."
 puts $map "# scan_out is the last flop's QN through a buffer."
 set lengths {}
 set crossings {}
+estimate_parasitics -placement
 foreach chain [lsort -integer [dict keys $chains]] {
   set members [leaf_order [dict get $chains $chain]]
   set exit [[[block] findInst "scan_out_buffer_$chain"] findITerm A]
