@@ -207,7 +207,7 @@ proc lockup_clock {source} {
     return NULL
   }
   set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::lockup_clock_buffer] $name]
-  set net [odb::dbNet_create [block] $name]
+  set net [odb::dbNet_create [block] ${name}_clk]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [$pin getNet]
   [$buffer findITerm Y] connect $net
