@@ -401,7 +401,11 @@ Scan is full, with muxed-D flip-flops. There are five chains, each from
 ``u_search0``, ``u_search1``, ``u_encoder``, ``u_search2`` and
 ``u_search3`` and then the top's own flip-flops. Chain 4 holds the top's
 ``hclk`` flip-flops. Every flip-flop inverts, so a bit arrives inverted
-once for each flip-flop it passes.
+once for each flip-flop it passes. Where a chain leaves a partition, a
+lockup latch at the top, open while ``clk`` is low, passes the bit on half
+a shift cycle after it left. The latches hold no bit of their own, so they
+add nothing to the shift count, and the lengths below count flip-flops
+alone. The top's own flip-flops are chained leaf by leaf of its clock tree.
 
 .. list-table::
    :header-rows: 1
