@@ -570,10 +570,10 @@ sources.VSS = [
 ]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "pcl_search/scan_in*" = 0, "pcl_encoder/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched by placement, and lockup latches take the chains' links between levels"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by placement, and lockup latches take the chains' links between levels; a lockup latch now drives each partition's scan_in, which a partition reads only with scan_en high, so those pins are held low on both sides"
 
 [[allow]]
 what = "latch"
