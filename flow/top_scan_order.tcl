@@ -51,6 +51,7 @@ proc clock_leaf {inst} {
 }
 
 set leaf_window 4
+set leaf_arrivals {}
 
 proc clock_arrival {inst} {
   set pin [get_pins [get_full_name $inst]/CLK]
@@ -67,13 +68,12 @@ proc leaf_order {members} {
   for {set index 0} {$index < [llength $members]} {incr index} {
     set inst [lindex $members $index]
     set unit [list $inst]
-    if {[regexp {\.meta$} [$inst getName]]} {
+    if {[regexp {\.meta\$} [$inst getName]]} {
       incr index
       lappend unit [lindex $members $index]
     }
     dict lappend groups [clock_leaf $inst] {*}$unit
   }
-  set arrivals {}
   dict for {leaf units} $groups {
     if {![dict exists $::leaf_arrivals $leaf]} {
       dict set ::leaf_arrivals $leaf [clock_arrival [lindex $units 0]]
@@ -110,18 +110,8 @@ proc leaf_order {members} {
   }
   return $order
 }
-set leaf_arrivals {}
 
 # NETS
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 proc flop_output {inst} {
   set output [$inst findITerm QN]
   set net [$output getNet]
@@ -288,6 +278,9 @@ foreach chain [lsort -integer [dict keys $chains]] {
     incr position
   }
   move_load $exit $source
+  if {[regexp {\.meta\$} [[lindex $members end] getName]]} {
+    flow_fail "scan order: chain $chain ends on the synchronizer stage [[lindex $members end] getName]"
+  }
   puts $map [format "# chain %d: %d flops from %s, scan_out inverted %d" $chain $position $entry [expr {$position % 2}]]
   puts "scan order: chain $chain from $entry, $position flops, $crossing links between clock leaves"
   lappend lengths $position
