@@ -236,8 +236,9 @@ if {!$scan_flops} {
 # scan input comes from the one before it through buffers alone, every
 # link that leaves a partition passes a lockup latch clocked from that
 # partition's clock pin (through one buffer of its own at most), each chain
-# ends at its scan_out port, and a chain never comes back to a clock leaf
-# that it has left.
+# ends at its scan_out port, a synchronizer's first stage feeds its second
+# alone, and a chain never comes back to a clock leaf that it has left. The
+# second stage goes with the first, whatever its leaf.
 proc launch_pin {net} {
   while {$net ne "NULL"} {
     set driver NULL
@@ -339,7 +340,13 @@ if {$level eq "pcl" && [info exists ::env(CHECK_MAP)] && $::env(CHECK_MAP) ne ""
     }
     set left {}
     set leaf ""
+    set stage_one ""
     foreach name $names {
+      set second [expr {$stage_one ne ""}]
+      if {$second && ![regexp {\.sync_out\$} $name]} {
+        fault "chains: synchronizer stage $stage_one is followed by $name, not its second stage"
+      }
+      set stage_one [expr {[regexp {\.meta\$} $name] ? $name : ""}]
       set inst [$block findInst $name]
       if {$inst eq "NULL"} {
         fault "chains: chain $chain names $name, which the DEF lacks"
@@ -352,7 +359,7 @@ if {$level eq "pcl" && [info exists ::env(CHECK_MAP)] && $::env(CHECK_MAP) ne ""
       }
       set expected "$name/QN"
       set this_leaf [clock_net $inst CLK]
-      if {$this_leaf ne $leaf} {
+      if {!$second && $this_leaf ne $leaf} {
         if {$leaf ne ""} {
           incr crossings
           dict set left $leaf 1
@@ -365,6 +372,9 @@ if {$level eq "pcl" && [info exists ::env(CHECK_MAP)] && $::env(CHECK_MAP) ne ""
         }
         set leaf $this_leaf
       }
+    }
+    if {$stage_one ne ""} {
+      fault "chains: chain $chain ends on the synchronizer stage $stage_one"
     }
     set found [pin_name [launch_pin [[$block findBTerm scan_out$port_bit] getNet]]]
     if {$found ne $expected} {
