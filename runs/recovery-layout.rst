@@ -165,7 +165,7 @@ What was run
   (the chains against their map), ``make scan-sim CHECK_LEVELS=pcl``
   (5 chains of 3,295, 3,321, 3,309, 3,334 and 167 flops pass) and
   ``make equivalence-pcl`` (EQUIVALENT, scan_en held low) on each layout.
-  ``make scan-sim`` of all three levels passed on the 1167a5e layout.
+  ``make scan-sim`` of all three levels passed on the last layout.
 - The chain check fails on a map with chain 0's first two flops swapped
   and on one with a synchronizer's stages swapped. The equivalence fails
   on a netlist with ``u_search1.rst_n`` wired to scan_en.
@@ -182,8 +182,8 @@ What was run
   ``setup_slack_ns=0 hold_slack_ns=0.010912``. The setup figure is the
   encoder latches' borrowing, so the top's sign-off setup reads 0 ps at
   1.25 GHz for as long as the functional mode times the scan links.
-- ``signoff run signoff/pcl.toml --only slack,clocks,structure`` on the
-  1167a5e layout: all three pass, with ``setup_slack_ns=0.068537
-  hold_slack_ns=0.011056``. It was not repeated on the last layout.
+- ``signoff run signoff/pcl.toml --only structure,slack,clocks,equiv,rtl``
+  on the last layout: all five pass, with ``setup_slack_ns=0.066719
+  hold_slack_ns=0.010912``.
 - Not run: the whole sign-off of either top configuration and the clock
   report. The partitions were not laid out again.
