@@ -265,6 +265,12 @@ foreach chain [lsort -integer [dict keys $chains]] {
   set first [[lindex $members 0] findITerm SI]
   $first disconnect
   $first connect $source
+
+  # A partition view written before its chains were stitched has no arc to
+  # scan_out, so the first flop's scan input has nothing to time yet.
+  if {$chain in $clk_chains && ![llength [get_timing_edges -from [get_pins $chain_tail/clk] -to [get_pins $entry]]]} {
+    lappend pending_unconstrained "[string map {\\ {}} [[lindex $members 0] getName]]/SI"
+  }
   add_buffer "scan_out_buffer_$chain" [flop_output [lindex $members end]] [[[block] findBTerm $port] getNet] [port_centre $port]
 
   if {[regexp {\.meta\$} [[lindex $members end] getName]]} {
