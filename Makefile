@@ -335,6 +335,15 @@ CI_EQUIV_WORK ?= $(CHECK_DIR)/ci_equivalence
 ci-equivalence-flow: $(CI_DIR)/global_place.odb
 	$(call equiv_scan,pcl_search,$(CI_EQUIV_NETLIST),$(CI_EQUIV_WORK))
 
+# EQUIVALENCE OF THE TOP'S LAYOUT
+# The top's final netlist, with its chains and lockup latches and scan_en
+# held low, against the RTL with the partitions as black boxes
+TOP_EQUIV_WORK ?= $(CHECK_DIR)/top_equivalence
+.PHONY: equivalence-pcl
+
+equivalence-pcl: $(FLOW_DIR)/pcl/final.odb
+	$(call equiv_scan,pcl,$(FLOW_DIR)/pcl/final.v,$(TOP_EQUIV_WORK))
+
 # SELF-TEST
 # Every check above on bad inputs made on the fly; each must fail.
 # The equivalence case corrupts the CI flow's netlist, so that is built first.
@@ -431,11 +440,11 @@ $(foreach block,$(PARTITIONS),grid-trial-$(block)): grid-trial-%:
 	@grep -E "^grid trial:" $(FLOW_DIR)/$*/grid_trial/trial.log
 
 # TOP LAYOUT
-# The top goes on from its detailed placement: scan stitching, clock tree,
-# routing and fill, then the GDS with the partitions' layouts, the clock
-# report, the hand-off and sign-off. Each stage reads the one before it and
-# is redone when its scripts, constraints, input database or the
-# partitions' views change.
+# The top goes on from its detailed placement: the scan plan, clock tree,
+# scan order by clock leaf, routing and fill, then the GDS with the
+# partitions' layouts, the clock report, the hand-off and sign-off. Each
+# stage reads the one before it and is redone when its scripts,
+# constraints, input database or the partitions' views change.
 TOP_DIR := $(FLOW_DIR)/pcl
 TOP_THREADS := 8
 TOP_KIT := $(FLOW_HOME)/platforms/asap7
@@ -451,7 +460,7 @@ define top_run
 	NETLIST=$(call netlist,pcl) SDC=$(call functional_sdc,pcl) \
 	$(PNR_RUN) flow/top_stage.tcl > $(TOP_DIR)/$(1).log 2>&1 \
 	  || { grep -E "FLOW-FAIL|Error" $(TOP_DIR)/$(1).log | head -n 20; tail -n 5 $(TOP_DIR)/$(1).log; exit 1; }
-	@grep -E "^(scan stitch|scan|clock|clock_tree|global route|global_route|port hold|route|antennas|final):|^note:|took" $(TOP_DIR)/$(1).log || true
+	@grep -E "^(scan plan|scan order|scan|clock|clock_tree|scan_order|global route|global_route|port hold|route|antennas|final):|^note:|took" $(TOP_DIR)/$(1).log || true
 endef
 
 # stage, input database, the stage's own scripts, output database, inputs
@@ -475,7 +484,8 @@ $(TOP_DIR)/%_latency.txt: $(FLOW_DIR)/%/final.odb $(FLOW_DIR)/%/final_slow.spef 
 
 $(eval $(call top_stage_rule,scan,detail_place,flow/top_scan.tcl,scan,))
 $(eval $(call top_stage_rule,clock,scan,flow/top_clock.tcl flow/pcl/clock_correction.txt,clock,$(TOP_LATENCY)))
-$(eval $(call top_stage_rule,route,clock,,route,))
+$(eval $(call top_stage_rule,scan_order,clock,flow/top_scan_order.tcl,scan_order,))
+$(eval $(call top_stage_rule,route,scan_order,,route,))
 $(eval $(call top_stage_rule,eco,route,flow/eco_hold.tcl,eco,))
 $(eval $(call top_stage_rule,finish,eco,,final,))
 
@@ -496,7 +506,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb flow/top_gds.py $(foreach block,$(PAR
 	@grep "^gds:" $(TOP_DIR)/gds.log
 
 route-pcl: $(TOP_DIR)/final.gds
-	@grep -hE "^(scan stitch: [0-9]+ clk|global route|route|final):" $(TOP_DIR)/scan.log $(TOP_DIR)/route.log $(TOP_DIR)/finish.log
+	@grep -hE "^(scan order: chains|global route|route|final):" $(TOP_DIR)/scan_order.log $(TOP_DIR)/route.log $(TOP_DIR)/finish.log
 
 # The assembled top from its GDS, with the partitions' layouts in place
 doc/images/pcl_routed.png: $(TOP_DIR)/final.gds flow/top_image.py
@@ -636,10 +646,12 @@ doc/pinmap.rst $(TOP_DIR)/pinmap.csv &: $(TOP_DIR)/final.def flow/pinmap.py $(PI
 	  $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),--sdc $(mode)_$(grade)=$(call handoff_sdc_dir,$(grade))/pcl_$(mode).sdc))
 
 # The routed top against the frozen edge assignment: the floorplan check
-# with each edge's pin count and layers as well
+# with each edge's pin count and layers as well, and the chains against
+# their map
 PINS_DEF ?= $(TOP_DIR)/final.def
+PINS_MAP ?= $(TOP_DIR)/scan_chains.txt
 check-pins-pcl: $(TOP_DIR)/final.odb
-	@CHECK_ROUTED=1 $(call check_floorplan,pcl,$(PINS_DEF))
+	@CHECK_ROUTED=1 CHECK_MAP=$(PINS_MAP) $(call check_floorplan,pcl,$(PINS_DEF))
 
 # Every spare cell of every level, from the routed databases. Each spare
 # must still be unused and kept out of repair, and each cluster must hold
@@ -702,6 +714,15 @@ signoff-quick-$(call grade_config,$(1),$(2)): route-$(1)
 	  --out build/signoff/$(call grade_config,$(1),$(2))-quick -j 4
 endef
 $(foreach level,$(LEVELS),$(foreach grade,$(GRADES),$(eval $(call signoff_rules,$(level),$(grade)))))
+
+# SCAN LINKS
+# Hold buffers of the routed top by the pins at the end of each chain of
+# them, those on scan links by the clock leaves and levels of the link
+.PHONY: scan-links
+scan-links: $(TOP_DIR)/final.odb flow/scan_links.tcl
+	@BLOCK_DIR=$(FLOW_DIR) SCAN_LINKS_STAGE=final $(PNR_RUN) flow/scan_links.tcl > $(TOP_DIR)/scan_links.log 2>&1 \
+	  || { grep -E "Error" $(TOP_DIR)/scan_links.log | head -n 5; exit 1; }
+	@grep "^scan links" $(TOP_DIR)/scan_links.log
 
 # SRAM PATHS
 # Each routed partition's SRAM clock arrivals, hold buffers and SRAM path
