@@ -483,7 +483,7 @@ $(TOP_DIR)/%_latency.txt: $(FLOW_DIR)/%/final.odb $(FLOW_DIR)/%/final_slow.spef 
 	@grep "^partition latency" $(TOP_DIR)/$*_latency.log
 
 $(eval $(call top_stage_rule,scan,detail_place,flow/top_scan.tcl,scan,))
-$(eval $(call top_stage_rule,clock,scan,flow/top_clock.tcl flow/pcl/clock_correction.txt,clock,$(TOP_LATENCY)))
+$(eval $(call top_stage_rule,clock,scan,flow/top_clock.tcl flow/macro_clock.tcl flow/pcl/clock_correction.txt,clock,$(TOP_LATENCY)))
 $(eval $(call top_stage_rule,scan_order,clock,flow/top_scan_order.tcl,scan_order,))
 $(eval $(call top_stage_rule,route,scan_order,,route,))
 $(eval $(call top_stage_rule,eco,route,flow/eco_hold.tcl,eco,))

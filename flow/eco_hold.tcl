@@ -17,7 +17,8 @@ proc path_point_arrivals {path} {
 
 proc surplus_hold_buffers {setup_limit hold_margin} {
   set chosen {}
-  set ends [find_timing_paths -path_delay max -corner ss -group_path_count 10000 \
+  set paths {}
+  set ends [find_timing_paths -path_delay max -corner ss -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max $setup_limit]
   foreach setup_path $ends {
     set end [get_property $setup_path endpoint]
@@ -26,6 +27,7 @@ proc surplus_hold_buffers {setup_limit hold_margin} {
       continue
     }
     set hold [get_property $hold_path slack]
+    set hold_path_slack $hold
     set previous ""
     set buffers {}
     foreach point [path_point_arrivals $hold_path] {
@@ -41,6 +43,26 @@ proc surplus_hold_buffers {setup_limit hold_margin} {
         set previous $point
       }
     }
+    # Buffers taken out for other registers are gone from this path too.
+    # Where that leaves less than the margin, the nearest of them stay.
+    foreach entry $buffers {
+      lassign $entry name delay
+      if {$name in $chosen} {
+        set hold [expr {$hold - $delay}]
+      }
+    }
+    foreach entry [lreverse $buffers] {
+      lassign $entry name delay
+      if {$hold >= $hold_margin} {
+        break
+      }
+      set index [lsearch -exact $chosen $name]
+      if {$index >= 0} {
+        set chosen [lreplace $chosen $index $index]
+        set hold [expr {$hold + $delay}]
+      }
+    }
+    lappend paths [list $hold_path_slack $buffers]
     set taken 0
     foreach entry [lreverse $buffers] {
       lassign $entry name delay
@@ -54,8 +76,38 @@ proc surplus_hold_buffers {setup_limit hold_margin} {
       lappend chosen $name
       incr taken
     }
-    puts [format "eco: %s setup %.1f ps, %d of %d hold buffers out, hold about %.1f ps" \
-      [get_full_name $end] [get_property $setup_path slack] $taken [llength $buffers] $hold]
+    if {$taken} {
+      puts [format "eco: %s setup %.1f ps, %d of %d hold buffers out, hold about %.1f ps" \
+        [get_full_name $end] [get_property $setup_path slack] $taken [llength $buffers] $hold]
+    }
+  }
+
+  # A buffer that a later register took out may sit on the path of one
+  # already passed, so every path is checked again until none falls short.
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach entry $paths {
+      lassign $entry hold buffers
+      foreach buffer $buffers {
+        lassign $buffer name delay
+        if {$name in $chosen} {
+          set hold [expr {$hold - $delay}]
+        }
+      }
+      foreach buffer [lreverse $buffers] {
+        if {$hold >= $hold_margin} {
+          break
+        }
+        lassign $buffer name delay
+        set index [lsearch -exact $chosen $name]
+        if {$index >= 0} {
+          set chosen [lreplace $chosen $index $index]
+          set hold [expr {$hold + $delay}]
+          set changed 1
+        }
+      }
+    }
   }
   return $chosen
 }

@@ -430,6 +430,39 @@ set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 clock_figures clock_tree
 
+# SRAM CLOCKS
+# The top tree's two leaf SRAMs are aimed at a window from their own path
+# slacks, as in the partitions, once a first setup repair has brought the
+# paths into them to where repair leaves them. Their write data otherwise
+# took about 900 hold buffers at a lead set by the nearest leaf.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+source flow/macro_clock.tcl
+set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
+global_route -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental
+set plans {}
+foreach macro [sram_cells] {
+  lappend plans $macro [sram_clock_plan $macro]
+}
+foreach pass {first second} {
+  foreach {macro plan} $plans {
+    climb_sram_clock $macro $plan
+  }
+}
+foreach {macro plan} $plans {
+  delay_sram_clock $macro $plan
+}
+update_estimates
+foreach {macro plan} $plans {
+  keep_sram_clock $macro $plan
+}
+global_route -end_incremental
+global_connect
+estimate_parasitics -placement
+
 # REPAIR
 # Setup and hold at both corners, hold with a margin for the flat timing
 # across the levels.

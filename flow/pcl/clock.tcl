@@ -3,6 +3,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set sram_clock_buffer BUFx12_ASAP7_75t_L
 set sram_clock_offset 3.0
 
+# SRAM clocks aimed at a window, as in the partitions
+set macro_clock_driver BUFx12_ASAP7_75t_L
+set macro_clock_delay_cells {BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set macro_clock_limit 10
+set macro_clock_slew 50
+set macro_clock_offset $sram_clock_offset
+
 # Partition clock pins
 # Each partition's registers are aimed at the port registers' mean, the
 # encoder's 10 ps ahead of it at both corners, because the keys reach the

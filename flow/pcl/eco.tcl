@@ -10,7 +10,11 @@ foreach corner [dict keys $corner_libraries] {
 }
 
 # ECO EDITS
-set removed [surplus_hold_buffers 0.0 $hold_margin]
+# The clock stage repairs hold on placement estimates, which put the skew
+# between the top's gated subtrees up to about 60 ps away from the routed
+# figure, so some chains keep far more hold than the margin once routed.
+# Every register's surplus buffers go, not only those of setup misses.
+set removed [surplus_hold_buffers Inf $hold_margin]
 puts "eco: [llength $removed] hold buffers out"
 if {[llength $removed]} {
   set joined {}
