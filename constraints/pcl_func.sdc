@@ -86,6 +86,15 @@ set_output_delay {*}$core -max $scan_delay [get_ports {scan_out[0] scan_out[1] s
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$fabric -max 400 [get_ports scan_out[4]]
 set_output_delay {*}$fabric -min 0 [get_ports scan_out[4]]
+# The lockup latches on the chains' links out of the partitions feed scan
+# inputs alone, which functional mode never selects, so their data inputs
+# are not timed in it; setup there would only read the latch's borrowing.
+# The equivalence proofs of the top and of each partition with scan_en held
+# low show that no functional output depends on them. The latches stand
+# from the scan order stage on.
+if {[llength [get_cells -quiet scan_lockup_*]]} {
+    set_false_path -setup -to [get_pins scan_lockup_*/D]
+}
 
 # CROSSINGS
 # clk and hclk are unrelated. The command handshake passes two-flop synchronizers
