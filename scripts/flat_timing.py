@@ -21,8 +21,10 @@ INTERFACES = {
     "resets": "core reset into the partitions",
     "scan": "scan chains between levels",
 }
-DELAY = re.compile(r"^\s*set_(input|output)_delay\s+.*?-(max|min)\s+(-?\d+(?:\.\d+)?|\$\w+)\s+.*?\[get_ports\s+(\{[^}]*\}|\S+)\]\s*$")
+DELAY = re.compile(r"^\s*set_(input|output)_delay\s+.*?-(max|min)\s+(-?\d+(?:\.\d+)?|\$\w+|\[dict get \$\w+ \w+\])\s+.*?\[get_ports\s+(\{[^}]*\}|\S+)\]\s*$")
 BY_GRADE = re.compile(r"^\s*set\s+(\w+)\s+\[dict get \{([^}]*)\} \$speed_grade\]\s*$")
+TABLE = re.compile(r"^\s*set\s+(\w+)\s+\{([^}]*)\}\s*$")
+FROM_TABLE = re.compile(r"^\[dict get \$(\w+) (\w+)\]$")
 
 
 def fault(message):
@@ -39,11 +41,12 @@ def read_text(path):
 
 # PORT GROUPS
 # Each set_input_delay or set_output_delay of a partition's SDC names a
-# group of ports with its -max and -min budget in ps: a number, or a
-# variable set earlier from a table by grade.
+# group of ports with its -max and -min budget in ps: a number, a variable
+# set earlier from a table by grade, or an entry of a table set earlier.
 def sdc_groups(level, mode, grade):
     groups = {}
     by_grade = {}
+    tables = {}
     path = f"{CONSTRAINTS}/{level}_{mode}.sdc"
     for line in read_text(path).splitlines():
         table = BY_GRADE.match(line)
@@ -51,13 +54,23 @@ def sdc_groups(level, mode, grade):
             words = table.group(2).split()
             by_grade[table.group(1)] = dict(zip(words[::2], words[1::2]))
             continue
+        table = TABLE.match(line)
+        if table:
+            words = table.group(2).split()
+            tables[table.group(1)] = dict(zip(words[::2], words[1::2]))
+            continue
         found = DELAY.match(line)
         if not found:
             if re.match(r"^\s*set_(input|output)_delay\b", line):
                 fault(f"cannot read the port delay in {path}: {line.strip()}")
             continue
         direction, side, value, ports = found.groups()
-        if value.startswith("$"):
+        entry = FROM_TABLE.match(value)
+        if entry:
+            value = tables.get(entry.group(1), {}).get(entry.group(2))
+            if not value or not re.fullmatch(r"-?\d+(?:\.\d+)?", value):
+                fault(f"cannot read the port delay from its table in {path}: {line.strip()}")
+        elif value.startswith("$"):
             value = by_grade.get(value[1:], {}).get(grade)
             if not value or not re.fullmatch(r"-?\d+(?:\.\d+)?", value):
                 fault(f"cannot read the port delay at grade {grade} in {path}: {line.strip()}")
