@@ -152,13 +152,15 @@ proc level_of {pin} {
 }
 
 # Register clock pins of clk, each a partition's clock pin in the views
-# design, and the top's SRAMs apart
+# design, and the top's SRAMs and the scan links' lockup latches apart
 proc clock_sinks {} {
   set sinks {}
   foreach pin [all_registers -clock clk -clock_pins] {
     set cell [get_property [$pin instance] ref_name]
     if {[string match fakeram* $cell]} {
       dict lappend sinks "[level_of $pin] SRAMs" $pin
+    } elseif {[string match DLL* $cell] || [string match DHL* $cell]} {
+      dict lappend sinks "[level_of $pin] latches" $pin
     } else {
       dict lappend sinks [level_of $pin] $pin
     }
@@ -225,7 +227,7 @@ set all_levels {}
 foreach corner [dict keys $view_corners] {
   say [format "%-16s %-8s %8s %8s %8s %8s %8s" level corner registers min mean max spread]
   set all {}
-  foreach level [concat pcl [dict keys $partitions] {{pcl SRAMs}}] {
+  foreach level [concat pcl [dict keys $partitions] {{pcl SRAMs}} [expr {[dict exists $sinks {pcl latches}] ? {{pcl latches}} : {}}]] {
     if {![dict exists $sinks $level]} {
       fault "no clk sinks in $level"
       continue
@@ -233,7 +235,7 @@ foreach corner [dict keys $view_corners] {
     lassign [spread [dict get $sinks $level] $corner] count low mean high
     say [format "%-16s %-8s %8d %8.1f %8.1f %8.1f %8.1f" $level $corner $count $low $mean $high [expr {$high - $low}]]
     dict set level_means $level $corner $mean
-    if {$level ne "pcl SRAMs"} {
+    if {$level ni {"pcl SRAMs" "pcl latches"}} {
       lappend all $low $high
     }
   }
