@@ -381,7 +381,7 @@ define partition_rules
 $(call partition_stage_rule,$(1),scan,detail_place,flow/scan_stitch.tcl,scan)
 $(call partition_stage_rule,$(1),clock,scan,flow/cts.tcl flow/macro_clock.tcl $(PNR_HOOKS),clock)
 $(call partition_stage_rule,$(1),route,clock,flow/route.tcl,route)
-$(call partition_stage_rule,$(1),eco,route,flow/eco_setup.tcl,eco)
+$(call partition_stage_rule,$(1),eco,route,flow/eco_hold.tcl flow/eco_setup.tcl,eco)
 $(call partition_stage_rule,$(1),finish,eco,flow/finish.tcl,final)
 
 $(FLOW_DIR)/$(1)/final.gds: $(FLOW_DIR)/$(1)/final.odb flow/gds.py
@@ -531,11 +531,14 @@ clock-report: $(TOP_DIR)/final.odb $(TOP_FLAT_INPUTS) flow/clock_report.tcl
 # The partitions' clock correction of the top, from the clock stage's
 # estimate and the flat clock report of the routed layout. It is written
 # into the flow's settings, so the next top layout aims with it.
+# A step below 1 damps the correction where the estimate's error moves with
+# the delay cells that the stage picks.
+CLOCK_CORRECTION_STEP ?= 0.5
 .PHONY: clock-correction
 clock-correction: clock-report scripts/clock_correction.py
 	$(PYTHON) scripts/clock_correction.py --clock-log $(TOP_DIR)/clock.log \
 	  --flat-report $(TOP_DIR)/reports/clock_flat.rpt --correction flow/pcl/clock_correction.txt \
-	  --out flow/pcl/clock_correction.txt.new
+	  --step $(CLOCK_CORRECTION_STEP) --out flow/pcl/clock_correction.txt.new
 	@mv flow/pcl/clock_correction.txt.new flow/pcl/clock_correction.txt
 
 # HAND-OFF

@@ -34,7 +34,7 @@ proc surplus_hold_buffers {setup_limit hold_margin} {
       lassign $point pin arrival
       if {[regexp {^(.*)/Y$} $pin -> name] && [string match hold* $name] && $previous ne ""} {
         set inst [[block] findInst $name]
-        if {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        if {$inst ne "NULL" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
           lappend buffers [list $name [expr {$arrival - [lindex $previous 1]}]]
         }
       }

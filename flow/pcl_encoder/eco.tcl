@@ -1,5 +1,6 @@
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 source flow/route_reports.tcl
+source flow/eco_hold.tcl
 source flow/eco_setup.tcl
 set_propagated_clock [all_clocks]
 
@@ -11,25 +12,35 @@ foreach corner [dict keys $corner_libraries] {
 }
 
 # ECO EDITS
-# The key inputs' hold chains are sized at FF against their -15 ps budget,
-# and on the routed layout some keep more hold than the flow's margin while
-# their registers miss the setup target.
+# Hold is repaired on estimates before routing, so some chains keep more
+# hold than the flow's margin once routed. Their surplus buffers go first.
+# Then each buffer on the hold path of a register under the setup target
+# may take a cell of its family and of another threshold, since hold cells
+# of regular threshold take about three times their FF delay at SS.
 global_route -start_incremental
+set removed [surplus_hold_buffers Inf $hold_margin]
+puts "eco: [llength $removed] hold buffers out"
+set nets {}
+foreach name $removed {
+  dict set nets [[[[block] findInst $name] findITerm A] getNet] getName] 1
+}
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+}
 set resized [resize_hold_chains $eco_setup_target $hold_margin]
 puts "eco: [dict size $resized] hold chain cells resized"
-if {[dict size $resized]} {
-  set nets {}
-  dict for {inst master} $resized {
-    foreach iterm [[[block] findInst $inst] getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-        dict set nets [[$iterm getNet] getName] 1
-      }
+dict for {inst master} $resized {
+  foreach iterm [[[block] findInst $inst] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      dict set nets [[$iterm getNet] getName] 1
     }
   }
-  # Each net of a resized cell is routed again from scratch
+}
+if {[dict size $nets]} {
+  # Each net that an edit touched is routed again from scratch
   foreach name [dict keys $nets] {
     set net [[block] findNet $name]
-    if {[$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }

@@ -5,8 +5,9 @@ set top_routing_layer M6
 # LAYOUT STAGES
 # Chains are stitched on the detailed placement, ahead of the clock tree.
 set stage_order {floorplan pdn global_place detail_place scan clock route eco finish}
-# Setup at SS that the routed database is brought to by ECO, the release target
-set eco_setup_target 15
+# Setup at SS that the routed database is brought to by ECO, 5 ps over the
+# release target, since sign-off reads up to 1 ps below the flow's figure
+set eco_setup_target 20
 set hold_margin 15
 set shift_hold_margin 5
 set route_adjustment 0.25
