@@ -58,6 +58,7 @@ def main():
     parser.add_argument("--flat-report", required=True)
     parser.add_argument("--correction", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--step", type=float, default=1.0)
     args = parser.parse_args()
 
     old = read_correction(args.correction)
@@ -73,12 +74,13 @@ def main():
         "# the flat clock report of one routed layout; never edited by hand.",
         "# Each partition's registers, routed flat less the clock stage's estimate,",
         "# added to the estimate at the next clock stage, in ps.",
+        f"# Each step takes {args.step:g} of the difference that the last layout showed.",
     ]
     for instance in old:
         row = []
         for corner in ("ss", "ff"):
             flat = means[instance][corner] - ports[corner]
-            value = old[instance][corner] + flat - estimates[instance][corner]
+            value = old[instance][corner] + args.step * (flat - estimates[instance][corner])
             row.append(f"{corner} {value:+.1f}")
             print(f"clock correction: {instance} {corner} estimate {estimates[instance][corner]:+.1f} ps, "
                   f"flat {flat:+.1f} ps, correction {old[instance][corner]:+.1f} -> {value:+.1f} ps")

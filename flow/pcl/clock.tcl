@@ -11,18 +11,20 @@ set macro_clock_slew 50
 set macro_clock_offset $sram_clock_offset
 
 # Partition clock pins
-# Each partition's registers are aimed at the port registers' mean, the
-# encoder's 10 ps ahead of it at both corners, because the keys reach the
-# encoder's input registers with no register at the top and the top has no
+# Each partition's registers are aimed at the port registers' mean at FF,
+# and 10 ps ahead of it at SS, because the routed layouts of release 2.1
+# put the partitions about 10 ps later at SS than at FF against the stage's
+# estimate. The encoder is aimed 10 ps earlier still, because the keys
+# reach its input registers with no register at the top and the top has no
 # rows over the encoder for hold buffers on them. The delay buffers come in
 # three sizes and flavours, whose delays differ by a few picoseconds.
 set partition_instances {u_search0 pcl_search u_search1 pcl_search u_encoder pcl_encoder u_search2 pcl_search u_search3 pcl_search}
 set clock_goal {
-  u_search0 {ss 0.0 ff 0.0}
-  u_search1 {ss 0.0 ff 0.0}
-  u_encoder {ss -10.0 ff -10.0}
-  u_search2 {ss 0.0 ff 0.0}
-  u_search3 {ss 0.0 ff 0.0}
+  u_search0 {ss -10.0 ff 0.0}
+  u_search1 {ss -10.0 ff 0.0}
+  u_encoder {ss -20.0 ff -10.0}
+  u_search2 {ss -10.0 ff 0.0}
+  u_search3 {ss -10.0 ff 0.0}
 }
 set clock_delay_buffers {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
   BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_SL}
