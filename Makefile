@@ -728,11 +728,11 @@ scan-links: $(TOP_DIR)/final.odb flow/scan_links.tcl
 	@grep "^scan links" $(TOP_DIR)/scan_links.log
 
 # SRAM PATHS
-# Each routed partition's SRAM clock arrivals, hold buffers and SRAM path
-# slacks at SS and FF
+# Each routed level's SRAM clock arrivals, hold buffers and SRAM path
+# slacks at SS and FF; the top's session reads its partitions' views
 .PHONY: macro-paths
-macro-paths: $(foreach block,$(PARTITIONS),$(FLOW_DIR)/$(block)/final.odb $(FLOW_DIR)/$(block)/final_slow.spef)
-	@for level in $(PARTITIONS); do \
+macro-paths: $(foreach level,$(LEVELS),$(FLOW_DIR)/$(level)/final.odb $(FLOW_DIR)/$(level)/final_slow.spef)
+	@for level in $(LEVELS); do \
 	  LEVEL=$$level BLOCK_DIR=$(FLOW_DIR) $(PNR_RUN) flow/macro_paths.tcl > $(FLOW_DIR)/$$level/macro_paths.log 2>&1 \
 	    || { grep -E "Error" $(FLOW_DIR)/$$level/macro_paths.log | head -n 5; exit 1; }; \
 	  grep "^macro paths" $(FLOW_DIR)/$$level/macro_paths.log; \

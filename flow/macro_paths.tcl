@@ -1,7 +1,7 @@
 source flow/platform.tcl
 source flow/macro_clock.tcl
 
-# SRAM paths of a routed partition at SS and FF, with its hold buffers:
+# SRAM paths of a routed level at SS and FF, with its hold buffers:
 # each SRAM's lead and window, setup and hold on its read paths and into
 # its inputs, and its clock arrival against the registers' mean
 set level $::env(LEVEL)
@@ -16,8 +16,14 @@ dict for {corner names} $corners {
       read_liberty -corner $corner $library
     }
   }
-  foreach master {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
+  foreach master {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256} {
     read_liberty -corner $corner [macro_liberty $master]
+  }
+  # The top reads its partitions by their timing views of each corner.
+  if {$level eq "pcl"} {
+    foreach block {pcl_search pcl_encoder} {
+      read_liberty -corner $corner $block_dir/$block/${block}_$view_corner.lib
+    }
   }
 }
 read_db $block_dir/$level/final.odb
