@@ -259,6 +259,47 @@ midway between early and late, with the SDC's ``BUFx4`` driving
 the clock pin. The view's figures are its own arcs at the fastest clock
 slew of their table.
 
+The release 2.1 layouts balance the partitions' registers to the top's
+port registers and hang lockup latches on the scan links out of the
+partitions, which changes the figures above. On the working build of
+commit 87373ec (``make clock-report`` and ``make top-views``, before the
+release run), they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - ``clk`` SS
+     - ``clk`` FF
+     - ``hclk`` SS
+     - ``hclk`` FF
+   * - mean arrival at the top's port registers
+     - 531.7
+     - 326.6
+     - 134.4
+     - 73.8
+   * - spread of all levels' registers, min to max
+     - 513.5 to 551.4
+     - 300.6 to 336.3
+     -
+     -
+   * - each partition's register mean against the port registers' mean
+     - -6.9 to +2.9
+     - -16.8 to -2.4
+     -
+     -
+   * - timing view, ``min_clock_tree_path`` / ``max_clock_tree_path``
+     - 305 / 557
+     - 191 / 337
+     - 98 / 117
+     - 59 / 68
+
+The view's shortest clock tree path is now a lockup latch's clock pin,
+which the latch takes from its partition's clock pin 117 to 142 ps ahead of
+the partition's registers at FF, so the chip's tree sees a wider range of
+clock pin insertion than the registers alone span. The registers' own range
+is the row above it.
+
 Resets
 ------
 

@@ -1,6 +1,303 @@
 Release 2.1 layouts
 ===================
 
+Release 2.1 takes the repair that the release 2.0 layouts carried out at
+its causes, in the order of the recovery plan: the top clock balanced to
+the registers, the partitions' hold budgets taken from the flat figures of
+that layout, each SRAM clocked at a lead inside a window of its own, the
+top's chains ordered by clock leaf, the encoder's grid, and an ECO stage on
+every routed database. The sections below give each change with the run
+that judged it. The first section gives the working layout of commit
+87373ec against the targets of the release, before the release run.
+
+Working layout against the targets
+----------------------------------
+
+Every figure is from the working build of commit 87373ec, laid out from the
+release 2.0 build stage by stage as each change landed; its flow inputs are
+those of that commit. Hold buffers are ``make hold-report``, the clock
+figures ``make clock-report`` (flat design, midway between early and late),
+flat timing ``make flat-timing``, and the sign-off figures each
+configuration's ``signoff run ... --only slack,electrical,clocks,ir,power,
+placement,equiv,structure,exceptions,sdc,constrained -j 2`` (11 checks, all
+passed at all six configurations, in ``build/signoff/q-CONFIG``). The
+release figures are in the release record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - working layout
+     - release 2.1 target
+   * - hold buffers, each search placement
+     - 561
+     - 202
+     - at most 150, missed (below)
+   * - hold buffers, encoder
+     - 679
+     - 516, each class traced
+     - at most 679
+   * - hold buffers, top
+     - 4,389
+     - 294
+     - at most 1,500
+   * - the flow's utilization of the top
+     - 83.9%
+     - 83.6% (own rows 18.7%)
+     - at most 75%, missed (below)
+   * - each partition's register mean against the port registers' mean
+     - -66.1 to +15.0 ps at SS, -53.1 to +2.2 ps at FF
+     - -6.9 to +2.9 ps at SS, -16.8 to -2.4 ps at FF
+     - within 20 ps at SS and FF
+   * - spread of all levels' registers at SS
+     - 101.1 ps
+     - 37.9 ps
+     - at most 60 ps
+   * - latest register arrival, SS (insertion)
+     - 568.1 ps
+     - 551.4 ps
+     - no longer than release 2.0's
+   * - setup at SS, 800 ps, sign-off
+     - search +39.9, encoder +7.8, top +23.5 ps
+     - search +53.4, encoder +23.4, top +68.2 ps
+     - at least +15 ps
+   * - setup at SS, 800 ps, flat
+     - +25.2 ps
+     - +43.7 ps
+     - at least +15 ps
+   * - hold at SS and FF, sign-off
+     - search +8.1, encoder +3.9, top +4.3 ps
+     - search +13.9, encoder +6.0, top +7.4 ps
+     - no negative slack
+   * - hold, flat
+     - +6.1 ps
+     - +7.0 ps
+     - no negative slack
+   * - encoder static IR at 1.25 GHz
+     - 0.49%
+     - 0.33% (VSS; VDD 0.27%)
+     - at most 0.45%
+   * - block power on the workload at 1.25 GHz
+     - 160.6 mW
+     - 160.5 mW (4 x 25.874 + 41.828 + 15.195)
+     - below 160.6 mW
+
+The sign-off's 1.06 GHz figures of the same layout: setup search +68.0,
+encoder +67.5 and top +189.9 ps, hold as at 1.25 GHz, power search 21.9,
+encoder 35.7 and top 12.9 mW. Flat timing at 1.06 GHz gives +185.1 ps of
+setup and +7.0 ps of hold. The keys reach the encoder with +126.6 ps of
+flat setup at SS and +23.3 ps of flat hold at FF at 1.25 GHz.
+
+Two targets are missed on the working layout:
+
+- The search placement takes 202 hold buffers against 150. 187 of them sit
+  on the write bus input registers (``wr_data``), one or two per bit. The
+  bus's last band stage stands beside the search's pins, so the write bus's
+  lowest flat minimum is 24 ps, and its budget of 4 ps (that minimum less
+  the 20 ps margin) leaves each input register short of the flow's 15 ps
+  hold margin by 10 to 25 ps. Three attempts were made: the budgets and SRAM
+  windows (247 buffers), port input registers moved to earlier leaves (620,
+  dropped, below), and the ECO that takes out surplus buffers (202).
+- The flow's utilization of the top counts the five partitions as macros
+  (79,054 of the core's 97,660 um2), so with the partitions at 54% +-2.0 it
+  cannot fall below about 81%, whatever the top's own cells. The top's own
+  rows, the core less the partitions, the SRAMs and the blockages, hold
+  2,528 um2 of cells and 69 um2 of taps in 13,868 um2, 18.7% (release 2.0:
+  20.9%). The target of 75% was taken from the flow's figure and was not
+  reachable by any change that this release allows.
+
+Top clock balanced to the registers
+-----------------------------------
+
+The release 2.0 top let the tree builder balance each partition's clock
+pin against its timing view's latest clock tree path, an SRAM's clock pin,
+and then moved each pin up the tree or added delay buffers to meet a target
+measured with placement estimates. Those estimates priced the strip's long
+clock wires 10% to 25% slow against extraction, and the partitions' pins
+further out on the tree more so, so the routed partitions landed between
+66 ps ahead of the top's port registers and 15 ps after them.
+
+The top's clock stage (``flow/top_clock.tcl``) now hangs each partition's
+pin again once the tree stands, aimed at a goal offset from the port
+registers' mean at SS and FF:
+
+- Arrivals are estimated with the RC of M7, which carries the trunk. On the
+  release 2.0 top that came within 6 ps of extraction at every partition
+  pin.
+- A correction measured on the last routed layout is added to each
+  partition's estimate (``flow/pcl/clock_correction.txt``, written by ``make
+  clock-correction`` from the stage's log and the flat clock report). The
+  estimate's error moves with the delay cells that the stage picks, so the
+  correction is taken in steps of half the last difference.
+- The pin climbs the tree while that brings it nearer the goal, and delay
+  buffers beside the pin (BUFx2, BUFx4 and BUFx6f of three thresholds) take
+  it the rest of the way, each of the cell that lands nearest.
+- The goals stand 10 ps ahead of the port registers' mean at SS, where the
+  routed layouts put the partitions later than at FF, and the encoder 10 ps
+  further ahead, because the keys reach its input registers with no register
+  at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - offsets at SS (ps)
+     - offsets at FF (ps)
+     - spread at SS (ps)
+   * - release 2.0
+     - -66.1 to +15.0
+     - -53.1 to +2.2
+     - 101.1
+   * - new pin hanging, release 2.0 partitions
+     - -14.8 to +11.7
+     - -18.1 to +13.8
+     - 57.6
+   * - hold budgets in, first correction
+     - -6.3 to +11.7
+     - -18.0 to -2.0
+     - 48.9
+   * - SRAM windows, encoder grid and ECO in, same correction
+     - -30.4 to -7.0
+     - -28.7 to -8.6
+     - 73.5
+   * - the same, full correction step
+     - +2.2 to +27.3
+     - -10.3 to +3.9
+     - 60.4
+   * - half-step correction, goals 10 ps ahead at SS (working layout)
+     - -6.9 to +2.9
+     - -16.8 to -2.4
+     - 37.9
+
+The correction of the first routed layout no longer held once the
+partitions changed, and the full step that followed overshot by up to
+27 ps, which is why the step was halved. The clock stage's lines of the
+working layout give its estimates, correction included::
+
+    clock: u_search0 registers -7.3 ps at SS and -11.1 ps at FF from the port registers' mean, before -20.0 and -19.1, 0 levels up, delay buffers {BUFx6f_SL}
+    clock: u_encoder registers -9.7 ps at SS and -19.2 ps at FF from the port registers' mean, before -36.0 and -34.6, 0 levels up, delay buffers {BUFx4_SL}
+    clock: u_search3 registers -14.4 ps at SS and -6.4 ps at FF from the port registers' mean, before -14.4 and -6.4, 0 levels up, delay buffers {}
+
+The flat offsets of the same layout lie within 8 ps of these lines at SS
+and within 6 ps at FF.
+
+Hold budgets from the balanced top
+----------------------------------
+
+With the top balanced on the release 2.0 partitions, each partition port
+group's ``-min`` budget became its lowest flat minimum over the four
+placements, both corners and both modes, less the larger of 20 ps and the
+widest move of that group's flat minimum between two recorded layouts (the
+four budget pages on record and the balanced layout). The keys keep their
+-15 ps budget and their hold chain sized at FF. The budgets files in
+``signoff/`` take each new budget as their bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - lowest flat minimum, balanced top (ps)
+     - widest recorded move (ps)
+     - budget (ps)
+   * - search ``label_*``
+     - 88
+     - 31
+     - 57
+   * - search ``wr_*``
+     - 24
+     - 17
+     - 4
+   * - search ``match_*`` (output)
+     - 16
+     - 29
+     - -13
+   * - search ``rst_n``
+     - 95
+     - 63
+     - 32
+   * - search scan in and out
+     - 32 and 39
+     - 27 and 27
+     - 5 and 12
+   * - encoder ``label_*`` (output)
+     - 65
+     - 50
+     - 15
+   * - encoder ``wr_*``
+     - 44
+     - 36
+     - 8
+   * - encoder ``rst_n``
+     - 71
+     - 50
+     - 21
+   * - encoder scan in and out
+     - 67 and 134
+     - 14 and 29
+     - 47 and 105
+   * - encoder ``key_*``
+     - 9
+     - 29
+     - -15, kept
+
+Flat timing on the working layout meets hold in both modes at both
+corners (+7.0 ps), and every flat figure lies within its budget
+(doc/budgets.rst, written by that run).
+
+ECO on the routed databases
+---------------------------
+
+Hold is repaired on estimates before routing, at the clock stage on
+placement and at the route stage on global routes, and the routed layouts
+showed chains with far more hold than the flow's 15 ps margin. Release 2.1
+adds an ECO stage to each partition (``flow/LEVEL/eco.tcl``) and widens the
+top's:
+
+- Every register's surplus hold buffers go, nearest the register first,
+  while its worst hold over both corners keeps the flow's margin. A buffer
+  taken out for one register is counted on the paths of every other, and
+  every path is checked again until none falls short.
+- At the partitions, each buffer on the hold path of a register under 20 ps
+  of setup at SS may then take a hold or buffer cell of its family, no
+  larger and of any threshold, that raises the setup while the hold
+  through it keeps the margin. Hold cells of regular threshold take about
+  three times their FF delay at SS (HB4 108.9 ps against 36.8 ps on the
+  encoder's key chain), so lower thresholds buy setup at little hold.
+- The touched nets are routed again from scratch, and the stage fails on
+  any violation of the detailed router.
+
+On the working layout the encoder's ECO took out 122 hold buffers and
+resized 62 chain cells (worst setup at SS from +0.5 ps on global routes and
+-0.7 ps on the routed layout to +21.3 ps in the flow),
+the search's took out 45 and resized none, and the top's took out 656. The
+repair margins of release 2.0 stand (15 ps functional, 5 ps on scan links).
+A first version that did not count the other registers' removals left one
+top path at -8.2 ps of hold at FF, and was replaced before any later run.
+
+Lockup latches in functional mode
+---------------------------------
+
+The lockup latches on the scan links out of the partitions (section Top
+scan order by clock leaf) borrow time in functional mode, where their
+inputs come from the partitions' last flops and their outputs feed scan
+inputs alone, so the top's setup at SS read 0 ps. The functional SDC now
+times no setup into their data inputs. The equivalence proofs of the top
+and of each partition with ``scan_en`` held low (sign-off ``equiv``) show
+that no functional output depends on them. The top's flow setup at SS went
+from 0.0 to +64.8 ps on the next layout.
+
+Tries that were dropped
+-----------------------
+
+- Port input registers of the partitions moved to leaves 5 ps ahead of the
+  mean at FF, at most eight to a leaf: the search took 620 hold buffers
+  (``wr_data`` 273) and the encoder 817, so the change was reverted.
+- The encoder's M5 straps every 1.92 um (section Encoder grid): with the
+  other changes the encoder took 943 hold buffers and closed at -10.2 ps of
+  setup after its ECO, so the grid change kept is 2.16 um (below).
+- A full-step clock correction (table above).
+
 SRAM clocks
 -----------
 
@@ -215,6 +512,18 @@ What was not checked
 - The encoder's key-input setup at SS fails sign-off by 3.9 ps and is
   open.
 
+The top's two leaf SRAMs were aimed the same way afterwards, by the same
+procedures in its clock stage after a first setup repair. On the working
+layout ``make macro-paths``, which now covers the top too, gives their leads
+on the routed top as 59.6 and 63.1 ps at SS and 30.8 and 35.3 ps at FF,
+inside their windows (-38.7 to 124.6 and -18.1 to 138.0 ps at SS, 16.8 to
+152.8 and 30.5 to 161.1 ps at FF), with at least +80.0 ps of input setup at
+SS and +19.8 ps of input hold at FF, and the top's hold buffers at SRAM
+inputs fell from 965 in release 2.0 to 2 (``make hold-report``). The
+partitions' figures above are from their own run before the hold budgets and
+the ECO stage came in. On the working layout the search's SRAM inputs take 2
+hold buffers and the encoder's 20.
+
 Encoder grid
 ------------
 
@@ -412,6 +721,13 @@ What failed or went unchecked
   41.7 mW.
 - We did not trace which step of detailed placement the grid moves, or
   why the tree came out longer on that placement.
+
+The grid kept for the release is 2.16 um, not 1.92 um. With the hold
+budgets, the SRAM windows and the ECO in, the 1.92 um grid left the encoder
+at 943 hold buffers and -10.2 ps of setup after its ECO, so it did not close.
+At 2.16 um the encoder routes with 0 violations and closes, and its static
+drop at 1.25 GHz is 0.27% on VDD and 0.33% on VSS (sign-off ``ir`` at
+``pcl_encoder_1250`` on the working layout, ``build/signoff/q-pcl_encoder_1250``).
 
 Top scan order by clock leaf
 ----------------------------

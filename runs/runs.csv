@@ -65,3 +65,9 @@ release-2.0-bars,c2adb39,pcl,signoff,108.5,0,4.3,0,0,,signoff run --release in c
 drc-seeds-2.0,c2adb39,pcl_search,drc,,,,,0,,signoff --only drc seeds 1 to 9 on the release GDS in checkout B: 0 violations each; with the release run's draw: 96 of 156 windows read; 8 unchecked windows hold cells
 drc-seeds-2.0,c2adb39,pcl_encoder,drc,,,,,0,,signoff --only drc seeds 1 to 9 on the release GDS in checkout B: 0 violations each; with the release run's draw: 92 of 182 windows read; 16 unchecked windows hold cells
 drc-seeds-2.0,c2adb39,pcl,drc,,,,,0,,signoff --only drc seeds 1 to 5 on the release GDS in checkout B: 0 violations each; with the release run's draw: 554 of 1065 windows read; 9 unchecked windows hold cells of the top
+recovery-trace,0fd752b,pcl_search,hold-report,,,,,,,release 2.0 layout: 561 hold buffers classified (233 SRAM data; 226 wr_data input registers); runs/recovery-first.rst
+recovery-trace,0fd752b,pcl_encoder,hold-report,,,,,,,release 2.0 layout: 679 hold buffers classified; runs/recovery-first.rst
+recovery-trace,0fd752b,pcl,hold-report,,,,,,,release 2.0 layout: 4389 hold buffers classified (1657 scan links across leaves; 960 SRAM data); clock offsets -66.1 to +15.0 ps at SS
+recovery-working,87373ec,pcl_search,signoff-quick,53.4,0,13.9,,,,working layout: 11 checks PASS at both grades (setup +68.0 ps at 1.06 GHz); 202 hold buffers; 54.4% routed; 25.874 mW at 1.25 GHz
+recovery-working,87373ec,pcl_encoder,signoff-quick,23.4,0,6.0,,,,working layout: 11 checks PASS at both grades (setup +67.5 ps at 1.06 GHz); 516 hold buffers; 55.8% routed; IR 0.33% at 1.25 GHz; M5 straps 2.16 um
+recovery-working,87373ec,pcl,signoff-quick,68.2,0,7.4,,,,working layout: 11 checks PASS at both grades (setup +189.9 ps at 1.06 GHz); 294 hold buffers; clock offsets -6.9 to +2.9 ps at SS; flat +43.7 ps setup and +7.0 ps hold at 1.25 GHz

@@ -17,6 +17,66 @@ The assembled top of release 2.0 after routing, west to east: control
 column, `u_search0`, `u_search1`, `u_encoder`, top column, `u_search2`,
 `u_search3`, over the south band. The strip is 703.35 x 140.67 um.
 
+## Release 2.1, in progress
+
+Release 2.1 takes the hold repair and clock spread that the release 2.0
+layouts carried out at their causes, on the same RTL, outline, pins,
+partitions, macros and routing layers, and is to be signed off again at
+both grades. Its layouts are closed on the working build of commit
+87373ec, where the sign-off command's slack, electrical, clocks, ir,
+power, placement, equiv, structure, exceptions, sdc and constrained
+checks pass at all six configurations. The release run, one `make signoff`
+on a clean checkout, and the `--release` runs are not done yet, so release
+2.1 is not signed off. Release 2.0 below stays the released version.
+
+What changed, each with its record in runs/recovery-layout.rst:
+
+- The top clock is balanced to the registers: each partition's clock pin
+  is hung again after the tree, aimed at the port registers' mean with a
+  correction measured on the routed layout (`make clock-correction`).
+- The partitions' `-min` budgets come from the flat figures of the balanced
+  layout, less the larger of 20 ps and each group's widest recorded move;
+  the keys keep -15 ps (doc/budgets.rst).
+- Every SRAM, the top's two included, is clocked at a lead inside a window
+  from its own path slacks, by a driver and delay of its own.
+- The top's scan chains are stitched by clock leaf after the tree, with a
+  lockup latch on each of the 20 links out of a partition.
+- The encoder's M5 straps stand every 2.16 um instead of 2.88 um.
+- An ECO stage on every routed database takes out surplus hold buffers, and
+  at the partitions resizes the hold chains of setup misses.
+- The unused node-select module left the design files and the repository;
+  every netlist was byte-identical.
+
+The trace of the release 2.0 layouts before any change is in
+runs/recovery-first.rst (`make hold-report`, `make power-report`, `make
+clock-report`). The design review's table holds H1 to H5 with their runs.
+
+Targets of release 2.1 on the working layout (runs/recovery-layout.rst,
+section Working layout against the targets, commit 87373ec):
+
+| target | release 2.0 | working layout | met |
+|---|---|---|---|
+| hold buffers, each search placement | 561 | 202 | no, target 150 |
+| hold buffers, encoder | 679 | 516 | yes |
+| hold buffers, top | 4,389 | 294 | yes |
+| top's placement utilization | 83.9% | 83.6% (own rows 18.7%) | no, target 75% |
+| partitions' register means against the port registers' mean | -66.1 to +15.0 ps at SS | -6.9 to +2.9 ps at SS, -16.8 to -2.4 ps at FF | yes |
+| spread of all levels' registers at SS | 101.1 ps | 37.9 ps | yes |
+| setup at SS, 800 ps, sign-off | +7.8 ps worst | search +53.4, encoder +23.4, top +68.2 ps | yes |
+| setup at SS, 800 ps, flat | +25.2 ps | +43.7 ps | yes |
+| hold at SS and FF | +3.9 ps worst | search +13.9, encoder +6.0, top +7.4 ps, flat +7.0 ps | yes |
+| encoder static IR at 1.25 GHz | 0.49% | 0.33% | yes |
+| block power on the workload at 1.25 GHz | 160.6 mW | 160.5 mW | yes |
+| SIGNOFF PASS at six configurations, `--release` at six | yes | not run | open |
+
+Two targets are missed after three attempts each, and are listed here, not
+on the sign-off's pending list. The search's write bus inputs keep 187 of
+its 202 hold buffers, because the bus's last band stage stands beside its
+pins (lowest flat minimum 24 ps, budget 4 ps). The flow's utilization of
+the top counts the five partitions as macros, 81% of the core, so no change
+that the release allows can bring it to 75%; the top's own rows are at
+18.7%.
+
 ## Release 2.0
 
 **Release 2.0 is signed off at both grades.** One `make signoff` on a clean
@@ -119,7 +179,29 @@ on the modeled bump array and the specification's macro powers.
 
 ## Closed and open
 
-Closed, each with its run in runs/release-2.0.rst:
+Release 2.1, on the working layout of commit 87373ec (runs/recovery-layout.rst):
+
+- Closed there: the trace of the release 2.0 layouts; the top clock balanced
+  to the registers; the hold budgets from the balanced flat figures; the SRAM
+  windows at every level; the top's chains by clock leaf with lockup
+  latches; the encoder's grid; the ECO stages; the node-select module gone.
+- Open: the release run and the `--release` runs at all six
+  configurations, the hand-off and its checksums on two clean builds, the
+  release record, the rebuild of releases 1.0, 1.1 and 2.0, and the mutant
+  and coverage runs on the new netlists (the RTL is unchanged, and the
+  gate-level checks run with the whole sign-off only).
+- Missed targets, three attempts each: 202 hold buffers in each search
+  placement against 150, and the flow's utilization of the top at 83.6%
+  against 75% (section Release 2.1, in progress).
+- Noted: the top clock's aim rests on a correction measured on the last
+  routed layout, taken in half steps; it moved by up to 27 ps when the
+  partitions changed. The SRAM path report (`make macro-paths`) covers the
+  partitions; the top's two SRAMs report their leads and windows in the
+  clock stage's log only. The power split of `make power-report` reads the
+  SRAMs of the search and the top about 1.2 mW each below the sign-off's
+  `power` check (runs/recovery-first.rst), which was not traced further.
+
+Release 2.0, each with its run in runs/release-2.0.rst:
 
 - The 1.25 GHz grade at every level and flat, on one layout with the
   1.06 GHz grade, and both grades' sign-off, own checks and hand-off.
@@ -135,7 +217,7 @@ Closed, each with its run in runs/release-2.0.rst:
 - Releases 1.0 and 1.1 rebuilt from their commits on this machine; release
   1.1's hand-off gave its released `SHA256SUMS` checksum again.
 
-Open and noted:
+Open and noted at release 2.0 (the hold buffers, the clock spread, the top's scan order and the node-select module are taken up by release 2.1 above):
 
 - Thin margins at 1.25 GHz: the encoder's setup +7.8 ps at 800 ps and its static
   drop 0.49% against 0.5%, flat hold +6.1 ps at FF, and the encoder's `key_*`
@@ -214,7 +296,11 @@ Other targets:
 | `make scan-sim`, `fourstate`, `encoder-bench`, `label-bench`, `search-bench`, `table-bench`, `flat-timing`, `own-checks`, `check-pins-pcl` | the project's own checks, the encoder's own bench and the benches of `tests/bench/`; flat timing and the IR split at both grades |
 | `make checks-self-test`, `handoff-self-test`, `flow-self-test` | each own check, and the flow's own checks, run on bad inputs, where they must fail |
 | `make clock-report` | clock insertion and skew at every level and across the band hops |
-| `make macro-paths` | SRAM clock arrivals, hold buffers by the pin they feed, and SRAM path slacks of each routed partition |
+| `make macro-paths` | each SRAM's lead against its registers, its window, its four path slacks at SS and FF, and the hold buffers at SRAM pins, at every level |
+| `make hold-report` | every hold buffer of every routed level sorted by the pin at the end of its chain |
+| `make power-report` | the block's power on the workload at both grades, by level into macros, clock network, registers and other logic |
+| `make clock-correction` | the top's partition clock correction, from the clock stage's estimate and the flat clock report |
+| `make equivalence-pcl` | the top's routed netlist, chains and lockup latches in, proved equal to the RTL with scan held off |
 
 The layout is built at `LAYOUT_GRADE` (1.25 GHz). A timing target of the
 other grade, such as `make flat-timing-1060`, sets the grade for itself.
