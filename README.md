@@ -13,7 +13,8 @@ two hardened partitions, the encoder (placed once) and the search pipeline
 
 ![Routed strip](doc/images/pcl_routed.png)
 
-The assembled top of release 2.0 after routing, west to east: control
+The assembled top of the release 2.1 working layout (commit 87373ec) after
+routing, drawn by `make doc/images/pcl_routed.png`, west to east: control
 column, `u_search0`, `u_search1`, `u_encoder`, top column, `u_search2`,
 `u_search3`, over the south band. The strip is 703.35 x 140.67 um.
 
