@@ -31,7 +31,7 @@ if [ "${1:-}" = handoff ]; then
 import re, sys
 text = open(sys.argv[1]).read()
 height = int(re.search(r"^DIEAREA \( \S+ \S+ \) \( \S+ (\S+) \) ;", text, re.M).group(1))
-entry = re.compile(r"(- result_valid \+ NET result_valid .*?\+ PLACED \( (\d+) )(\d+)( \) N ;)", re.S)
+entry = re.compile(r"(- result_valid \+ NET result_valid .*?\+ (?:PLACED|FIXED) \( (\d+) )(\d+)( \) N ;)", re.S)
 moved, count = entry.subn(lambda match: f"{match.group(1)}{height - int(match.group(3))}{match.group(4)}", text, count=1)
 if count != 1:
     sys.exit("no south pin result_valid in the DEF")
