@@ -777,7 +777,10 @@ POWER_GRADE_TARGETS := $(foreach grade,$(GRADES),power-report-$(grade))
 .PHONY: power-report $(POWER_GRADE_TARGETS)
 $(foreach grade,$(GRADES),$(eval power-report-$(grade): private SPEED_GRADE := $(grade)))
 
-$(POWER_GRADE_TARGETS): power-report-%: $(foreach level,$(LEVELS),$(FLOW_DIR)/$(level)/final.odb)
+# The typical extraction of every level comes with the views of each
+# partition and the top's, which the hand-off writes.
+$(POWER_GRADE_TARGETS): power-report-%: $(foreach level,$(LEVELS),$(FLOW_DIR)/$(level)/final.odb) \
+  $(foreach block,$(PARTITIONS),$(call views,$(block))) $(TOP_TIMING_VIEWS) $(TOP_CORNER_SPEFS)
 	@test -d $(KIT_CELL_MODELS) || { echo "FAULT power: no kit cell models in $(KIT_CELL_MODELS)"; exit 1; }
 	@rm -rf $(POWER_WORK)/$* && mkdir -p $(POWER_WORK)/$*
 	@if [ -n "$(POWER_ACTIVITY)" ]; then \
