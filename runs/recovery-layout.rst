@@ -107,6 +107,56 @@ Two targets are missed on the working layout:
   20.9%). The target of 75% was taken from the flow's figure and was not
   reachable by any change that this release allows.
 
+Clean-checkout run of 87373ec
+-----------------------------
+
+A release run of commit 87373ec was made in two clean checkouts, each with
+``build/`` a link to an empty folder: ``make signoff`` in checkout B (154
+minutes on 15 cores), and in checkout D the same build with ``signoff run
+signoff/CONFIG.toml --release -j 4`` at all six configurations, ten
+minutes behind B's runs, with B's ``runs/signoff.csv`` copied into D as
+B's runs recorded it. Checkout B's routed DEFs equal the working build's
+at every level.
+
+::
+
+    B  SIGNOFF PASS pcl_search: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    B  SIGNOFF PASS pcl_search_1250: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    B  SIGNOFF PASS pcl_encoder: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    B  SIGNOFF PASS pcl_encoder_1250: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    B  SIGNOFF PASS pcl_1250: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    B  SIGNOFF PASS pcl: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    D  SIGNOFF PASS pcl_search: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    D  SIGNOFF PASS pcl_search_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    D  SIGNOFF PASS pcl_encoder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    D  SIGNOFF PASS pcl_encoder_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    D  SIGNOFF PASS pcl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    D  SIGNOFF PASS pcl_1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every own check of checkout B's ``make signoff`` passed at both grades
+(scan at three levels, scan-sim, the four-state check, the locked bench at
+943 and 800 ps, the encoder's bench and the own benches, flat timing,
+own checks with 0 faults, the routed and released pins) except the
+checks' self-test, where 20 of 22 bad inputs failed as they must. The two
+power cases stopped on a missing input: the power report reads every
+level's typical extraction, and the top's is written only with its timing
+views, which a ``make signoff`` does not build. The report now takes them
+as prerequisites (commit b88a588), so 87373ec is not the release commit,
+and the release run is to be made again on a commit that holds the fix.
+
+Figures of that run, which are those of the working layout: setup at SS
++53.4 / +23.4 / +68.2 ps at 800 ps and +68.0 / +67.5 / +189.9 ps at 943 ps
+(search, encoder, top), hold +13.9 / +6.0 / +7.4 ps; flat +43.7 ps setup
+and +7.0 ps hold at 1.25 GHz, +185.1 ps and +7.0 ps at 1.06 GHz; static IR
+search 0.27% / 0.34%, encoder 0.27% / 0.33%, top 1.89% / 2.04% (VDD / VSS,
+1.25 GHz); whole block 160.5 mW at 1.25 GHz and 136.3 mW at 1.06 GHz;
+clock slew at TT 27.0 / 25.6 / 49.0 ps against 60 ps; coverage at the top
+99.9% of lines and 99.3% of branches, the search's and the encoder's 100%;
+mutants of the default draw 29 and 19 at the top, 28 and 18 at the search,
+29 and 20 at the encoder. The top's clock slew rose from 26.8 ps in release
+2.0; its cause was not traced in this run. ``runs/signoff.csv`` holds
+checkout B's recorded figures.
+
 Top clock balanced to the registers
 -----------------------------------
 
