@@ -26,9 +26,13 @@ partitions, macros and routing layers, and is to be signed off again at
 both grades. Its layouts are closed on the working build of commit
 87373ec, where the sign-off command's slack, electrical, clocks, ir,
 power, placement, equiv, structure, exceptions, sdc and constrained
-checks pass at all six configurations. The release run, one `make signoff`
-on a clean checkout, and the `--release` runs are not done yet, so release
-2.1 is not signed off. Release 2.0 below stays the released version.
+checks pass at all six configurations. A clean-checkout `make signoff` of
+87373ec gave SIGNOFF PASS at all six configurations, and `signoff run
+--release` passed at all six on a second clean checkout, but one own check,
+the checks' self-test, failed there on a missing input of the power report
+(fixed in b88a588; runs/recovery-layout.rst, section Clean-checkout run of
+87373ec). The release run is to be made again on a commit with the fix, so
+release 2.1 is not signed off. Release 2.0 below stays the released version.
 
 What changed, each with its record in runs/recovery-layout.rst:
 
@@ -68,7 +72,7 @@ section Working layout against the targets, commit 87373ec):
 | hold at SS and FF | +3.9 ps worst | search +13.9, encoder +6.0, top +7.4 ps, flat +7.0 ps | yes |
 | encoder static IR at 1.25 GHz | 0.49% | 0.33% | yes |
 | block power on the workload at 1.25 GHz | 160.6 mW | 160.5 mW | yes |
-| SIGNOFF PASS at six configurations, `--release` at six | yes | not run | open |
+| SIGNOFF PASS at six configurations, `--release` at six | yes | yes on 87373ec, whose run failed one own check | open |
 
 Two targets are missed after three attempts each, and are listed here, not
 on the sign-off's pending list. The search's write bus inputs keep 187 of
@@ -186,11 +190,12 @@ Release 2.1, on the working layout of commit 87373ec (runs/recovery-layout.rst):
   to the registers; the hold budgets from the balanced flat figures; the SRAM
   windows at every level; the top's chains by clock leaf with lockup
   latches; the encoder's grid; the ECO stages; the node-select module gone.
-- Open: the release run and the `--release` runs at all six
-  configurations, the hand-off and its checksums on two clean builds, the
-  release record, the rebuild of releases 1.0, 1.1 and 2.0, and the mutant
-  and coverage runs on the new netlists (the RTL is unchanged, and the
-  gate-level checks run with the whole sign-off only).
+- Open: the release run on a commit with the power report's fix (the run
+  of 87373ec passed every sign-off configuration and `--release` at six,
+  and failed the checks' self-test on that missing input), the hand-off and
+  its checksums on two clean builds, the release record, and the rebuild of
+  releases 1.0, 1.1 and 2.0. The top's clock slew at TT rose from 26.8 to
+  49.0 ps against its 60 ps limit; the cause was not traced.
 - Missed targets, three attempts each: 202 hold buffers in each search
   placement against 150, and the flow's utilization of the top at 83.6%
   against 75% (section Release 2.1, in progress).
