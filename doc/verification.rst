@@ -394,6 +394,16 @@ alone, which the runs' notes give (all and control: default 96.7% and
 100%, seed 1 96.7% and 95.0%, seed 2 93.3% and 95.0%, seed 3 93.3% and
 100%). Every draw passes both bars either way.
 
+Release 2.1 took the unused node-select module out of the design files.
+Seeds 1, 2 and 3 were drawn again at ``pcl_search_1250`` and ``pcl_1250``
+on commit 771ddb1, and each gave the scores of the table above, before and
+after our benches, with every survivor at a place that the table below
+gives (runs/release-2.1.rst, section Mutant draws of seeds 1 to 3). The
+default draws of release 2.1 are those of its release run: the top 28 of
+30 and 19 of 20 with the locked benches, 29 and 19 with ours, the search
+28 and 17, then 28 and 18, the encoder 29 and 20. The encoder's RTL did
+not change and its draws were not run again.
+
 A survivor is either caught now by a test written from the specification, or
 it cannot change any port or register that the specification defines. The
 reasons below were reached by reading the RTL against the specification.

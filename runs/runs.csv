@@ -71,3 +71,12 @@ recovery-trace,0fd752b,pcl,hold-report,,,,,,,release 2.0 layout: 4389 hold buffe
 recovery-working,87373ec,pcl_search,signoff-quick,53.4,0,13.9,,,,working layout: 11 checks PASS at both grades (setup +68.0 ps at 1.06 GHz); 202 hold buffers; 54.4% routed; 25.874 mW at 1.25 GHz
 recovery-working,87373ec,pcl_encoder,signoff-quick,23.4,0,6.0,,,,working layout: 11 checks PASS at both grades (setup +67.5 ps at 1.06 GHz); 516 hold buffers; 55.8% routed; IR 0.33% at 1.25 GHz; M5 straps 2.16 um
 recovery-working,87373ec,pcl,signoff-quick,68.2,0,7.4,,,,working layout: 11 checks PASS at both grades (setup +189.9 ps at 1.06 GHz); 294 hold buffers; clock offsets -6.9 to +2.9 ps at SS; flat +43.7 ps setup and +7.0 ps hold at 1.25 GHz
+release-2.1,771ddb1,pcl_search,signoff,68.0,0,13.9,0,0,,release run (clean checkout B: make signoff with --record): SIGNOFF PASS 27 checks at 1.06 GHz; pcl_search_1250 SIGNOFF PASS 27 checks (setup +53.4 ps at 800 ps); IR 0.29% and 0.34%; 4524 cells; 202 hold buffers
+release-2.1,771ddb1,pcl_encoder,signoff,67.5,0,6.0,0,0,,release run: SIGNOFF PASS 27 checks at 1.06 GHz; pcl_encoder_1250 SIGNOFF PASS 27 checks (setup +23.4 ps at 800 ps); IR 0.28% and 0.33%; 13434 cells; 516 hold buffers
+release-2.1,771ddb1,pcl,signoff,189.9,0,7.4,19,0,,release run: SIGNOFF PASS 29 checks at 1.06 GHz; pcl_1250 SIGNOFF PASS 29 checks (setup +68.2 ps at 800 ps); IR 1.74% and 2.04% VSS; 160.5 mW at 1.25 GHz; 294 hold buffers; every own check passed at both grades; checks-self-test 22 of 22; 125 min
+release-2.1-bars,771ddb1,pcl_search,signoff,68.0,0,13.9,0,0,,signoff run --release in clean checkout D at both grades: SIGNOFF PASS 28 checks each
+release-2.1-bars,771ddb1,pcl_encoder,signoff,67.5,0,6.0,0,0,,signoff run --release in checkout D at both grades: SIGNOFF PASS 28 checks each
+release-2.1-bars,771ddb1,pcl,signoff,189.9,0,7.4,19,0,,signoff run --release in checkout D at both grades: SIGNOFF PASS 30 checks each (56 and 57 min); hand-off SHA256SUMS equal to checkout B's
+release-2.1-mutants,771ddb1,pcl_search,mutants,,,,,,,seeds 1 to 3 at pcl_search_1250: locked bench 28/30 20/20; 27/30 19/20; 28/30 19/20 (with own benches 29/30 on seed 1)
+release-2.1-mutants,771ddb1,pcl,mutants,,,,,,,seeds 1 to 3 at pcl_1250: locked bench 27/30 20/20; 30/30 19/20; 29/30 19/20 (with own benches 30/30 on seed 3)
+release-2.0-rebuild,c2adb39,pcl,handoff,,,,,,,clean checkout E for release 2.1: make -j 2 route-pcl and make handoff; SHA256SUMS 67591553...4108b1 as released

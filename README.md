@@ -13,26 +13,31 @@ two hardened partitions, the encoder (placed once) and the search pipeline
 
 ![Routed strip](doc/images/pcl_routed.png)
 
-The assembled top of the release 2.1 working layout (commit 87373ec) after
-routing, drawn by `make doc/images/pcl_routed.png`, west to east: control
+The assembled top of release 2.1 after routing, drawn by `make
+doc/images/pcl_routed.png` from the top GDS of commit 87373ec, which the
+release run of 771ddb1 gave again byte for byte. West to east: control
 column, `u_search0`, `u_search1`, `u_encoder`, top column, `u_search2`,
 `u_search3`, over the south band. The strip is 703.35 x 140.67 um.
 
-## Release 2.1, in progress
+## Release 2.1
 
-Release 2.1 takes the hold repair and clock spread that the release 2.0
-layouts carried out at their causes, on the same RTL, outline, pins,
-partitions, macros and routing layers, and is to be signed off again at
-both grades. Its layouts are closed on the working build of commit
-87373ec, where the sign-off command's slack, electrical, clocks, ir,
-power, placement, equiv, structure, exceptions, sdc and constrained
-checks pass at all six configurations. A clean-checkout `make signoff` of
-87373ec gave SIGNOFF PASS at all six configurations, and `signoff run
---release` passed at all six on a second clean checkout, but one own check,
-the checks' self-test, failed there on a missing input of the power report
-(fixed in b88a588; runs/recovery-layout.rst, section Clean-checkout run of
-87373ec). The release run is to be made again on a commit with the fix, so
-release 2.1 is not signed off. Release 2.0 below stays the released version.
+**Release 2.1 is signed off at both grades.** One `make signoff` on a clean
+checkout of commit 771ddb1 with `build/` empty gave SIGNOFF PASS at
+`pcl_search`, `pcl_encoder`, `pcl`, `pcl_search_1250`, `pcl_encoder_1250`
+and `pcl_1250`, and every own check passed at both grades, the own benches
+of `tests/bench/` and the checks' self-test (22 of 22 bad inputs failed)
+included. Nothing is pending (`signoff/pending` and `tb/pending` hold no
+row), the locked limits and testbench are unchanged (`signoff lock`), and
+`signoff run --release` passed at all six configurations on a second clean
+checkout of the same commit. The two checkouts' hand-offs are equal file
+for file (`SHA256SUMS` 1f128158...60bf5d). The records are
+runs/release-2.1.rst (the release runs), runs/recovery-first.rst (the trace
+of release 2.0) and runs/recovery-layout.rst (every change of the layouts
+with its run).
+
+Release 2.1 is commit 771ddb1. It takes the hold repair and clock spread
+that the release 2.0 layouts carried out at their causes, on the same RTL,
+function, outline, pins, partitions, macros, routing layers and grades.
 
 What changed, each with its record in runs/recovery-layout.rst:
 
@@ -56,15 +61,18 @@ The trace of the release 2.0 layouts before any change is in
 runs/recovery-first.rst (`make hold-report`, `make power-report`, `make
 clock-report`). The design review's table holds H1 to H5 with their runs.
 
-Targets of release 2.1 on the working layout (runs/recovery-layout.rst,
-section Working layout against the targets, commit 87373ec):
+Targets of release 2.1, each from the release run of commit 771ddb1
+(checkout B, runs/release-2.1.rst): the hold buffers from `make
+hold-report`, the clock from `make clock-report` and the rest from the
+sign-off's reports and `make flat-timing`, all run in that checkout on its
+build:
 
-| target | release 2.0 | working layout | met |
+| target | release 2.0 | release 2.1 | met |
 |---|---|---|---|
 | hold buffers, each search placement | 561 | 202 | no, target 150 |
 | hold buffers, encoder | 679 | 516 | yes |
 | hold buffers, top | 4,389 | 294 | yes |
-| top's placement utilization | 83.9% | 83.6% (own rows 18.7%) | no, target 75% |
+| top's placement utilization | 83.9% | 83.6% (own rows 18.7% on the same layout, runs/recovery-layout.rst) | no, target 75% |
 | partitions' register means against the port registers' mean | -66.1 to +15.0 ps at SS | -6.9 to +2.9 ps at SS, -16.8 to -2.4 ps at FF | yes |
 | spread of all levels' registers at SS | 101.1 ps | 37.9 ps | yes |
 | setup at SS, 800 ps, sign-off | +7.8 ps worst | search +53.4, encoder +23.4, top +68.2 ps | yes |
@@ -72,7 +80,7 @@ section Working layout against the targets, commit 87373ec):
 | hold at SS and FF | +3.9 ps worst | search +13.9, encoder +6.0, top +7.4 ps, flat +7.0 ps | yes |
 | encoder static IR at 1.25 GHz | 0.49% | 0.33% | yes |
 | block power on the workload at 1.25 GHz | 160.6 mW | 160.5 mW | yes |
-| SIGNOFF PASS at six configurations, `--release` at six | yes | yes on 87373ec, whose run failed one own check | open |
+| SIGNOFF PASS at six configurations, `--release` at six | yes | yes | yes |
 
 Two targets are missed after three attempts each, and are listed here, not
 on the sign-off's pending list. The search's write bus inputs keep 187 of
@@ -126,57 +134,58 @@ pipeline, each with its run.
 
 ## Targets and results
 
-Every figure is from the release run of release 2.0 unless it names another:
-one `make signoff` on a clean checkout of commit c2adb39 with `build/`
+Every figure is from the release run of release 2.1 unless it names another:
+one `make signoff` on a clean checkout of commit 771ddb1 with `build/`
 empty, which rebuilt every level to GDS, ran the `signoff` command whole at
 all six configurations with `--record` and then every own check at both
-grades (runs/release-2.0.rst). Setup is at SS with 5% OCV and 28 ps of
+grades (runs/release-2.1.rst). The figures of release 2.0 are in
+runs/release-2.0.rst. Setup is at SS with 5% OCV and 28 ps of
 uncertainty, hold at SS and FF.
 
 ### 1.06 GHz grade
 
 | target | limit | result | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at `pcl_search`, `pcl_encoder` and `pcl` | release run, configurations `pcl_search`, `pcl_encoder`, `pcl` |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at `pcl_search`, `pcl_encoder` and `pcl`, and with `--release` | release run, configurations `pcl_search`, `pcl_encoder`, `pcl`; checkout D's `--release` runs |
 | throughput | 1,060 lookups/us | 1,060.4 lookups/us (4,096 keys back to back) | release run, `bench` |
 | latency, key to result | at most 29 cycles | 21 cycles | release run, `bench` |
-| core clock setup at SS, 5% OCV | 943 ps, no negative slack | search +39.9 ps, encoder +20.0 ps, top +108.5 ps | release run, `slack` |
-| hold at SS and FF | no negative slack | search +8.1 ps, encoder +3.9 ps, top +4.3 ps | release run, `slack` |
-| flat timing, every level with SPEF | no negative slack, every port within its budget | setup +161.7 ps, hold +6.1 ps; every flat figure within its budget | release run, `make flat-timing`, doc/budgets.rst |
-| static IR drop, worst rail | 1.0% per partition, 2.0% top, 3% in all | search 0.38%, encoder 0.42%, top 1.61% VDD and 1.74% VSS | release run, `ir`, `make own-checks` |
-| clock slew at TT | at most 60 ps | search 26.7 ps, encoder 25.6 ps, top 26.8 ps | release run, `clocks` |
-| power, workload | | search 22.0 mW, encoder 35.6 mW, whole block 136.4 mW | release run, `power` |
-| coverage | 90% of lines and branches | top 99.6% and 98.6%, search 99.5% and 98.7%, encoder 100% and 100% | release run, `coverage` |
-| mutants, default draw | 26 of 30, 14 of 20 in control | top 28 and 19, search 28 and 17, encoder 29 and 20 | release run, `mutants` |
+| core clock setup at SS, 5% OCV | 943 ps, no negative slack | search +68.0 ps, encoder +67.5 ps, top +189.9 ps | release run, `slack` |
+| hold at SS and FF | no negative slack | search +13.9 ps, encoder +6.0 ps, top +7.4 ps | release run, `slack` |
+| flat timing, every level with SPEF | no negative slack, every port within its budget | setup +185.1 ps, hold +7.0 ps; every flat figure within its budget | release run, `make flat-timing`, doc/budgets.rst |
+| static IR drop, worst rail | 1.0% per partition, 2.0% top, 3% in all | search 0.29%, encoder 0.28%, top 1.61% VDD and 1.74% VSS | release run, `ir`, `make own-checks` |
+| clock slew at TT | at most 60 ps | search 27.0 ps, encoder 25.6 ps, top 49.0 ps | release run, `clocks` |
+| power, workload |  | search 21.9 mW, encoder 35.7 mW, whole block 136.3 mW | release run, `power` |
+| coverage | 90% of lines and branches | top 99.9% and 99.3%, search 100% and 100%, encoder 100% and 100% (locked testbench alone: top 99.6% and 98.6%, search 99.5% and 98.7%) | release run, `coverage`; checkout D's `--release` runs |
+| mutants, default draw | 26 of 30, 14 of 20 in control | top 29 and 19, search 28 and 18, encoder 29 and 20 (locked testbench alone: 28 and 19, 28 and 17, 29 and 20) | release run, `mutants`; checkout D's `--release` runs |
 
 ### 1.25 GHz grade
 
 | target | limit | result | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at `pcl_search_1250`, `pcl_encoder_1250` and `pcl_1250` | release run, configurations `pcl_search_1250`, `pcl_encoder_1250`, `pcl_1250` |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at `pcl_search_1250`, `pcl_encoder_1250` and `pcl_1250`, and with `--release` | release run, configurations `pcl_search_1250`, `pcl_encoder_1250`, `pcl_1250`; checkout D's `--release` runs |
 | throughput | 1,250 lookups/us | 1,250.0 lookups/us (4,096 keys back to back) | release run, `bench` |
 | latency, key to result | at most 29 cycles | 21 cycles | release run, `bench` |
-| core clock setup at SS, 5% OCV | 800 ps, no negative slack | search +39.9 ps, encoder +7.8 ps, top +23.5 ps | release run, `slack` |
-| hold at SS and FF | no negative slack | search +8.1 ps, encoder +3.9 ps, top +4.3 ps | release run, `slack` |
-| flat timing, every level with SPEF | no negative slack, every port within its budget | setup +25.2 ps, hold +6.1 ps; keys into the encoder +83.0 ps and +45.5 ps; every flat figure within its budget | release run, `make flat-timing`, doc/budgets.rst |
-| static IR drop, worst rail | 0.5% per partition, 2.5% top, 3% in all | search 0.45%, encoder 0.49%, top 1.88% VDD and 2.04% VSS | release run, `ir`, `make own-checks` |
-| clock slew at TT | at most 60 ps | search 26.7 ps, encoder 25.6 ps, top 26.8 ps | release run, `clocks` |
-| power, workload | | search 25.9 mW, encoder 41.7 mW, whole block 160.6 mW | release run, `power` |
-| coverage | 90% of lines and branches | top 99.6% and 98.6%, search 99.5% and 98.7%, encoder 100% and 100% | release run, `coverage` |
-| mutants, default draw | 26 of 30, 14 of 20 in control | top 28 and 19, search 28 and 17, encoder 29 and 20 | release run, `mutants` |
+| core clock setup at SS, 5% OCV | 800 ps, no negative slack | search +53.4 ps, encoder +23.4 ps, top +68.2 ps | release run, `slack` |
+| hold at SS and FF | no negative slack | search +13.9 ps, encoder +6.0 ps, top +7.4 ps | release run, `slack` |
+| flat timing, every level with SPEF | no negative slack, every port within its budget | setup +43.7 ps, hold +7.0 ps; keys into the encoder +126.6 ps and +23.3 ps; every flat figure within its budget | release run, `make flat-timing`, doc/budgets.rst |
+| static IR drop, worst rail | 0.5% per partition, 2.5% top, 3% in all | search 0.34%, encoder 0.33%, top 1.89% VDD and 2.04% VSS | release run, `ir`, `make own-checks` |
+| clock slew at TT | at most 60 ps | search 27.0 ps, encoder 25.6 ps, top 49.0 ps | release run, `clocks` |
+| power, workload |  | search 25.9 mW, encoder 41.8 mW, whole block 160.5 mW | release run, `power` |
+| coverage | 90% of lines and branches | top 99.9% and 99.3%, search 100% and 100%, encoder 100% and 100% (locked testbench alone: top 99.6% and 98.6%, search 99.5% and 98.7%) | release run, `coverage`; checkout D's `--release` runs |
+| mutants, default draw | 26 of 30, 14 of 20 in control | top 29 and 19, search 28 and 18, encoder 29 and 20 (locked testbench alone: 28 and 19, 28 and 17, 29 and 20) | release run, `mutants`; checkout D's `--release` runs |
 
 ### Both grades
 
 | target | limit | result | run |
 |---|---|---|---|
-| partition utilization | 54% +-2.0 | search 54.6% routed, encoder 55.8% | release run, `placement` |
+| partition utilization | 54% +-2.0 | search 54.4% routed, encoder 55.8% | release run, `placement` |
 | outline | 5:1, 98,940 um2 | 703.35 x 140.67 um, 98,940.2 um2 | release run, `goals` |
 | top pins | as released | all 262 signal pins at their release 1.1 shape, layer and position | release run, `make check-pins-pcl` |
-| SLVT share | at most 35% of cells | search 1.4%, encoder 0.7%, top 11.4% | release run, `make own-checks` |
+| SLVT share | at most 35% of cells | search 1.8%, encoder 1.3%, top 13.0% | release run, `make own-checks` |
 | cells, synthesis | at most 22,000 / 7,000 / 17,000 (encoder, search, top) | encoder 10,888, search 3,471, top 9,985 | release run, `size` |
-| mutants, seeds 1 to 3 | the same bars | every draw at every level passes at 1.25 GHz; lowest 27 of 30 and 17 of 20 with the locked benches | mutant runs of commit e000c57 (doc/verification.rst, section Mutants) |
+| mutants, seeds 1 to 3 | the same bars | every draw at every level passes at 1.25 GHz; lowest 27 of 30 and 19 of 20 with the locked testbench alone | mutant runs of commit 771ddb1 at the search and the top (runs/release-2.1.rst, section Mutant draws of seeds 1 to 3), of e000c57 at the encoder, whose RTL is unchanged (doc/verification.rst, section Mutants) |
 | spare cells | about 1% of each level's cells | search 36, encoder 110, top 84, each with its tie cells | release run, `make handoff` (`spares.csv`) |
-| hand-off checksums | equal on two clean builds of one commit | all 47 files equal (`SHA256SUMS` 67591553...4108b1) | checkouts B and D of c2adb39, `make handoff` |
+| hand-off checksums | equal on two clean builds of one commit | all 47 files equal (`SHA256SUMS` 1f128158...60bf5d) | checkouts B and D of 771ddb1, `make handoff` |
 
 Every figure on a path through an SRAM rests on the fakeram timing views,
 which are typical only, so it is an estimate. The power and IR figures rest
@@ -184,28 +193,45 @@ on the modeled bump array and the specification's macro powers.
 
 ## Closed and open
 
-Release 2.1, on the working layout of commit 87373ec (runs/recovery-layout.rst):
+Release 2.1, each with its run in runs/release-2.1.rst and
+runs/recovery-layout.rst:
 
-- Closed there: the trace of the release 2.0 layouts; the top clock balanced
-  to the registers; the hold budgets from the balanced flat figures; the SRAM
+- Closed: the trace of the release 2.0 layouts; the top clock balanced to
+  the registers; the hold budgets from the balanced flat figures; the SRAM
   windows at every level; the top's chains by clock leaf with lockup
-  latches; the encoder's grid; the ECO stages; the node-select module gone.
-- Open: the release run on a commit with the power report's fix (the run
-  of 87373ec passed every sign-off configuration and `--release` at six,
-  and failed the checks' self-test on that missing input), the hand-off and
-  its checksums on two clean builds, the release record, and the rebuild of
-  releases 1.0, 1.1 and 2.0. The top's clock slew at TT rose from 26.8 to
-  49.0 ps against its 60 ps limit; the cause was not traced.
-- Missed targets, three attempts each: 202 hold buffers in each search
-  placement against 150, and the flow's utilization of the top at 83.6%
-  against 75% (section Release 2.1, in progress).
-- Noted: the top clock's aim rests on a correction measured on the last
-  routed layout, taken in half steps; it moved by up to 27 ps when the
-  partitions changed. The SRAM path report (`make macro-paths`) covers the
-  partitions; the top's two SRAMs report their leads and windows in the
-  clock stage's log only. The power split of `make power-report` reads the
-  SRAMs of the search and the top about 1.2 mW each below the sign-off's
-  `power` check (runs/recovery-first.rst), which was not traced further.
+  latches; the encoder's grid; the ECO stages; the node-select module gone;
+  SIGNOFF PASS at six configurations with every own check, `--release` at
+  six, two hand-offs with equal checksums; release 2.0 rebuilt from its
+  commit with its released checksum.
+- Missed targets, three attempts each, not on the sign-off's pending list:
+  202 hold buffers in each search placement against 150, and the flow's
+  utilization of the top at 83.6% against 75% (section Release 2.1).
+- Open: releases 1.0 and 1.1 were not rebuilt for this release (they were
+  for release 2.0, below). The `drc` check read its default sample of
+  windows on this release's GDS; no further seeds were run.
+- Still open from earlier releases, unchanged by release 2.1: dense pair
+  sets whose labels collide in the pair index before 256 pairs are
+  reported as overflow (design review R18); the sign-off solver's feed of a
+  partition's current at the centre of each of its pins, which makes the
+  top's IR figure pessimistic at the encoder; the bump pitch, not checked
+  against a package's rules; the reset path's two figures held as
+  constants in the testbench; spare flip-flops on no chain and no test of a
+  spare cell; the mutant survivors, each argued in doc/verification.rst and
+  none proved; the top's global route ending with gcell edges over the
+  adjusted capacity (19 edges, 309 in release 2.0), with no detailed-routing
+  violation.
+- Noted: the top's clock slew at TT rose from 26.8 to 49.0 ps against its
+  60 ps limit. Its worst pin is a lockup latch of the encoder: the one
+  BUFx2 that clocks the encoder's four lockup latches stands beside the
+  encoder's clock pin and drives 39.7 um of wire to the latches beside its
+  scan outputs, where the search placements' buffers drive 10.5 to 11.9 um
+  (runs/release-2.1.rst, section Noted). The top clock's aim rests on a
+  correction measured on the last routed layout, taken in half steps; it
+  moved by up to 27 ps when the partitions changed. The power split of
+  `make power-report` reads the SRAMs of the search and the top about
+  1.2 mW each below the sign-off's `power` check (runs/recovery-first.rst),
+  which was not traced further. Some make rules still redo on dates rather
+  than content (the GDS merges and the views' scripts).
 
 Release 2.0, each with its run in runs/release-2.0.rst:
 
@@ -223,7 +249,7 @@ Release 2.0, each with its run in runs/release-2.0.rst:
 - Releases 1.0 and 1.1 rebuilt from their commits on this machine; release
   1.1's hand-off gave its released `SHA256SUMS` checksum again.
 
-Open and noted at release 2.0 (the hold buffers, the clock spread, the top's scan order and the node-select module are taken up by release 2.1 above):
+Open and noted at release 2.0, as it was written then (the hold buffers, the clock spread, the top's scan order, the encoder's static drop and the node-select module are taken up by release 2.1 above):
 
 - Thin margins at 1.25 GHz: the encoder's setup +7.8 ps at 800 ps and its static
   drop 0.49% against 0.5%, flat hold +6.1 ps at FF, and the encoder's `key_*`
@@ -271,6 +297,7 @@ no grade: their constraints have one clock period.
 
 | release | commit | signed off at | records |
 |---|---|---|---|
+| 2.1 | 771ddb1 | 1.06 GHz and 1.25 GHz, six configurations (release run 125 minutes on 15 cores) | runs/release-2.1.rst, runs/recovery-layout.rst, runs/recovery-first.rst |
 | 2.0 | c2adb39 | 1.06 GHz and 1.25 GHz, six configurations | runs/release-2.0.rst |
 | 1.1 | b9ad29a | 1.06 GHz (release run 125 minutes on 15 cores) | runs/release-1.1.rst, runs/spares.rst |
 | 1.0 | f9e653e | 1.06 GHz (109 minutes, and about 6 more for the hand-off) | runs/release-1.0.rst |
@@ -278,7 +305,10 @@ no grade: their constraints have one clock period.
 Releases 1.1 and 1.0 were rebuilt from their commits for release 2.0,
 with `make route-pcl` and `make handoff` in clean checkouts. Release 1.1's
 hand-off gave its released `SHA256SUMS` checksum again
-(runs/release-2.0.rst, section Earlier releases rebuilt).
+(runs/release-2.0.rst, section Earlier releases rebuilt). Release 2.0 was
+rebuilt the same way for release 2.1, and its hand-off gave its released
+`SHA256SUMS` checksum again (runs/release-2.1.rst, section Release 2.0
+rebuilt); releases 1.0 and 1.1 were not rebuilt again.
 
 ## Running
 
