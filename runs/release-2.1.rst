@@ -76,7 +76,7 @@ From ``make signoff`` in checkout B, each configuration's whole run with
     SIGNOFF PASS pcl: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 ``make signoff`` took 125 minutes on 15 cores beside checkout D's runs:
-6 minutes to build every level to GDS, 35 to 45 minutes for the four
+6 minutes to build every level to GDS, 34 to 45 minutes for the four
 partition runs side by side, 61 minutes for the two top runs, and 13
 minutes for the own checks. ``make handoff`` took 11 minutes more. The
 recorded figures equal those committed in ``runs/signoff.csv``, so the
@@ -217,7 +217,7 @@ gave in runs/recovery-layout.rst.
      - at most 1,500: met
    * - the flow's utilization of the top
      - 83.9%
-     - 83.6% (own rows 18.7%)
+     - 83.6% (own rows 18.7%, measured on the working build, runs/recovery-layout.rst)
      - at most 75%: missed
    * - each partition's register mean against the port registers' mean
      - -66.1 to +15.0 ps at SS, -53.1 to +2.2 ps at FF
