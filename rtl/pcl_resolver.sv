@@ -84,14 +84,13 @@ module pcl_resolver (
       result_valid   <= 1'b0;
       result_hit     <= 1'b0;
       result_rule_id <= 14'd0;
+      result_tag     <= 16'd0;
     end else begin
       result_valid   <= delayed_valid;
       result_hit     <= |hit;
       result_rule_id <= best_id;
+      result_tag     <= delayed_valid ? delayed_tag : 16'd0;
     end
   end
-
-  always_ff @(posedge clk)
-    result_tag <= delayed_valid ? delayed_tag : 16'd0;
 
 endmodule
