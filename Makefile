@@ -249,7 +249,7 @@ label-bench:
 # The top through its ports
 TABLE_BENCH_RTL ?= rtl
 TABLE_BENCH_WORK ?= $(CHECK_DIR)/table_bench
-TABLE_BENCH_TESTS := slot_codes protocol_values
+TABLE_BENCH_TESTS := slot_codes protocol_values core_reset
 
 table-bench:
 	$(call own_bench,table-bench,pcl,pcl_table_tb,tests/bench/pcl_table_tb.sv,$(TABLE_BENCH_TESTS),$(TABLE_BENCH_RTL),$(TABLE_BENCH_WORK))

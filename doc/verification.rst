@@ -148,9 +148,10 @@ Own benches
 
 No bench of ours assumes a pipeline depth. Labels and results are taken
 in key order as ``label_valid``, ``match_valid`` or ``result_valid``
-returns, and the search bench drops the results it expects across a core
-reset. Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and takes
-``+test=NAME`` and ``+period_ns=P``.
+returns, and the search bench and the table bench's ``core_reset`` run
+drop the results they expect across a core reset. Each run ends with
+``BENCH PASS`` or ``BENCH FAIL`` and takes ``+test=NAME`` and
+``+period_ns=P``.
 
 .. list-table::
    :header-rows: 1
@@ -204,13 +205,25 @@ reset. Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and takes
        entry is met at 0 and at 1. Each value and each value with one bit
        inverted is looked up, and the protocol label is told by leaves of
        exact protocol codes in ``u_search0`` and ``u_search1``.
+   * - ``pcl_table_tb``
+     - ``core_reset``
+     - A key on every edge, each with its own tag, through the power-up
+       reset and five core resets in mid-traffic with ``hresetn`` high, held
+       low for 8 to 30 cycles. One reset starts before the first key after
+       the previous one can return, and another leaves that key as the only
+       result between two resets. On every cycle from the power-up reset on,
+       ``result_hit``, ``result_rule_id`` and ``result_tag`` must be 0 while
+       ``result_valid`` is low, and each result must belong to the next key
+       outside the reset windows of the specification (Clocks, resets and
+       modes), hitting or missing a catch-all rule in ``u_search0`` by its
+       DA.
 
 The runs are short: ``pcl_label_tb`` takes about 16,000 cycles a run,
-``pcl_search_tb`` under 4,000 and ``pcl_table_tb`` about 32,000 and 4,500.
-In the sign-off command's Verilator build of the top, ``slot_codes`` took
-0.7 s. ``make label-bench``, ``make search-bench`` and ``make table-bench``
-took 7 s, 3 s and 15 s for both grades in the four-state simulator, with
-its compiles.
+``pcl_search_tb`` under 4,000 and ``pcl_table_tb`` about 32,000, 4,500
+and 1,200. In the sign-off command's Verilator build of the top,
+``slot_codes`` took 0.7 s. ``make label-bench``, ``make search-bench`` and
+``make table-bench`` took 7 s, 3 s and 15 s for both grades in the
+four-state simulator, with its compiles.
 
 Coverage
 --------

@@ -55,7 +55,7 @@ lib = { slow = "build/flow/pcl_encoder/pcl_encoder_slow.lib", fast = "build/flow
 [[extra_bench]]
 top = "pcl_table_tb"
 files = ["tests/bench/pcl_table_tb.sv"]
-plusargs = ["+test=slot_codes", "+test=protocol_values"]
+plusargs = ["+test=slot_codes", "+test=protocol_values", "+test=core_reset"]
 
 [power]
 workload = "test=workload"

@@ -155,10 +155,11 @@ module pcl_table_tb;
   expect_t expected [$];
   expect_t want;
   longint  clk_edge = 0;
+  bit      check_every_cycle = 1'b0;    // the core reset run has its own monitor
 
   always @(posedge clk) begin
     clk_edge <= clk_edge + 1;
-    if (rst_n === 1'b1 && clk_edge > 64) begin
+    if (rst_n === 1'b1 && clk_edge > 64 && !check_every_cycle) begin
       if (result_valid !== 1'b0 && result_valid !== 1'b1)
         fail("result_valid unknown after reset");
       if (result_valid === 1'b1) begin
@@ -495,6 +496,197 @@ module pcl_table_tb;
     end
   endtask
 
+  // CORE RESET
+  // A key on every clk edge, each with its own tag, through core resets in
+  // mid-traffic with hresetn high. If rst_n is first sampled low on edge m,
+  // every stage is in reset from edge m + 3 and keys sampled on edges m - 18
+  // to m + 2 give no result. If it is first sampled high on edge n, the first
+  // key accepted is the one sampled on edge n + 3.
+  localparam int          RESET_REACH = 3;
+  localparam int          DROPPED_BEFORE_RESET = 18;
+  localparam int          DROPPED_AFTER_RELEASE = 2;
+  localparam logic [13:0] CATCH_ALL_RULE = 14'd321;
+
+  typedef struct {
+    logic [15:0] tag;
+    bit          hit;
+    int          sampled;    // core edge
+    bit          dropped;
+  } key_record_t;
+
+  key_record_t keys_sent [$];
+  int          next_result = 0;
+  int          core_edge = 0;
+  int          first_reset_edge = -1;
+  int          reset_edge = -1;
+  int          release_edge = -1;
+  logic        last_rst_n = 1'b1;
+  int          reset_count = 0;
+  int          result_count = 0;
+
+  function automatic string tag_origin(logic [15:0] tag);
+    foreach (keys_sent[i])
+      if (keys_sent[i].tag === tag)
+        return $sformatf("the key sampled on edge %0d", keys_sent[i].sampled);
+    return "no key";
+  endfunction
+
+  function automatic string reset_context();
+    if (reset_edge < 0)
+      return $sformatf("edge %0d", core_edge);
+    return $sformatf("edge %0d, rst_n first sampled low on edge %0d", core_edge, reset_edge);
+  endfunction
+
+  // Keys inside a reset window
+  function automatic void drop_keys_from(int first);
+    for (int i = keys_sent.size() - 1; i >= 0 && keys_sent[i].sampled >= first; i--) begin
+      if (i < next_result && !keys_sent[i].dropped)
+        fail($sformatf("key of tag %h sampled on edge %0d gave a result, but rst_n was first sampled low on edge %0d",
+                       keys_sent[i].tag, keys_sent[i].sampled, core_edge));
+      keys_sent[i].dropped = 1'b1;
+    end
+  endfunction
+
+  // Keys still owed a result
+  function automatic int keys_pending();
+    int pending = 0;
+    for (int i = next_result; i < keys_sent.size(); i++)
+      if (!keys_sent[i].dropped)
+        pending++;
+    return pending;
+  endfunction
+
+  // The outputs seen on edge e were loaded on edge e - 1.
+  function automatic void check_result_port();
+    key_record_t want_key;
+    if (first_reset_edge < 0 || core_edge <= first_reset_edge + RESET_REACH)
+      return;
+
+    if (result_valid === 1'b0) begin
+      if (result_tag !== 16'd0)
+        fail($sformatf("result_tag %h (%s) while result_valid is low, %s",
+                       result_tag, tag_origin(result_tag), reset_context()));
+      else if (result_hit !== 1'b0)
+        fail($sformatf("result_hit %b while result_valid is low, %s", result_hit, reset_context()));
+      else if (result_rule_id !== 14'd0)
+        fail($sformatf("result_rule_id %0d while result_valid is low, %s", result_rule_id, reset_context()));
+      return;
+    end
+
+    if (result_valid !== 1'b1) begin
+      fail($sformatf("result_valid unknown, %s", reset_context()));
+      return;
+    end
+
+    while (next_result < keys_sent.size() && keys_sent[next_result].dropped)
+      next_result++;
+    if (next_result == keys_sent.size()) begin
+      fail($sformatf("result_valid with result_tag %h (%s) and no key outside the reset windows in flight, %s",
+                     result_tag, tag_origin(result_tag), reset_context()));
+      return;
+    end
+
+    want_key = keys_sent[next_result];
+    if (result_tag !== want_key.tag)
+      fail($sformatf("result_tag %h (%s), expected %h of the key sampled on edge %0d, %s",
+                     result_tag, tag_origin(result_tag), want_key.tag, want_key.sampled, reset_context()));
+    else if (result_hit !== want_key.hit || result_rule_id !== (want_key.hit ? CATCH_ALL_RULE : 14'd0))
+      fail($sformatf("tag %h: result_hit %b result_rule_id %0d, expected hit %b, %s",
+                     result_tag, result_hit, result_rule_id, want_key.hit, reset_context()));
+    next_result++;
+    result_count++;
+  endfunction
+
+  // Key port and rst_n
+  function automatic void sample_key_port();
+    bit dropped;
+    if (rst_n === 1'b0 && last_rst_n !== 1'b0) begin
+      reset_edge = core_edge;
+      reset_count++;
+      if (first_reset_edge < 0)
+        first_reset_edge = core_edge;
+      drop_keys_from(core_edge - DROPPED_BEFORE_RESET);
+    end
+    if (rst_n === 1'b1 && last_rst_n === 1'b0)
+      release_edge = core_edge;
+    last_rst_n = rst_n;
+
+    if (key_valid !== 1'b1)
+      return;
+    dropped = rst_n !== 1'b1 || (release_edge >= 0 && core_edge <= release_edge + DROPPED_AFTER_RELEASE);
+    keys_sent.push_back('{key_tag, key_dst_addr[31:24] == DA_ADDR[31:24], core_edge, dropped});
+  endfunction
+
+  // Every clk edge of the run
+  always @(posedge clk) begin
+    if (check_every_cycle) begin
+      core_edge++;
+      sample_key_port();
+      check_result_port();
+    end
+  end
+
+  // One key on the next clk edge, with rst_n at the given level on that edge
+  task automatic key_with_reset(logic reset_level);
+    @(negedge clk);
+    rst_n = reset_level;
+    key_valid = 1'b1;
+    key_tag = next_tag;
+    if ($urandom_range(0, 1) == 1)
+      key_dst_addr = DA_ADDR | 32'($urandom_range(0, 24'hffffff));
+    else
+      key_dst_addr = {DA_ADDR[31:24] + 8'd1, 24'($urandom)};
+    key_src_addr = $urandom;
+    key_dst_port = 16'($urandom);
+    key_src_port = 16'($urandom);
+    key_protocol = 8'($urandom);
+    next_tag++;
+  endtask
+
+  // Edges with rst_n high before each reset, and edges held low. The second
+  // reset drops the first key accepted after the first, and the third leaves
+  // that key as the only result between two resets.
+  task automatic run_core_reset();
+    int edges_high [5] = '{60, 4, 22, 41, 25};
+    int edges_low [5] = '{8, 11, 9, 30, 8};
+    int waited = 0;
+
+    check_every_cycle = 1'b1;
+    start_up();
+
+    // Catch-all rule for DA_ADDR's /8
+    write_command(LEVEL_ENCODER, SEL_DA_LEVEL1, DA_ADDR[31:24], {64'd0, trie_word(DA_LABEL)});
+    write_leaf(1, 8'h10, {336'd0, rule_slot(CATCH_ALL_RULE, 13'h1000, 13'h1000, 5'h10)});
+    open_unit(1);
+
+    // Traffic through the resets
+    for (int r = 0; r < $size(edges_high); r++) begin
+      repeat (edges_high[r])
+        key_with_reset(1'b1);
+      repeat (edges_low[r])
+        key_with_reset(1'b0);
+    end
+    repeat (60)
+      key_with_reset(1'b1);
+    @(negedge clk);
+    key_valid = 1'b0;
+    key_tag = '0;
+
+    // Drain
+    while (keys_pending() != 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 1024)
+        fail($sformatf("core reset: %0d results missing", keys_pending()));
+    end
+    repeat (32)
+      @(negedge clk);
+
+    $display("core resets %0d after power-up, %0d keys, %0d results", reset_count - 1, keys_sent.size(), result_count);
+    if (reset_count != $size(edges_high) + 1)
+      fail($sformatf("core reset: %0d resets seen, expected %0d", reset_count, $size(edges_high) + 1));
+  endtask
+
   initial begin : main
     #0;
     fork
@@ -507,6 +699,7 @@ module pcl_table_tb;
     case (test_name)
       "slot_codes":      run_slot_codes();
       "protocol_values": run_protocol_values();
+      "core_reset":      run_core_reset();
       default: fail({"unknown test ", test_name});
     endcase
     $display("FIGURE cycles %0d", clk_edge);
