@@ -168,6 +168,19 @@ else
     $make_command -s flat-timing FLAT_PARTITION_SDC_DIR="$work/flat/partition_sdc" FLAT_WORK="$work/flat/budget" FLAT_PAGE=
 fi
 
+# A partition's port budget that its flat figures break: the encoder's keys
+# asked for 200 ps of hold from the top
+mkdir -p "$work/flat/broken_sdc"
+cp constraints/pcl_search_*.sdc constraints/pcl_encoder_*.sdc "$work/flat/broken_sdc/"
+sed -i -E 's/^(set_input_delay .* -min) -15 (\[get_ports key_\*\])/\1 200 \2/' "$work/flat/broken_sdc/pcl_encoder_func.sdc"
+if cmp -s constraints/pcl_encoder_func.sdc "$work/flat/broken_sdc/pcl_encoder_func.sdc"; then
+  echo "FAULT flat_timing_outside: no key budget to change in constraints/pcl_encoder_func.sdc"
+  failures=$((failures + 1))
+else
+  expect_fault flat_timing_outside "FAULT flat timing: budget at .*u_encoder func key_\\*: .* against a -min of 200 ps" \
+    $make_command -s flat-timing FLAT_PARTITION_SDC_DIR="$work/flat/broken_sdc" FLAT_WORK="$work/flat/outside" FLAT_PAGE=
+fi
+
 # OWN LAYOUT CHECKS
 # At the top: u_search1 moved 10 um east, every cell made SLVT, and a
 # sign-off report with 2.6% of drop

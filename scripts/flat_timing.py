@@ -229,11 +229,55 @@ def cell(value):
     return "none" if value is None else f"{value:.0f}"
 
 
+def group_figures(results, level, mode, direction, patterns):
+    """Each placement's flat maximum, and its flat minima and slacks over both corners."""
+    maxima = []
+    minima = []
+    setups = []
+    holds = []
+    for instance in PARTITIONS[level]:
+        setup = results["ports"][(level, mode, "slow", direction, patterns, instance, "max")]
+        maxima.append(setup and setup[0])
+        setups.append(setup and setup[1])
+        for corner in CORNERS:
+            hold = results["ports"][(level, mode, corner, direction, patterns, instance, "min")]
+            minima.append(hold and hold[0])
+            holds.append(hold and hold[1])
+    return maxima, minima, setups, holds
+
+
+def shown_groups(results, level, mode):
+    """Port groups of one mode; shift mode times only the scan ports."""
+    for (direction, patterns), budget in results["groups"][mode][level].items():
+        if mode == "shift" and not all(pattern.startswith("scan_") for pattern in patterns):
+            continue
+        yield direction, patterns, budget
+
+
+def budget_misses(results, level):
+    """Every flat figure of a partition outside its budget, in both modes."""
+    misses = []
+    instances = PARTITIONS[level]
+    for mode in MODES:
+        for direction, patterns, budget in shown_groups(results, level, mode):
+            maxima, minima, _, _ = group_figures(results, level, mode, direction, patterns)
+            for instance, value in zip(instances, maxima):
+                if value is not None and "max" in budget and value > budget["max"]:
+                    misses.append(f"``{instance}`` {mode} ``{' '.join(patterns)}``: {value:.1f} ps "
+                                  f"against a ``-max`` of {budget['max']:.0f} ps")
+            for index, instance in enumerate(instances):
+                values = [value for value in minima[index * len(CORNERS):(index + 1) * len(CORNERS)] if value is not None]
+                value = min(values, default=None)
+                if value is not None and "min" in budget and value < budget["min"]:
+                    misses.append(f"``{instance}`` {mode} ``{' '.join(patterns)}``: {value:.1f} ps "
+                                  f"against a ``-min`` of {budget['min']:.0f} ps")
+    return list(dict.fromkeys(misses))
+
+
 def grade_tables(results, grade):
     """The tables of one grade, a section for each partition."""
     lines = []
     for level, instances in PARTITIONS.items():
-        outside = []
         title = f"``{level}``"
         lines += ["", title, "~" * len(title), "", ".. list-table::", "   :header-rows: 1", ""]
         header = ["mode", "ports", "direction", "bounds min / max", "SDC max"]
@@ -242,36 +286,13 @@ def grade_tables(results, grade):
         lines.append("   * - " + header[0])
         lines += [f"     - {text}" for text in header[1:]]
         for mode in MODES:
-            for (direction, patterns), budget in results["groups"][mode][level].items():
-                if mode == "shift" and not all(pattern.startswith("scan_") for pattern in patterns):
-                    continue
-                maxima = []
-                minima = []
-                setups = []
-                holds = []
-                for instance in instances:
-                    setup = results["ports"][(level, mode, "slow", direction, patterns, instance, "max")]
-                    maxima.append(setup and setup[0])
-                    setups.append(setup and setup[1])
-                    for corner in CORNERS:
-                        hold = results["ports"][(level, mode, corner, direction, patterns, instance, "min")]
-                        minima.append(hold and hold[0])
-                        holds.append(hold and hold[1])
+            for direction, patterns, budget in shown_groups(results, level, mode):
+                maxima, minima, setups, holds = group_figures(results, level, mode, direction, patterns)
                 known_max = [value for value in maxima if value is not None]
                 known_min = [value for value in minima if value is not None]
                 within = (all(value <= budget.get("max", float("inf")) for value in known_max)
                           and all(value >= budget.get("min", float("-inf")) for value in known_min))
                 verdict = ("yes" if within else "no") if known_max or known_min else "no path"
-                for instance, value in zip(instances, maxima):
-                    if value is not None and value > budget.get("max", float("inf")):
-                        outside.append(f"``{instance}`` {mode} ``{' '.join(patterns)}``: {value:.0f} ps "
-                                       f"against a ``-max`` of {budget['max']:.0f} ps")
-                for index, instance in enumerate(instances):
-                    values = [value for value in minima[index * len(CORNERS):(index + 1) * len(CORNERS)] if value is not None]
-                    value = min(values, default=None)
-                    if value is not None and value < budget.get("min", float("-inf")):
-                        outside.append(f"``{instance}`` {mode} ``{' '.join(patterns)}``: {value:.0f} ps "
-                                       f"against a ``-min`` of {budget['min']:.0f} ps")
                 row = [mode, "``" + " ".join(patterns) + "``", direction,
                        budget_limits(level, mode, direction, patterns, grade), cell(budget.get("max"))]
                 row += [cell(value) for value in maxima]
@@ -281,9 +302,10 @@ def grade_tables(results, grade):
                         verdict]
                 lines.append("   * - " + row[0])
                 lines += [f"     - {text}" for text in row[1:]]
+        outside = budget_misses(results, level)
         if outside:
             lines += ["", "Flat figures outside their budget:", ""]
-            lines += [f"- {text}" for text in dict.fromkeys(outside)]
+            lines += [f"- {text}" for text in outside]
         else:
             lines += ["", "Every flat figure is within its budget."]
     return lines
@@ -341,6 +363,9 @@ def report(args):
             fault(f"unknown grade {grade}; known are {', '.join(GRADES)}")
         by_grade[grade] = figures(args, grade, work)
         failures += summary(by_grade[grade], args, grade)
+        for level in PARTITIONS:
+            for miss in budget_misses(by_grade[grade], level):
+                failures.append(f"budget at {GRADES[grade][0]}: {miss.replace('``', '')}")
     if args.page:
         write_page(by_grade, args)
         print(f"flat timing: budgets and flat figures of {len(by_grade)} grades written to {args.page}")
@@ -348,7 +373,8 @@ def report(args):
         print(f"FAULT flat timing: {failure}")
     if failures:
         sys.exit(1)
-    print(f"flat timing: setup and hold met in both modes at {' and '.join(GRADES[grade][0] for grade in by_grade)}")
+    print(f"flat timing: setup and hold met in both modes at {' and '.join(GRADES[grade][0] for grade in by_grade)}, "
+          "every flat figure within its budget")
 
 
 parser = argparse.ArgumentParser(description="Port groups for flat timing, and its summary and budget page")
