@@ -5,7 +5,7 @@
 # register first, while the register's worst hold over both corners keeps
 # the flow's hold margin. A buffer's share of the hold path is its delay
 # with the wire into it, so the estimate holds once the shorter net is
-# routed again.
+# routed again. An endpoint named in end_margins keeps its own margin.
 
 proc path_point_arrivals {path} {
   set points {}
@@ -15,13 +15,18 @@ proc path_point_arrivals {path} {
   return $points
 }
 
-proc surplus_hold_buffers {setup_limit hold_margin} {
+proc surplus_hold_buffers {setup_limit hold_margin {end_margins {}}} {
+  set default_margin $hold_margin
   set chosen {}
   set paths {}
   set ends [find_timing_paths -path_delay max -corner ss -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max $setup_limit]
   foreach setup_path $ends {
     set end [get_property $setup_path endpoint]
+    set hold_margin $default_margin
+    if {[dict exists $end_margins [get_full_name $end]]} {
+      set hold_margin [dict get $end_margins [get_full_name $end]]
+    }
     set hold_path [lindex [find_timing_paths -path_delay min -to $end -group_path_count 1] 0]
     if {$hold_path eq ""} {
       continue
@@ -62,7 +67,7 @@ proc surplus_hold_buffers {setup_limit hold_margin} {
         set hold [expr {$hold + $delay}]
       }
     }
-    lappend paths [list $hold_path_slack $buffers]
+    lappend paths [list $hold_path_slack $buffers $hold_margin]
     set taken 0
     foreach entry [lreverse $buffers] {
       lassign $entry name delay
@@ -88,7 +93,7 @@ proc surplus_hold_buffers {setup_limit hold_margin} {
   while {$changed} {
     set changed 0
     foreach entry $paths {
-      lassign $entry hold buffers
+      lassign $entry hold buffers hold_margin
       foreach buffer $buffers {
         lassign $buffer name delay
         if {$name in $chosen} {

@@ -14,7 +14,16 @@ foreach corner [dict keys $corner_libraries] {
 # between the top's gated subtrees up to about 60 ps away from the routed
 # figure, so some chains keep far more hold than the margin once routed.
 # Every register's surplus buffers go, not only those of setup misses.
-set removed [surplus_hold_buffers Inf $hold_margin]
+# The registers behind the partitions' outputs keep the route stage's wider
+# margin, which holds the partitions' -min budgets.
+set partition_ends {}
+foreach pin [get_fanout -from [get_pins u_search*/match_*] -endpoints_only] {
+  dict set partition_ends [get_full_name $pin] $port_hold_margin
+}
+foreach pin [get_fanout -from [get_pins u_encoder/label_*] -endpoints_only] {
+  dict set partition_ends [get_full_name $pin] $label_hold_margin
+}
+set removed [surplus_hold_buffers Inf $hold_margin $partition_ends]
 puts "eco: [llength $removed] hold buffers out"
 if {[llength $removed]} {
   set joined {}

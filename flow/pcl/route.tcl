@@ -29,7 +29,13 @@ repair_hold
 # input ports into the top's own registers. Each such path gets delay
 # buffers in front of its register until it has the wider margin here,
 # unless one would cost its setup margin.
-set port_hold_margin 45
+# The partitions' outputs are treated the same way, since each partition is
+# signed off with a -min budget outside them that this session cannot see.
+# The resolver's match registers need about 17 ps of hold slack here for
+# the search's -13 ps, and the ECO stage's trim to the flow's margin brought
+# them within 2 ps of it. The encoder's label registers launch 28 to 37 ps
+# after its mean clock at FF, so with 15 ps of budget the band registers
+# that take the labels need up to 44 ps, and they get a wider margin still.
 set port_hold_buffer BUFx2_ASAP7_75t_R
 set port_hold_limit 4
 set hold_ports {}
@@ -37,6 +43,13 @@ foreach port [all_inputs -no_clocks] {
   if {![string match scan_* [get_full_name $port]]} {
     lappend hold_ports $port
   }
+}
+foreach pin [get_pins {u_search*/match_* u_encoder/label_*}] {
+  lappend hold_ports $pin
+}
+set label_ends {}
+foreach pin [get_fanout -from [get_pins u_encoder/label_*] -endpoints_only] {
+  lappend label_ends [get_full_name $pin]
 }
 set clk_registers [all_registers -clock clk -cells]
 set port_hold_buffers 0
@@ -52,8 +65,14 @@ foreach pin [get_fanout -from $hold_ports -endpoints_only] {
   set x [microns [[$register getBBox] xMin]]
   set y [microns [[$register getBBox] yMin]]
   set label [regsub -all {[^A-Za-z0-9]} [$register getName] _]
+  set margin $port_hold_margin
+  set limit $port_hold_limit
+  if {[get_full_name $pin] in $label_ends} {
+    set margin $label_hold_margin
+    set limit [expr {$port_hold_limit + 2}]
+  }
   set added 0
-  while {[get_property $pin slack_min] < $port_hold_margin && $added < $port_hold_limit} {
+  while {[get_property $pin slack_min] < $margin && $added < $limit} {
     set name port_hold_${label}_$added
     set buffer [insert_buffer -buffer_cell $port_hold_buffer -load_pins $pin -location [list $x $y] \
       -buffer_name $name -net_name $name]

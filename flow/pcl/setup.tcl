@@ -14,6 +14,8 @@ set top_routing_layer M7
 set stage_order {floorplan pdn global_place detail_place scan clock scan_order route eco finish}
 set hold_margin 15
 set shift_hold_margin 5
+set port_hold_margin 45
+set label_hold_margin 60
 set route_adjustment 0.25
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
