@@ -62,10 +62,11 @@ set hold_budget {label 57 wr 4 match -13 rst_n 32 scan_in 5 scan_out 12}
 # 665 ps outside.
 # Labels at 1.25 GHz: they come from a band register stage (edge 10) that
 # stands west or east of the encoder, at most about 150 um away, half the
-# released hop. This end keeps its 250 ps (the release took 204 ps), and of
-# the 522 ps outside the stage's clock to output and about 180 ps of repeated
-# band take about 250 ps.
-set label_delay [dict get {1060 665 1250 522} $speed_grade]
+# released hop. The stage's clock to output and the repeated band reach
+# u_search0 or u_search3 at 518 to 574 ps on the routed layouts, moving by up
+# to 30 ps from one layout to the next. 605 ps are outside, and this end has
+# 167 ps for an input register at the pin.
+set label_delay [dict get {1060 665 1250 605} $speed_grade]
 set_input_delay {*}$outside -max $label_delay [get_ports label_*]
 set_input_delay {*}$outside -min [dict get $hold_budget label] [get_ports label_*]
 
@@ -100,9 +101,13 @@ set reset_delay [dict get {1060 560 1250 522} $speed_grade]
 set_input_delay {*}$outside -max $reset_delay [get_ports rst_n]
 set_input_delay {*}$outside -min [dict get $hold_budget rst_n] [get_ports rst_n]
 
-# Scan: chains hop between levels along the band like the labels, with their
-# budget (released flat figures up to 477 ps in and 467 ps out).
-set_input_delay {*}$outside -max $label_delay [get_ports {scan_en scan_in[*]}]
+# Scan: chains hop between levels along the band like the labels. A link
+# out of a partition passes the lockup latch at the top, which opens on the
+# falling edge, so its bit reaches the next level half a cycle and a band hop
+# after the launch: up to 153 ps past the half cycle on the routed layouts.
+# At 1.25 GHz 600 ps are outside, which leaves this end 172 ps.
+set scan_delay [dict get {1060 665 1250 600} $speed_grade]
+set_input_delay {*}$outside -max $scan_delay [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min [dict get $hold_budget scan_in] [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max $label_delay [get_ports scan_out[*]]
+set_output_delay {*}$outside -max $scan_delay [get_ports scan_out[*]]
 set_output_delay {*}$outside -min [dict get $hold_budget scan_out] [get_ports scan_out[*]]

@@ -48,15 +48,19 @@ set outside [at_mean_arrival clk]
 # asks this end for hold that the top's wires do not give.
 set hold_budget {label 57 wr 4 match -13 rst_n 32 scan_in 5 scan_out 12}
 
-# Scan: a chain hop between levels has 10000 - 28 ps, about half at each end.
-set_input_delay {*}$outside -max 4900 [get_ports {scan_en scan_in[*]}]
+# Scan: a chain hop between levels has 10000 - 28 ps. The lockup latch on
+# each link between levels passes the bit on the falling edge, so the
+# outside of every scan port takes half the shift cycle and its band hop,
+# up to 5227 ps on the routed layouts. 5300 ps are outside, and this end has
+# 4672 ps.
+set_input_delay {*}$outside -max 5300 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min [dict get $hold_budget scan_in] [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 4900 [get_ports scan_out[*]]
+set_output_delay {*}$outside -max 5300 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min [dict get $hold_budget scan_out] [get_ports scan_out[*]]
 
 # Functional ports keep their functional budgets of the grade, since the
 # same band logic drives them.
-set label_delay [dict get {1060 665 1250 522} $speed_grade]
+set label_delay [dict get {1060 665 1250 605} $speed_grade]
 set write_delay [dict get {1060 460 1250 360} $speed_grade]
 set match_delay [dict get {1060 665 1250 522} $speed_grade]
 set reset_delay [dict get {1060 560 1250 522} $speed_grade]

@@ -23,8 +23,8 @@ output_ns = [0.105, 0.522]
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.047, 4.9]
-output_ns = [0.105, 4.9]
+input_ns = [0.047, 5.3]
+output_ns = [0.105, 5.3]
 
 [[timing.port]]
 name = "*"

@@ -23,8 +23,8 @@ output_ns = [0.012, 0.665]
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.005, 4.9]
-output_ns = [0.012, 4.9]
+input_ns = [0.005, 5.3]
+output_ns = [0.012, 5.3]
 
 [[timing.port]]
 name = "*"

@@ -1,6 +1,6 @@
 [[timing.port]]
 name = "label_*"
-input_ns = [0.057, 0.522]
+input_ns = [0.057, 0.605]
 
 [[timing.port]]
 name = "wr_*"
@@ -17,14 +17,14 @@ output_ns = [-0.013, 0.522]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.005, 0.522]
-output_ns = [0.012, 0.522]
+input_ns = [0.005, 0.6]
+output_ns = [0.012, 0.6]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.005, 4.9]
-output_ns = [0.012, 4.9]
+input_ns = [0.005, 5.3]
+output_ns = [0.012, 5.3]
 
 [[timing.port]]
 name = "*"
