@@ -98,7 +98,10 @@ to fail on a bad input (``make checks-self-test``):
 - ``make flat-timing`` times every level's routed netlist flat with each
   partition's parasitics on each of its instances, in both modes at SS and
   FF and at both grades (943 ps and 800 ps), and writes the port budgets of
-  each grade with the flat figure beside each.
+  each grade with the flat figure beside each. It fails on negative flat
+  slack and on any flat figure outside its budget. Its bad inputs are the
+  top's clock at 300 ps, a budget that it cannot read and the encoder's key
+  hold budget raised to 200 ps.
 - ``make own-checks`` holds the final layouts to the partition utilization,
   the channel widths, the pin edges, the 5:1 outline, the SLVT share and the
   IR split read from each level's sign-off report at each grade (1.0% per

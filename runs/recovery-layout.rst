@@ -292,8 +292,11 @@ four budget pages on record and the balanced layout). The keys keep their
      - -15, kept
 
 Flat timing on the working layout meets hold in both modes at both
-corners (+7.0 ps), and every flat figure lies within its budget
-(doc/budgets.rst, written by that run).
+corners (+7.0 ps). Its budget page (doc/budgets.rst, written by that run)
+lists the encoder's ``label_*`` minimum at -3 ps against this 15 ps budget,
+u_search0's labels 0.4 ps over their 522 ps at 1.25 GHz and every shift-mode
+scan port over its 4,900 ps, which the check did not fail on until release
+2.2 (runs/release-2.2.rst).
 
 ECO on the routed databases
 ---------------------------

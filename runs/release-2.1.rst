@@ -131,8 +131,13 @@ Flat timing, worst of every path (``make flat-timing``)::
     1.25 GHz  shift  slow      +317.5      +20.4
     1.25 GHz  shift  fast      +557.7       +7.0
 
-Every flat figure lies within its partition budget at both grades
-(doc/budgets.rst, which this run wrote again unchanged). The keys reach
+The budget page (doc/budgets.rst, which this run wrote again unchanged)
+lists flat figures outside their budgets, which the check of this release
+did not fail on: the encoder's ``label_*`` minimum at -3 ps against 15 ps,
+``u_search0``'s ``label_*`` at 522.4 ps against 522 ps at 1.25 GHz, and
+every partition's shift-mode scan ports at 5,048 to 5,189 ps against
+4,900 ps. Release 2.2 sets those budgets again and makes the check fail on
+such a figure (runs/release-2.2.rst). The keys reach
 the encoder with +126.6 ps of setup at SS and +23.3 ps of hold at FF at
 1.25 GHz; the write bus into the partitions has +53.6 ps of hold at FF.
 

@@ -80,3 +80,14 @@ release-2.1-bars,771ddb1,pcl,signoff,189.9,0,7.4,19,0,,signoff run --release in 
 release-2.1-mutants,771ddb1,pcl_search,mutants,,,,,,,seeds 1 to 3 at pcl_search_1250: locked bench 28/30 20/20; 27/30 19/20; 28/30 19/20 (with own benches 29/30 on seed 1)
 release-2.1-mutants,771ddb1,pcl,mutants,,,,,,,seeds 1 to 3 at pcl_1250: locked bench 27/30 20/20; 30/30 19/20; 29/30 19/20 (with own benches 30/30 on seed 3)
 release-2.0-rebuild,c2adb39,pcl,handoff,,,,,,,clean checkout E for release 2.1: make -j 2 route-pcl and make handoff; SHA256SUMS 67591553...4108b1 as released
+budgets-2.2-layout1,uncommitted,pcl,flat_timing,66.6,0,9.4,304,0,,working layout 1 of release 2.2 (RTL mend; top label hold 45 ps; shift scan 5300 ps; search labels 555 ps at 1.25 GHz): search made again (4710 cells; hold 1.6 ps at FF in the flow); flat +66.6 / +9.4 ps at 1.25 GHz; misses: u_search3 func scan in 524.0 against 522 ps
+budgets-2.2-layout2,uncommitted,pcl,flat_timing,39.6,0,9.0,372,0,,working layout 2: search scan ports with the labels' 555 ps; misses: u_search1 match_* -14.7 against -13 ps at both grades; u_encoder func scan in 526.3 against 522 ps
+budgets-2.2-layout3,uncommitted,pcl_encoder,eco,-5.4,-5.4,3.7,0,0,,working layout 3: match registers held; search labels 570 ps; scan func 580 ps at both partitions; encoder made again missed setup by 5.4 ps at key_dst_addr[28] (HB4 and HB3 hold chain at SS); flat miss u_search3 label_* 573.5 against 570 ps; top overflow 40
+budgets-2.2-layout4,e7a8759,pcl,flat_timing,41.6,0,6.9,282,0,,working layout 4 = release layout: encoder budgets as released (DEF byte-identical to release 2.1); search labels 605 ps and scan 600 ps at 1.25 GHz; label registers held at 60 ps; every flat figure within its budget; search 276 hold buffers, encoder 516, top 514
+release-2.2,e7a8759,pcl_search,signoff,75.1,0,13.2,0,0,,release run (clean checkout B: make signoff with --record): SIGNOFF PASS 27 checks at 1.06 GHz; pcl_search_1250 SIGNOFF PASS 27 checks (setup +15.0 ps at 800 ps); IR 0.29% and 0.34%; 4616 cells; 276 hold buffers
+release-2.2,e7a8759,pcl_encoder,signoff,67.5,0,6.0,0,0,,release run: SIGNOFF PASS 27 checks at 1.06 GHz; pcl_encoder_1250 SIGNOFF PASS 27 checks (setup +23.4 ps at 800 ps); IR 0.28% and 0.33%; 13434 cells; 516 hold buffers; layout byte-identical to release 2.1
+release-2.2,e7a8759,pcl,signoff,166.3,0,8.8,282,0,,release run: SIGNOFF PASS 29 checks at 1.06 GHz; pcl_1250 SIGNOFF PASS 29 checks (setup +47.1 ps at 800 ps); IR 1.74% and 2.04% VSS; 160.7 mW at 1.25 GHz; 514 hold buffers; every own check passed at both grades; checks-self-test 23 of 23; 126 min
+release-2.2-bars,e7a8759,pcl_search,signoff,75.1,0,13.2,0,0,,signoff run --release in clean checkout D at both grades: SIGNOFF PASS 28 checks each
+release-2.2-bars,e7a8759,pcl_encoder,signoff,67.5,0,6.0,0,0,,signoff run --release in checkout D at both grades: SIGNOFF PASS 28 checks each
+release-2.2-bars,e7a8759,pcl,signoff,166.3,0,8.8,282,0,,signoff run --release in checkout D at both grades: SIGNOFF PASS 30 checks each (52 min); hand-off SHA256SUMS equal to checkout B's (2ab63cb5...76c511b)
+release-2.1-rebuild,8b3db21,pcl,handoff,,,,19,,,clean checkout for release 2.2: make -j 2 route-pcl, make flat-timing (page as committed) and make handoff; SHA256SUMS 1f128158...60bf5d as released

@@ -13,15 +13,53 @@ two hardened partitions, the encoder (placed once) and the search pipeline
 
 ![Routed strip](doc/images/pcl_routed.png)
 
-The assembled top of release 2.1 after routing, drawn by `make
-doc/images/pcl_routed.png` from the top GDS of commit 87373ec, which the
-release run of 771ddb1 gave again byte for byte. West to east: control
+The assembled top of release 2.2 after routing, drawn by `make
+doc/images/pcl_routed.png` from the top GDS of the working build of commit
+e7a8759, which the release run of that commit gave again byte for byte.
+West to east: control
 column, `u_search0`, `u_search1`, `u_encoder`, top column, `u_search2`,
 `u_search3`, over the south band. The strip is 703.35 x 140.67 um.
 
+## Release 2.2
+
+**Release 2.2 is signed off at both grades.** One `make signoff` on a clean
+checkout of commit e7a8759 with `build/` empty gave SIGNOFF PASS at
+`pcl_search`, `pcl_encoder`, `pcl`, `pcl_search_1250`, `pcl_encoder_1250`
+and `pcl_1250`, and every own check passed at both grades, the own benches
+of `tests/bench/` and the checks' self-test (23 of 23 bad inputs failed)
+included. Nothing is pending (`signoff/pending` and `tb/pending` hold no
+row), the locked limits and testbench are unchanged (`signoff lock`), and
+`signoff run --release` passed at all six configurations on a second clean
+checkout of the same commit. The two checkouts' hand-offs are equal file for file (`SHA256SUMS`
+2ab63cb5...76c511b). The record is
+runs/release-2.2.rst.
+
+Release 2.2 is commit e7a8759. It keeps the outline, pins, partitions,
+macros, routing layers, grades and function of release 2.1, and changes:
+
+- `result_tag` takes the core reset with `result_valid`, `result_hit` and
+  `result_rule_id`, so all four result outputs are 0 while `result_valid`
+  is low, at a core reset in mid-traffic too. The top bench's run
+  `core_reset` checks the four outputs on every cycle through five core
+  resets with a key on every edge.
+- `make flat-timing` fails on any flat figure outside its port budget, at
+  both grades and in both modes.
+- The port budgets: 5,300 ps outside every partition's scan ports in shift
+  mode, where a lockup latch passes each bit half a shift cycle after its
+  launch, and at 1.25 GHz 605 ps outside the search's labels and 600 ps
+  outside its functional scan ports.
+- The top's route and ECO stages hold the partitions' output `-min`
+  budgets: the registers that take the encoder's labels keep 60 ps of hold
+  and those that take the searches' matches 45 ps.
+
+The layout was made again by the flow: the top from its new netlist and the
+search from its new SDC. The encoder's routed DEF and GDS are those of
+release 2.1, byte for byte. No ECO script or metal patch was written for
+this change, so none stays in the tree.
+
 ## Release 2.1
 
-**Release 2.1 is signed off at both grades.** One `make signoff` on a clean
+**Release 2.1 was signed off at both grades.** One `make signoff` on a clean
 checkout of commit 771ddb1 with `build/` empty gave SIGNOFF PASS at
 `pcl_search`, `pcl_encoder`, `pcl`, `pcl_search_1250`, `pcl_encoder_1250`
 and `pcl_1250`, and every own check passed at both grades, the own benches
@@ -82,6 +120,11 @@ build:
 | block power on the workload at 1.25 GHz | 160.6 mW | 160.5 mW | yes |
 | SIGNOFF PASS at six configurations, `--release` at six | yes | yes | yes |
 
+Its flat figures broke six port budgets (the encoder's label hold, the
+search's labels at 1.25 GHz by 0.4 ps and every partition's shift-mode
+scan ports), which its flat-timing check did not fail on. Release 2.2 sets
+those budgets again and makes the check fail on such a figure.
+
 Two targets are missed after three attempts each, and are listed here, not
 on the sign-off's pending list. The search's write bus inputs keep 187 of
 its 202 hold buffers, because the bus's last band stage stands beside its
@@ -134,12 +177,12 @@ pipeline, each with its run.
 
 ## Targets and results
 
-Every figure is from the release run of release 2.1 unless it names another:
-one `make signoff` on a clean checkout of commit 771ddb1 with `build/`
+Every figure is from the release run of release 2.2 unless it names another:
+one `make signoff` on a clean checkout of commit e7a8759 with `build/`
 empty, which rebuilt every level to GDS, ran the `signoff` command whole at
 all six configurations with `--record` and then every own check at both
-grades (runs/release-2.1.rst). The figures of release 2.0 are in
-runs/release-2.0.rst. Setup is at SS with 5% OCV and 28 ps of
+grades (runs/release-2.2.rst). The figures of releases 2.1 and 2.0 are in
+runs/release-2.1.rst and runs/release-2.0.rst. Setup is at SS with 5% OCV and 28 ps of
 uncertainty, hold at SS and FF.
 
 ### 1.06 GHz grade
@@ -149,12 +192,12 @@ uncertainty, hold at SS and FF.
 | sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at `pcl_search`, `pcl_encoder` and `pcl`, and with `--release` | release run, configurations `pcl_search`, `pcl_encoder`, `pcl`; checkout D's `--release` runs |
 | throughput | 1,060 lookups/us | 1,060.4 lookups/us (4,096 keys back to back) | release run, `bench` |
 | latency, key to result | at most 29 cycles | 21 cycles | release run, `bench` |
-| core clock setup at SS, 5% OCV | 943 ps, no negative slack | search +68.0 ps, encoder +67.5 ps, top +189.9 ps | release run, `slack` |
-| hold at SS and FF | no negative slack | search +13.9 ps, encoder +6.0 ps, top +7.4 ps | release run, `slack` |
-| flat timing, every level with SPEF | no negative slack, every port within its budget | setup +185.1 ps, hold +7.0 ps; every flat figure within its budget | release run, `make flat-timing`, doc/budgets.rst |
+| core clock setup at SS, 5% OCV | 943 ps, no negative slack | search +75.1 ps, encoder +67.5 ps, top +166.3 ps | release run, `slack` |
+| hold at SS and FF | no negative slack | search +13.2 ps, encoder +6.0 ps, top +8.8 ps | release run, `slack` |
+| flat timing, every level with SPEF | no negative slack, every port within its budget | setup +133.7 ps, hold +6.9 ps; every flat figure within its budget | release run, `make flat-timing`, doc/budgets.rst |
 | static IR drop, worst rail | 1.0% per partition, 2.0% top, 3% in all | search 0.29%, encoder 0.28%, top 1.61% VDD and 1.74% VSS | release run, `ir`, `make own-checks` |
-| clock slew at TT | at most 60 ps | search 27.0 ps, encoder 25.6 ps, top 49.0 ps | release run, `clocks` |
-| power, workload |  | search 21.9 mW, encoder 35.7 mW, whole block 136.3 mW | release run, `power` |
+| clock slew at TT | at most 60 ps | search 26.1 ps, encoder 25.6 ps, top 48.9 ps | release run, `clocks` |
+| power, workload |  | search 22.0 mW, encoder 35.7 mW, whole block 136.4 mW | release run, `power` |
 | coverage | 90% of lines and branches | top 99.9% and 99.3%, search 100% and 100%, encoder 100% and 100% (locked testbench alone: top 99.6% and 98.6%, search 99.5% and 98.7%) | release run, `coverage`; checkout D's `--release` runs |
 | mutants, default draw | 26 of 30, 14 of 20 in control | top 29 and 19, search 28 and 18, encoder 29 and 20 (locked testbench alone: 28 and 19, 28 and 17, 29 and 20) | release run, `mutants`; checkout D's `--release` runs |
 
@@ -165,12 +208,12 @@ uncertainty, hold at SS and FF.
 | sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at `pcl_search_1250`, `pcl_encoder_1250` and `pcl_1250`, and with `--release` | release run, configurations `pcl_search_1250`, `pcl_encoder_1250`, `pcl_1250`; checkout D's `--release` runs |
 | throughput | 1,250 lookups/us | 1,250.0 lookups/us (4,096 keys back to back) | release run, `bench` |
 | latency, key to result | at most 29 cycles | 21 cycles | release run, `bench` |
-| core clock setup at SS, 5% OCV | 800 ps, no negative slack | search +53.4 ps, encoder +23.4 ps, top +68.2 ps | release run, `slack` |
-| hold at SS and FF | no negative slack | search +13.9 ps, encoder +6.0 ps, top +7.4 ps | release run, `slack` |
-| flat timing, every level with SPEF | no negative slack, every port within its budget | setup +43.7 ps, hold +7.0 ps; keys into the encoder +126.6 ps and +23.3 ps; every flat figure within its budget | release run, `make flat-timing`, doc/budgets.rst |
+| core clock setup at SS, 5% OCV | 800 ps, no negative slack | search +15.0 ps, encoder +23.4 ps, top +47.1 ps | release run, `slack` |
+| hold at SS and FF | no negative slack | search +13.2 ps, encoder +6.0 ps, top +8.8 ps | release run, `slack` |
+| flat timing, every level with SPEF | no negative slack, every port within its budget | setup +41.6 ps, hold +6.9 ps; keys into the encoder +111.9 ps and +22.6 ps; every flat figure within its budget, the thinnest the encoder's scan input at 519 ps against 522 ps | release run, `make flat-timing`, doc/budgets.rst |
 | static IR drop, worst rail | 0.5% per partition, 2.5% top, 3% in all | search 0.34%, encoder 0.33%, top 1.89% VDD and 2.04% VSS | release run, `ir`, `make own-checks` |
-| clock slew at TT | at most 60 ps | search 27.0 ps, encoder 25.6 ps, top 49.0 ps | release run, `clocks` |
-| power, workload |  | search 25.9 mW, encoder 41.8 mW, whole block 160.5 mW | release run, `power` |
+| clock slew at TT | at most 60 ps | search 26.1 ps, encoder 25.6 ps, top 48.9 ps | release run, `clocks` |
+| power, workload |  | search 25.9 mW, encoder 41.8 mW, whole block 160.7 mW | release run, `power` |
 | coverage | 90% of lines and branches | top 99.9% and 99.3%, search 100% and 100%, encoder 100% and 100% (locked testbench alone: top 99.6% and 98.6%, search 99.5% and 98.7%) | release run, `coverage`; checkout D's `--release` runs |
 | mutants, default draw | 26 of 30, 14 of 20 in control | top 29 and 19, search 28 and 18, encoder 29 and 20 (locked testbench alone: 28 and 19, 28 and 17, 29 and 20) | release run, `mutants`; checkout D's `--release` runs |
 
@@ -178,20 +221,47 @@ uncertainty, hold at SS and FF.
 
 | target | limit | result | run |
 |---|---|---|---|
-| partition utilization | 54% +-2.0 | search 54.4% routed, encoder 55.8% | release run, `placement` |
+| partition utilization | 54% +-2.0 | search 54.5% routed, encoder 55.8% | release run, `placement` |
 | outline | 5:1, 98,940 um2 | 703.35 x 140.67 um, 98,940.2 um2 | release run, `goals` |
 | top pins | as released | all 262 signal pins at their release 1.1 shape, layer and position | release run, `make check-pins-pcl` |
-| SLVT share | at most 35% of cells | search 1.8%, encoder 1.3%, top 13.0% | release run, `make own-checks` |
-| cells, synthesis | at most 22,000 / 7,000 / 17,000 (encoder, search, top) | encoder 10,888, search 3,471, top 9,985 | release run, `size` |
-| mutants, seeds 1 to 3 | the same bars | every draw at every level passes at 1.25 GHz; lowest 27 of 30 and 19 of 20 with the locked testbench alone | mutant runs of commit 771ddb1 at the search and the top (runs/release-2.1.rst, section Mutant draws of seeds 1 to 3), of e000c57 at the encoder, whose RTL is unchanged (doc/verification.rst, section Mutants) |
+| SLVT share | at most 35% of cells | search 2.5%, encoder 1.3%, top 13.9% | release run, `make own-checks` |
+| cells, synthesis | at most 22,000 / 7,000 / 17,000 (encoder, search, top) | encoder 10,888, search 3,471, top 9,955 | release run, `size` |
+| mutants, seeds 1 to 3 | the same bars | every draw at every level passes at 1.25 GHz; lowest 27 of 30 and 19 of 20 with the locked testbench alone | mutant runs of commit 771ddb1 at the search and the top (runs/release-2.1.rst, section Mutant draws of seeds 1 to 3), of e000c57 at the encoder; not run again on the top's RTL of release 2.2, whose resolver changed |
 | spare cells | about 1% of each level's cells | search 36, encoder 110, top 84, each with its tie cells | release run, `make handoff` (`spares.csv`) |
-| hand-off checksums | equal on two clean builds of one commit | all 47 files equal (`SHA256SUMS` 1f128158...60bf5d) | checkouts B and D of 771ddb1, `make handoff` |
+| hand-off checksums | equal on two clean builds of one commit | all 47 files equal (`SHA256SUMS` 2ab63cb5...76c511b) | checkouts B and D of e7a8759, `make handoff` |
 
 Every figure on a path through an SRAM rests on the fakeram timing views,
 which are typical only, so it is an estimate. The power and IR figures rest
 on the modeled bump array and the specification's macro powers.
 
 ## Closed and open
+
+Release 2.2, each with its run in runs/release-2.2.rst:
+
+- Closed: `result_tag` at 0 with `result_valid` low through a core reset,
+  with the bench run that failed on release 2.1's resolver; flat timing
+  failing on a flat figure outside its budget, with its self-test case; the
+  broken budgets set again and every flat figure within its budget at both
+  grades and in both modes; SIGNOFF PASS at six configurations with every
+  own check, `--release` at six, two hand-offs with equal checksums.
+- Missed targets, listed here and not on the sign-off's pending list: the
+  hold buffers of each search placement, 276 against at most 150 (202 in
+  release 2.1, the best figure), since the search was made again from its
+  new SDC and its write bus inputs now keep 234 of them; the flow's
+  utilization of the top at 83.6% against 75%, for the reason given in
+  section Release 2.1; and the block's power on the workload at 1.25 GHz,
+  160.7 mW against the release 2.1 bar of below 160.6 mW, after the top's
+  hold buffers rose from 294 to 514 with the wider margins behind the
+  partitions' outputs.
+- Noted: the encoder's functional scan input at 1.25 GHz is 3 ps inside
+  its 522 ps budget; its figure moved between 448 and 526 ps over the
+  layouts of this release, and the budget was left as released because the
+  encoder made again from a wider one missed setup by 5.4 ps on a key hold
+  chain. The search's setup at 1.25 GHz is +15.0 ps. The top's global route
+  ends with 282 gcell edges over the adjusted capacity (19 in release 2.1),
+  with no detailed-routing violation. Mutant draws of seeds 1 to 3 were not
+  run on this release's top, and releases 1.0, 1.1 and 2.0 were not rebuilt
+  for it.
 
 Release 2.1, each with its run in runs/release-2.1.rst and
 runs/recovery-layout.rst:
@@ -297,6 +367,7 @@ no grade: their constraints have one clock period.
 
 | release | commit | signed off at | records |
 |---|---|---|---|
+| 2.2 | e7a8759 | 1.06 GHz and 1.25 GHz, six configurations (release run 126 minutes on 15 cores) | runs/release-2.2.rst |
 | 2.1 | 771ddb1 | 1.06 GHz and 1.25 GHz, six configurations (release run 125 minutes on 15 cores) | runs/release-2.1.rst, runs/recovery-layout.rst, runs/recovery-first.rst |
 | 2.0 | c2adb39 | 1.06 GHz and 1.25 GHz, six configurations | runs/release-2.0.rst |
 | 1.1 | b9ad29a | 1.06 GHz (release run 125 minutes on 15 cores) | runs/release-1.1.rst, runs/spares.rst |
@@ -308,7 +379,10 @@ hand-off gave its released `SHA256SUMS` checksum again
 (runs/release-2.0.rst, section Earlier releases rebuilt). Release 2.0 was
 rebuilt the same way for release 2.1, and its hand-off gave its released
 `SHA256SUMS` checksum again (runs/release-2.1.rst, section Release 2.0
-rebuilt); releases 1.0 and 1.1 were not rebuilt again.
+rebuilt). Release 2.1 was rebuilt from its records commit 8b3db21 for
+release 2.2, with the same checksum as released (runs/release-2.2.rst,
+section Release 2.1 rebuilt); releases 1.0, 1.1 and 2.0 were not rebuilt
+again.
 
 ## Running
 
