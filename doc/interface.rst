@@ -82,10 +82,13 @@ at the 1.06 GHz grade and 361 ps at the 1.25 GHz grade.
 
 The AHB-Lite port is a slave for single 32-bit transfers (``ahb_size`` 2). Burst
 and protection signals are ignored. A write to COMMAND or CONTROL takes one
-wait state, since its target is checked from the write data. A CONTROL write
-with bit 0 low is OKAY and does nothing. Every other transfer completes with no
-wait state, and ``ahb_readyout`` is high while ``hresetn`` is low. ``ahb_resp`` is 0 (OKAY) or 1 (ERROR), with
-the usual two-cycle ERROR response.
+wait state, since its target is checked from the write data. When the check
+refuses it (level, select, busy or core ready), the wait state is followed by
+the ERROR response, while a size other than 32 bits gets ERROR at once. A
+CONTROL write with bit 0 low is OKAY and does nothing. Every other transfer
+completes with no wait state, and ``ahb_readyout`` is high while ``hresetn`` is
+low, from the first ``hclk`` edge that samples it low. ``ahb_resp`` is 0 (OKAY)
+or 1 (ERROR), with the usual two-cycle ERROR response.
 
 Registers
 ---------
@@ -113,7 +116,8 @@ Registers
      - R
      - busy, not ready
      - bit 0 busy, bit 1 core ready, bit 2 error (set by any ERROR response,
-       cleared by reading STATUS), bits 31:3 zero
+       cleared by reading STATUS), bits 31:3 zero. A core reset alone does
+       not set busy.
    * - 0x10 to 0x1C
      - WDATA0 to WDATA3
      - RW
@@ -123,7 +127,8 @@ Registers
      - COMMAND
      - RW
      - none
-     - bits 15:13 level, 12:8 select, 7:0 address; a write starts the command
+     - bits 15:13 level, 12:8 select, 7:0 address, 31:16 ignored (read 0);
+       a write starts the command
 
 These transfers get ERROR and change nothing: any address not listed, a size
 other than 32 bits, a write to ID or STATUS, a write to WDATA0 to WDATA3 while
@@ -241,13 +246,18 @@ at a time. Where two requests meet on one address or resource, the outcome is:
    * - fabric reset alone, during traffic
      - Lookups go on and their results do not change.
    * - fabric reset alone, during a command
-     - A request raised before the reset is carried out. STATUS shows busy
-       until the core's busy level has fallen, and COMMAND gets ERROR
+     - A request raised before the reset is carried out. A COMMAND or CLEAR
+       raises its request on the edge that ends its wait state and is carried
+       out if ``hresetn`` is first sampled low after that edge. STATUS shows
+       busy until the core's busy level has fallen, and COMMAND gets ERROR
        meanwhile.
    * - both resets together
      - Lookups are flushed and the tables kept, as for a core reset. A command
-       in flight is dropped and not replayed. A dropped CLEAR may have zeroed
-       part of the tables, and no window is opened for it.
+       in flight is dropped and not replayed, except that a core reset that
+       starts in the last five ``hclk`` cycles of the fabric reset (``rst_n``
+       first sampled low less than five ``hclk`` cycles before ``hresetn`` is
+       first sampled high) may leave it to be carried out. A dropped CLEAR
+       may have zeroed part of the tables, and no window is opened for it.
    * - the first access after ``hresetn``
      - An AHB-Lite transfer in the first cycle after ``hresetn`` is released
        is served. STATUS comes out of reset as busy and not ready, and COMMAND
@@ -257,10 +267,11 @@ at a time. Where two requests meet on one address or resource, the outcome is:
        edge ``n + 3`` is the first one accepted. Keys sampled before it give
        no result.
 
-The order of WDATA writes before a command is free, and so is the order of
-updates to different search pipelines. The three commands of one leaf must not
-be interleaved with those of another leaf of the same pipeline or of the top
-tree, since the two would share its holding registers.
+The order of WDATA writes before a command is free. Each search pipeline and
+the top tree have separate leaf holding registers. The three commands of one
+leaf must not be interleaved with those of another leaf that uses the same
+holding registers, and may be interleaved with those of any other leaf (a
+search leaf's with a top-tree leaf's, for example).
 
 Every word changes atomically, a leaf included. Software orders a multi-word
 update so that each word is in place before a word that leads to it: leaves
@@ -268,5 +279,8 @@ first, then level-2 nodes, then pair words, then the mode register (in the top
 tree: leaves, nodes, root). A full leaf is changed in place. A structural change
 that moves a node's children writes the new children into free words and then
 rewrites the parent word, which moves every key to them at once, and the old
-children are free from then on. A key sampled during the update gets the
-result of the old rules or of the new ones.
+children are free from then on. Updates to different pipelines and to the top
+tree may go in any order, except that a rule that moves between them is
+written in its new place before it is removed from the old one. A key sampled
+during an update of one pipeline or of the top tree, or of one rule in this
+order, gets the result of the old rules or of the new ones.

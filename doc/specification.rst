@@ -103,9 +103,9 @@ split by which of DA, SA and protocol are wildcards:
      - top tree
      - none
 
-A class-3 rule with a protocol value, or a class-4 one, is still held by its
-pipeline, since the protocol is compared in the rule slot. The class that a
-pipeline holds is set by its table contents and its mode register alone.
+A rule of class 3, 4 or 5 with a protocol value is still held by its pipeline
+or by the top tree, since the protocol is compared in the rule slot. The class
+that a pipeline holds is set by its table contents and its mode register alone.
 
 Labels
 ------
@@ -285,8 +285,8 @@ The search value ``v`` is the selected label, the protocol label being
 zero-extended to 12 bits. The child is ``(child_base + n) mod 256``, where
 ``n`` counts the keys with ``key[i] <= v``. A node with ``m`` real keys puts
 ``7 - m`` keys of 0 first, so its children are ``m + 1`` adjacent words. The
-child of a root is a macro-2 word, and an invalid one gives a miss. The child
-of a level-2 node is a leaf.
+child of a root is a macro-2 word. An invalid level-2 node gives a miss,
+whatever the root's cover rule. The child of a level-2 node is a leaf.
 
 The cover rule is the best rule that holds every key that reaches the node. It
 is carried down the walk and merged with the leaf's answer, so a rule that
@@ -333,7 +333,7 @@ is node ``(child_base + n) mod 8`` and a level-2 node's child is leaf
 ``(child_base + n) mod 64``. A leaf is 384 bits: bits 255:0 from the
 ``fakeram7_64x256`` and bits 383:256 from words 0 to 63 of the
 ``fakeram_256x128``, in the slot format above. An invalid root or level-2 node
-gives a miss.
+gives a miss, whatever the root's cover rule.
 
 Capacity
 --------
@@ -571,7 +571,11 @@ the next idle lookup cycle (a write slot). The command target:
      - node 0 to 7 (root: ignored)
      - WDATA3 to WDATA0
    * - 5 top tree
-     - 2 leaf part 0, 3 leaf part 1 (held), 4 leaf part 2 (writes the leaf)
+     - 2 leaf part 0, 3 leaf part 1 (held)
+     - ignored
+     - WDATA3 to WDATA0
+   * - 5 top tree
+     - 4 leaf part 2 (writes the leaf)
      - leaf 0 to 63
      - WDATA3 to WDATA0
 
@@ -595,7 +599,8 @@ Write slot timing
 
 Counts are in core cycles from edge ``c``, on which the core captures a
 command: its command register, the launch flag and the CLEAR-window register
-load on ``c``.
+load on ``c``. The core captures a command on the third or fourth ``clk`` edge
+after the ``hclk`` edge that ends the COMMAND or CONTROL write's wait state.
 
 - The write bus has a register stage at most every 250 um of band. Stages 1
   to 3 load on ``c + 1`` to ``c + 3``; the third stands beside the encoder
@@ -612,6 +617,9 @@ load on ``c``.
   the last claim is counted it waits three cycles, and the acknowledge rises
   on edge 17 of the last slot, one cycle after the search leaf write on
   edge 16.
+- The fabric drops the request on the third or fourth ``hclk`` edge after the
+  acknowledge rises, and a WDATA write sampled on a later edge is served.
+  STATUS shows not busy within ten ``hclk`` cycles of the acknowledge rising.
 
 Keys sampled while the CLEAR window is open return ``result_hit`` low. The
 window opens three cycles after the core captures CLEAR (the tag delay sees it
@@ -710,7 +718,9 @@ asserted together and overlap for at least 8 ``hclk`` cycles.
   a request that the core has not yet captured is captured unchanged.
   A request held across a fabric reset still counts as held, so WDATA writes
   get ERROR until it completes. With both resets together (any overlap of the
-  two) a command in flight is dropped. A CLEAR dropped this way can leave the tables partly cleared
+  two) a command in flight is dropped, except that a core reset that starts in
+  the last five ``hclk`` cycles of a fabric reset may leave the command to be
+  carried out. A CLEAR dropped this way can leave the tables partly cleared
   with the window closed, so software repeats it.
 
 Every flip-flop with a reset uses a synchronous one. Macros and the registers
