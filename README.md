@@ -20,6 +20,29 @@ West to east: control
 column, `u_search0`, `u_search1`, `u_encoder`, top column, `u_search2`,
 `u_search3`, over the south band. The strip is 703.35 x 140.67 um.
 
+## Release 2.3
+
+Release 2.3 is commit f7455c8. It changes two documents alone, *Murrelet-PCL
+interface* and *Murrelet-PCL specification*, so its design files,
+constraints, scripts, layout, sign-off and hand-off are those of release
+2.2. No layout or sign-off run was made on it. The record is
+runs/release-2.3.rst.
+
+- Updates to different pipelines and to the top tree may go in any order,
+  except that a rule that moves between them is written in its new place
+  before it is removed from the old one, and the promise of the old or the
+  new result holds for an update of one pipeline or of one rule in this
+  order.
+- A core reset that starts in the last five `hclk` cycles of a fabric reset
+  may leave a command in flight to be carried out.
+- Eleven places that left a reader to guess what the ports show now say
+  it: an invalid level-2 node, the ERROR timing of COMMAND and CONTROL
+  writes, COMMAND bits 31:16, the holding registers, the top tree's leaf
+  addresses, class-5 rules with a protocol value, STATUS busy and the core
+  reset, the command's capture edge, the request's drop after the
+  acknowledge, `ahb_readyout` as `hresetn` falls, and a fabric reset inside
+  a COMMAND or CLEAR write.
+
 ## Release 2.2
 
 **Release 2.2 is signed off at both grades.** One `make signoff` on a clean
@@ -236,6 +259,13 @@ on the modeled bump array and the specification's macro powers.
 
 ## Closed and open
 
+Release 2.3 (runs/release-2.3.rst): closed, the two statements of the
+interface and specification that were false of the design and the eleven
+places that left a reader to guess. Noted and left as it is: a COMMAND
+write whose wait state ends on the edge that first samples `hresetn` low
+is not carried out, yet COMMAND reads back the written value, and the
+documents do not say what it reads then.
+
 Release 2.2, each with its run in runs/release-2.2.rst:
 
 - Closed: `result_tag` at 0 with `result_valid` low through a core reset,
@@ -367,6 +397,7 @@ no grade: their constraints have one clock period.
 
 | release | commit | signed off at | records |
 |---|---|---|---|
+| 2.3 | f7455c8 | as release 2.2, whose design files it keeps (documents alone changed) | runs/release-2.3.rst |
 | 2.2 | e7a8759 | 1.06 GHz and 1.25 GHz, six configurations (release run 126 minutes on 15 cores) | runs/release-2.2.rst |
 | 2.1 | 771ddb1 | 1.06 GHz and 1.25 GHz, six configurations (release run 125 minutes on 15 cores) | runs/release-2.1.rst, runs/recovery-layout.rst, runs/recovery-first.rst |
 | 2.0 | c2adb39 | 1.06 GHz and 1.25 GHz, six configurations | runs/release-2.0.rst |
